@@ -1,0 +1,418 @@
+MENDIP-CVO plan
+===============
+
+MENDIP-CVO is the cost-volume occlusion estimator of a video frame-interpolation
+accelerator. For every pixel of a quarter-scale frame-0 feature map it correlates
+the pixel's 32 INT8 features with the 7x7 neighbourhood of the same position in
+frame 1, keeps the best and the second-best match, and flags occlusion where the
+best is weak against the runner-up. It is built on ASAP7 as eight identical
+hardened slices (``cvo_slice``) and a top (``cvo_top``), with ``clk_core`` at
+1.0 GHz and the register port on ``clk_fabric`` at 500 MHz.
+
+This plan is the specification of the function, the schedule and the physical
+design. What is seen at the ports and registers is in doc/interface.rst. The
+reference model in ``model/cvo_model.py`` is bit-exact with both.
+
+Function
+--------
+
+For a frame-0 pixel at column x and row y, candidate ``(dx, dy)`` with
+``dx, dy`` in -3 to 3 is the frame-1 pixel at column ``x+dx`` and row ``y+dy``.
+Its score is the dot product of the two 32-channel feature vectors:
+
+.. code-block:: text
+
+   score(dx, dy) = sum over c of f0[y][x][c] * f1[y+dy][x+dx][c]
+
+Each feature is a signed 8-bit integer, so a score lies in -520,192 to 524,288
+and is held as 21 bits signed. A higher score is a better match.
+
+A candidate outside the frame (column outside 0 to WIDTH-1 or row outside 0 to
+HEIGHT-1) is excluded from both searches, and the result's ``EDGE`` flag is set.
+The candidate ``(0, 0)`` is always inside, so every pixel has a best match.
+
+Candidates are numbered in scan order, ``index = 7*(dy+3) + (dx+3)``, dy outer
+and dx inner.
+
+- ``best`` is the highest score among the included candidates. Of equal scores
+  the lowest index wins.
+- ``second`` is the highest score among the included candidates whose ``dx`` or
+  ``dy`` differs from the best's by more than one, that is, outside the best's
+  3x3 neighbourhood. If there is none, ``second`` is -1,048,576 (the lowest
+  21-bit value), which passes both tests below for any positive ``best``.
+- ``RATIO_FLAG`` is set when ``best <= 0``, or when
+  ``second * 256 >= best * RATIO``, with ``RATIO`` unsigned 8 bits. The products
+  need 30 bits signed.
+- ``MARGIN_FLAG`` is set when ``best - second < MARGIN``, with ``MARGIN``
+  unsigned 20 bits and the difference 22 bits signed.
+- ``OCCLUDED`` is set when either flag is.
+
+The result word is given in doc/interface.rst.
+
+Throughput and the size parameter
+---------------------------------
+
+A slice reads one candidate a cycle. With ``DOT_CHANNELS = 32`` it scores one
+candidate a cycle and finishes a pixel every 49 cycles. With
+``DOT_CHANNELS = 16`` each candidate takes two cycles from one read, and a pixel
+98 cycles. Eight slices then give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - DOT_CHANNELS
+     - Slot period (cycles)
+     - Pixels per second
+   * - 32
+     - 49
+     - 8 / 49 ns = 163 M
+   * - 16
+     - 98
+     - 8 / 98 ns = 82 M
+
+4K output at 120 Hz with every other frame interpolated needs
+3840 x 2160 / 16 x 60 x 2 = 62 M pixels a second for the forward and backward
+volumes, so both settings are enough. ``DOT_CHANNELS`` moves the slice size most.
+It is set to the value whose placed slice, hold and tree buffers included, lies
+nearest 26,000 cells. The counts and the choice are in the section "Sizing".
+
+Stripes and the feeder
+----------------------
+
+The feeder cuts each frame into stripes of 58 output columns, ``NS =
+ceil(WIDTH/58)`` of them. At 960 x 540 there are 17, the last one 32 columns wide.
+A frame-1 stripe row carries three extra columns on each side where the frame has
+them (64 beats inside the frame). The feeder delays frame 0 by three rows, so the
+7x7 window of each frame-0 row is in the slice when its beats arrive, and hands
+consecutive stripes, counted on across frames, to consecutive slices. The order
+that the block relies on is listed in doc/interface.rst.
+
+Why the feeder's rules are as they are:
+
+- Frame 1 may lead frame 0 by at most five rows on a slice. The slice has eight
+  row stores, and frame-1 row r+5 needs the store of row r-3, which frees only
+  when frame-0 row r is done. A longer lead would let frame 1 block the stream
+  while frame 0 of another slice waits behind it.
+- A slice's next stripe starts only after its previous one on the same stream,
+  because a slice holds one stripe's row counts at a time per stream.
+- Consecutive stripes go to consecutive slices across frames, so that a frame of
+  17 stripes does not give slice 0 three stripes and the others two.
+
+Slice
+-----
+
+Ingress and credits
+~~~~~~~~~~~~~~~~~~~
+
+The top sends beats on one broadcast bus with a valid bit for each slice. A slice
+has a frame-0 queue of four beats and a frame-1 write buffer of two beats. The top
+holds a credit counter for each queue and sends a beat only when its slice has a
+credit. The slice returns one credit (a one-cycle pulse on ``credit_frame0`` or
+``credit_frame1``) when a beat leaves its queue: a frame-0 beat when its pixel
+starts, a frame-1 beat when it is written to its row store. After a core reset the
+counters start at zero, and every slice returns its full count, one pulse a cycle,
+once it has left reset.
+
+Each slice counts the beats of the stripe row in progress on each stream. A row
+ends on its expected count, computed from the beat's stripe index and the
+committed WIDTH. A ``last`` flag anywhere else, or missing on the expected last
+beat, sets the slice's sticky error bit. Rows are counted with HEIGHT to find the
+end of a stripe.
+
+Line buffer and row rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice holds eight frame-1 rows in eight 64x256 SRAMs, one row per macro. The
+slice counts frame-1 rows globally, on across its stripes and frames, and global
+row g goes into macro ``g mod 8``. A frame-1 beat of column c of stripe s is
+written at address ``c - 58s + 3``, so the stripe's leftmost frame column sits at
+address 3 and the SRAM address of candidate ``(dx, dy)`` of frame-0 column x is
+``x - 58s + 3 + dx``.
+
+Frame-0 rows are counted on the same global scale. Global frame-1 row g may be
+written only when every frame-0 row up to global row g-5 is done, that is, every
+pixel of it has read all its candidates. The old content of the macro, row g-8, is
+then needed by no remaining window: within its own stripe its last user is row
+g-5, and a window never reaches across a stripe boundary. The filling macro is
+therefore never read. The rotation runs on across a change of stripe with no gap.
+
+A frame-0 row r of a stripe with global base b is ready when frame-1 rows up to
+global ``b + min(r+3, HEIGHT-1)`` have been written in full. The rows above it
+are still present by the rule above.
+
+Pixel schedule
+~~~~~~~~~~~~~~
+
+A slice starts a pixel only on its ``slot_go`` pulse. It raises ``slot_ready``
+when its frame-0 queue has a beat and the beat's row is ready. The signal only
+falls on a pulse, so the top may act on a copy that is a few cycles old. The
+slot schedule, not the slice, keeps the pixels of one slice a full period apart.
+The top gives slice k its pulse only at phase ``6k`` of the 49-cycle slot
+period (``12k`` of 98 at 16 channels), and only when it has taken a credit of the
+output queue for the result. Slices therefore start on distinct phases, and their
+results never meet at the merge.
+
+A pixel reads its 49 candidates in 49 consecutive cycles (98 at 16 channels, one
+read every other cycle), dy outer and dx inner. The 256-bit frame-0 pixel is held
+in the pixel register for the whole pixel.
+
+.. list-table:: Latency, counted from the cycle in which the last candidate's
+   address is registered into the SRAM
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - SRAM read
+   * - 1
+     - 8:1 read select into the candidate register
+   * - 2 to 5
+     - dot product: 32 signed 8x8 products and the adder tree
+   * - 6
+     - tracker compare-and-select of best score and index, score bank write
+   * - 7 to 9
+     - second-best search outside the best's 3x3 neighbourhood. Cycle 7 takes
+       the masked scores and the best before the next pixel overwrites the bank.
+   * - 10
+     - summary register at the slice edge (``sum_``)
+   * - 11
+     - result bus register in the central channel
+   * - 12
+     - merge register in the east strip
+   * - 13 to 14
+     - ratio and margin tests, packing
+   * - 15
+     - output queue
+   * - 16
+     - output register driving ``res_data``
+
+With ``res_ready`` high and the output queue empty, a result reaches ``res_data``
+16 cycles after its last candidate's read, against the 18 allowed. At 16 channels
+the dot product takes one more cycle to add the two halves, giving 17. The spare
+cycles are for repeater flops that placement may call for. Results of every slice
+have the same latency.
+
+Slice ports
+~~~~~~~~~~~
+
+Every input of ``cvo_slice`` goes straight to a register, and every output comes
+straight from one, so the slice's port budgets are simple halves of the wire
+between the slice edge and the channel registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Synchronous low-active reset from the top's reset pipeline.
+   * - ``bus_valid``
+     - in
+     - 1
+     - Beat for this slice on the bus.
+   * - ``bus_frame``
+     - in
+     - 1
+     - 0 for frame 0, 1 for frame 1.
+   * - ``bus_last``
+     - in
+     - 1
+     - Last beat of a stripe row.
+   * - ``bus_stripe``
+     - in
+     - 5
+     - Stripe index.
+   * - ``bus_data``
+     - in
+     - 256
+     - Features.
+   * - ``credit_frame0``
+     - out
+     - 1
+     - One frame-0 credit returned.
+   * - ``credit_frame1``
+     - out
+     - 1
+     - One frame-1 credit returned.
+   * - ``slot_ready``
+     - out
+     - 1
+     - A pixel can start.
+   * - ``slot_go``
+     - in
+     - 1
+     - Start the next pixel.
+   * - ``sum_valid``
+     - out
+     - 1
+     - Summary of one pixel, for one cycle.
+   * - ``sum_best``
+     - out
+     - 21
+     - Best score.
+   * - ``sum_second``
+     - out
+     - 21
+     - Second-best score outside the best's neighbourhood.
+   * - ``sum_dx``, ``sum_dy``
+     - out
+     - 3 each
+     - Best displacement plus 3.
+   * - ``sum_edge``
+     - out
+     - 1
+     - Some candidate excluded.
+   * - ``sum_stripe``
+     - out
+     - 5
+     - Stripe of the pixel.
+   * - ``sum_error``
+     - out
+     - 1
+     - Sticky feeder error.
+   * - ``cfg_width``, ``cfg_height``
+     - in
+     - 11 each
+     - Frame size in use. Changes only at a frame boundary.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - Scan chains, stitched by the flow. Outputs are tied low in the RTL.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift. Also the test enable of the slice's clock gates.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode. With ``scan_en`` it keeps the SRAMs disabled during shift.
+
+Top
+---
+
+Feature distributor
+~~~~~~~~~~~~~~~~~~~
+
+Each stream enters through a two-beat input buffer whose ready is a register. An
+arbiter in the west strip issues at most one beat a cycle onto the bus, taken
+from a stream whose head beat's slice holds a credit for that stream. When both
+can go, the stream that did not go last time goes. A blocked frame-1 beat
+therefore never blocks frame 0. The bus carries 263 bits (data, frame, stripe,
+last) and a valid bit for each slice, and is registered in the west strip and
+again in the middle of the central channel. The slices need about 0.34 beats a
+cycle together, a third of the bus.
+
+Slot timer, output queue and merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A free-running counter of the slot period gives each slice its phase. A slot
+pulse takes one credit of the 16-entry output queue, and the credit returns when
+the result leaves at ``res_``. From ``slot_go`` to the queue a result takes
+49 + 16 cycles at 32 channels, so about 65 / 6 = 11 results are in flight when
+every slice is busy. Sixteen entries hold them with room to spare, so
+``res_ready`` held high never throttles the block, and ``res_ready`` held low
+stops new pixels before any result would be lost.
+
+The summaries of the eight slices arrive on distinct cycles. They are registered
+in the channel, merged into one register in the east strip, tested, packed and
+queued.
+
+Occlusion decision
+~~~~~~~~~~~~~~~~~~
+
+The decision computes both products and the difference of the Function section
+over two cycles, with ``RATIO`` and ``MARGIN`` taken from one register set in one
+cycle, so a result never mixes two commits.
+
+Configuration and status crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A commit crosses to ``clk_core`` as held data with a four-phase request and
+acknowledge, each through a two-stage synchronizer. The fabric side loads the held
+set only while neither its request nor the synchronized acknowledge is high, so
+the set is stable whenever the core can sample it, and a fabric reset clears the
+request but not the held set. The core side takes the set on the rising edge of
+the synchronized request, applies ``RATIO`` and ``MARGIN`` at once, and keeps a
+changed size pending until the frame boundary defined in doc/interface.rst. It
+raises the acknowledge when every field has taken effect, and drops it when the
+request falls. A core reset clears the acknowledge and the pending state, and a
+request still high after the reset is taken again.
+
+The frame boundary is found in the distributor. It counts completed stripe rows
+of each stream in the current frame, up to ``NS * HEIGHT``, and the frame-0 beats
+issued but not yet answered at ``res_``. The block is at a frame boundary when
+both row counts are zero, no stripe row is open on either stream, and no pixel is
+outstanding. This is the fix of the second review's third case, where a pause
+between stripes of one frame looked idle.
+
+Snapshots cross the other way on the same scheme, with the held set in the core
+domain.
+
+Resets
+------
+
+Each reset pin passes through a two-stage synchronizer on its own clock, which
+times both edges. In ``test_mode`` the synchronizer is bypassed so that the tester
+controls the reset.
+
+On the core side the synchronized reset first clears the registers that drive
+``feat0_ready``, ``feat1_ready`` and ``res_valid``. One cycle later the internal
+reset reaches the top's logic and, through three pipeline registers, the slices.
+No port accepts or offers a transfer while the logic behind it is in reset, and no
+ready output moves asynchronously into the feeder or the warp engine.
+
+Minimum length of ``rst_core_n``: two synchronizer cycles, one cycle for the
+ready registers, one for the internal reset, three for the pipeline to the
+slices, and one for the slices' own reset, eight cycles, doubled to 16 so that a
+reset pulse whose edges fall next to clock edges still reaches every register
+for at least one cycle with margin.
+
+Minimum length of ``rst_fabric_n``: two synchronizer cycles, one for
+``ahb_hreadyout`` and one for the register logic, four cycles, doubled to 8.
+
+A core reset alone drops all pixel traffic, as in doc/interface.rst, and leaves
+the fabric side running. The commit and snapshot handshakes recover from a reset
+of either side, because each side waits for the other's signal to fall before it
+starts again.
+
+Errors
+------
+
+A feeder error (a misplaced or missing ``last`` flag) sets a sticky bit in the
+slice, seen in ``SNAP_STATUS``. The slice goes on with the expected beat count, so
+it never hangs, but its results for that stripe are not defined. Recovery is a
+core reset.
+
+Clocking
+--------
+
+``clk_core`` and ``clk_fabric`` both enter at the south-west corner. The clock
+trunk of ``clk_core`` climbs the west strip on M7, runs east along the central
+channel on M6 to the die centre, and splits as an H-tree to the four slice
+columns, with a short M7 stub to each slice's clock pin. Every branch from the
+pin to a slice has the same length, about 830 um.
+
+The insertion budget is 400 ps from the pin to each slice's clock pin and 200 ps
+inside the slice, against 600 ps, and skew is split as 60 ps at the top and 40 ps
+in a slice, against 100 ps. Inside a slice the trunk runs on M5 and M6 from the
+pin to four quadrant buffers. The SRAM clock pins join the register tree one level
+above the leaves, so they see the edge early, which pays for their 50 ps of input
+hold and gives the read path more time. The top's own registers are balanced to
+the slice leaves.
+
+``clk_fabric`` clocks only the AHB slave and the fabric side of the crossings, in
+the west strip, on a local tree.
+
+Sizing
+------
+
+Filled in from the first synthesis: the cell counts at 16 and 32 channels, the
+choice of ``DOT_CHANNELS``, and the slice and die outlines derived from them.
