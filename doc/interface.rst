@@ -238,8 +238,10 @@ An AHB-Lite slave on ``clk_fabric`` with 32-bit data.
      - 32
      - Read data.
 
-Every access completes without wait states, except for an ERROR response, which
-takes the usual two cycles, and the reset case below. An access gets an ERROR
+Reads and most writes complete without wait states. A write to ``CTRL`` or
+``FRAME_SIZE`` takes one wait state, because its response depends on the write
+data. An ERROR response takes the usual two cycles, after the wait state where
+there is one. The reset case below adds wait states too. An access gets an ERROR
 response, and has no effect, when it is not 32 bits wide, when its address is not
 a multiple of four or lies at ``0x28`` or above, when it writes a read-only
 register, when it writes ``FRAME_SIZE`` with a size outside the legal range, or

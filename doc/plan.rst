@@ -156,8 +156,7 @@ A pixel reads its 49 candidates in 49 consecutive cycles (98 at 16 channels, one
 read every other cycle), dy outer and dx inner. The 256-bit frame-0 pixel is held
 in the pixel register for the whole pixel.
 
-.. list-table:: Latency, counted from the cycle in which the last candidate's
-   address is registered into the SRAM
+.. list-table:: Latency of one pixel. Each stage's register is loaded at the end of its cycle, and cycle 0 ends at the edge on which the SRAM takes the last candidate's address.
    :header-rows: 1
 
    * - Cycle
@@ -186,8 +185,9 @@ in the pixel register for the whole pixel.
    * - 16
      - output register driving ``res_data``
 
-With ``res_ready`` high and the output queue empty, a result reaches ``res_data``
-16 cycles after its last candidate's read, against the 18 allowed. At 16 channels
+With ``res_ready`` high and the output queue empty, the output register takes a
+result at the end of cycle 16, so it reaches ``res_data`` 16 cycles after the
+edge of its last candidate's read, against the 18 allowed. At 16 channels
 the dot product takes one more cycle to add the two halves, giving 17. The spare
 cycles are for repeater flops that placement may call for. Results of every slice
 have the same latency.

@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+include flow/settings.mk
+
+LEVEL        ?= cvo_slice
+DOT_CHANNELS ?=
+BUILD_NAME   := $(LEVEL)$(if $(DOT_CHANNELS),_dot$(DOT_CHANNELS))
+
+# Only the slice takes the channel count as a parameter. The top reads it from
+# cvo_pkg, where a -G override would be ignored without a message.
+ifneq ($(and $(DOT_CHANNELS),$(filter-out cvo_slice,$(LEVEL))),)
+$(error DOT_CHANNELS applies to LEVEL=cvo_slice only)
+endif
+
+BUILD_DIR    := build/$(BUILD_NAME)
+REPORT_DIR   := $(BUILD_DIR)/reports
+LOG_DIR      := $(BUILD_DIR)/logs
+
+export LEVEL BUILD_DIR REPORT_DIR LOG_DIR
+export PLATFORM_DIR TECH_LEF CELL_LEFS SET_RC_TCL SRAM_MASTER SRAM_LEF SRAM_LIB
+export SLOW_LIBS TYPICAL_LIBS FAST_LIBS
+export SCAN_PLAIN_FLOP SCAN_FLOP SCAN_ENABLE
+
+THREADS  := 4
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+PYTHON   := python3
+
+# Yosys's ABC can hang under a long TMPDIR
+TOOL_ENV := TMPDIR=/tmp/cvo-flow
+
+# CONTENT STAMPS
+# Each stage output has a .md5 beside it, taken over the content of its input
+# files and the text of its settings. The stamp is rewritten only when that
+# changes, so a fresh checkout with new file dates reruns nothing.
+#   $(call write_stamp,FILES,SETTINGS)
+define write_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); printf '%s\n' '$(subst ','"'"',$(2))'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all
+all:
+	$(MAKE) place LEVEL=cvo_slice
+	$(MAKE) place LEVEL=cvo_top
+
+# SYNTHESIS
+SYNTH_RTL        = $($(LEVEL)_RTL)
+SYNTH_BLACKBOXES = $($(LEVEL)_BLACKBOXES)
+SYNTH_PARAMS     = $(if $(DOT_CHANNELS),DOT_CHANNELS $(DOT_CHANNELS))
+STAT_LIBS        = $(lastword $(call asap7_libs,RVT,SS)) $(if $(filter $(SRAM_MASTER),$(SYNTH_BLACKBOXES)),,$(SRAM_LIB))
+SYNTH_INPUTS     = $(SYNTH_RTL) flow/synth.tcl $(SYNTH_EXTRA_MAP)
+
+SYNTH_SETTINGS = top=$(LEVEL) params=$(SYNTH_PARAMS) blackboxes=$(SYNTH_BLACKBOXES) \
+                 libs=$(notdir $(SYNTH_LIBS) $(STAT_LIBS)) abc_delay=$(ABC_DELAY_PS) \
+                 dont_use=$(DONT_USE_CELLS) driver=$(ABC_DRIVER_CELL) load=$(ABC_LOAD_FF) \
+                 tie=$(TIEHI_CELL) $(TIELO_CELL) yosys=$(shell yosys -V)
+
+SYNTH_ENV = $(TOOL_ENV) \
+            SYNTH_TOP='$(LEVEL)' \
+            BUILD_DIR='$(BUILD_DIR)' \
+            SYNTH_RTL='$(SYNTH_RTL)' \
+            SYNTH_PARAMS='$(SYNTH_PARAMS)' \
+            SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES)' \
+            SYNTH_LIBS='$(SYNTH_LIBS)' \
+            SYNTH_SEQ_LIB='$(SYNTH_SEQ_LIB)' \
+            STAT_LIBS='$(STAT_LIBS)' \
+            ABC_DELAY_PS='$(ABC_DELAY_PS)' \
+            SYNTH_EXTRA_MAP='$(SYNTH_EXTRA_MAP)' \
+            DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+            ABC_DRIVER_CELL='$(ABC_DRIVER_CELL)' \
+            ABC_LOAD_FF='$(ABC_LOAD_FF)' \
+            TIEHI_CELL='$(TIEHI_CELL)' \
+            TIELO_CELL='$(TIELO_CELL)'
+
+$(BUILD_DIR)/1_synth.md5: $(SYNTH_INPUTS) FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.md5
+	@mkdir -p $(LOG_DIR) /tmp/cvo-flow
+	@echo "yosys -c flow/synth.tcl: $(BUILD_NAME)"
+	@$(SYNTH_ENV) yosys -q -l $(LOG_DIR)/1_synth.log -c flow/synth.tcl
+	@grep -E ' cells$$|Chip area' $(REPORT_DIR)/synth_stat.txt
+
+.PHONY: synth
+synth: $(BUILD_DIR)/1_synth.v
+
+# CHECKS
+# The SLVT share is judged on the latest checkpoint of the level
+VT_SHARE_FILE ?= $(lastword $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb)))
+
+.PHONY: vt_share
+vt_share:
+	@mkdir -p $(LOG_DIR)
+	DESIGN_FILE='$(VT_SHARE_FILE)' SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
+	  $(OPENROAD) -log $(LOG_DIR)/vt_share.log scripts/vt_share.tcl
+
+# LINT
+# Verilator needs a model of the clock-gate cell, so a small one is written
+# into the build folder.
+LINT_DIR   := build/lint
+LINT_FILES  = $(cvo_top_RTL) sim/$(SRAM_MASTER).sv $(LINT_DIR)/ICGx1_ASAP7_75t_R.sv
+
+$(LINT_DIR)/ICGx1_ASAP7_75t_R.sv: Makefile
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'module ICGx1_ASAP7_75t_R (' \
+	  '  input  logic CLK,' \
+	  '  input  logic ENA,' \
+	  '  input  logic SE,' \
+	  '  output logic GCLK' \
+	  ');' \
+	  '  logic enable_latch;' \
+	  '  always_latch if (!CLK) enable_latch = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latch;' \
+	  'endmodule' > $@
+
+.PHONY: lint
+lint: $(LINT_DIR)/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p /tmp/cvo-flow
+	verilator --lint-only -Wall --top-module cvo_top $(LINT_FILES)
+	verilator --lint-only -Wall --top-module cvo_slice $(LINT_FILES)
+	$(TOOL_ENV) yosys -q -p '$(LINT_SLANG)'
+
+LINT_SLANG = read_liberty -lib $(SRAM_LIB) $(lastword $(call asap7_libs,RVT,SS)); \
+             read_slang --threads $(THREADS) --top cvo_top $(cvo_top_RTL)
+
+# TEST CASES
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR)
+
+include flow/physical.mk

@@ -1,0 +1,132 @@
+// Frame boundary detection from the beats on the bus and the results taken.
+module cvo_frame_tracker
+  import cvo_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_n,
+
+  input  logic [7:0]  beat_valid,      // west bus register
+  input  logic        beat_frame,
+  input  logic [4:0]  beat_stripe,
+  input  logic        beats_waiting,   // beats accepted but not yet on the bus
+
+  input  logic [10:0] width,
+  input  logic [10:0] height,
+  input  logic        result_taken,
+
+  output logic        frame_boundary
+);
+
+  logic [5:0]       stripes;             // ceil(WIDTH / 58)
+  logic [15:0]      rows_per_frame;      // stripes * HEIGHT, per stream
+  logic [10:0]      stripe_offset;
+  logic signed [11:0] remaining;
+  logic [6:0]       row_limit;
+  logic [6:0]       expected;
+
+  logic [7:0]       count_valid;
+  logic             count_frame;
+  logic [6:0]       count_expected;
+
+  logic [1:0][7:0][6:0] row_beats;       // beats of the open stripe row, per stream and slice
+  logic [1:0][15:0] rows_done;           // completed stripe rows of the current frame
+  logic [1:0]       row_closed;
+  logic [6:0]       outstanding;         // frame-0 beats not yet answered at res_
+  logic             open_rows;
+
+  // STRIPES PER FRAME
+  // Found by comparison against the stripe edges, so no divider is needed.
+  function automatic logic [5:0] stripe_count(input logic [10:0] frame_width);
+    stripe_count = 6'd1;
+    for (int i = 1; i < 32; i++)
+      if (frame_width > 11'(i * STRIPE_COLS))
+        stripe_count = 6'(i + 1);
+  endfunction
+
+  always_ff @(posedge clk_core) begin
+    stripes        <= stripe_count(width);
+    rows_per_frame <= 16'(stripes) * 16'(height);
+  end
+
+  // BEATS PER STRIPE ROW
+  // Frame 0 holds columns 58s to 58s+57, frame 1 three more on each side, both cut at the frame edge.
+  assign stripe_offset = 11'(beat_stripe) * 11'(STRIPE_COLS);
+
+  always_comb begin
+    remaining = $signed({1'b0, width}) - $signed({1'b0, stripe_offset});
+    row_limit = 7'd58;
+    if (beat_frame) begin
+      if (beat_stripe == 5'd0) begin
+        row_limit = 7'd61;
+      end else begin
+        row_limit = 7'd64;
+        remaining = remaining + 12'sd3;
+      end
+    end
+
+    // A stripe beyond the frame counts one beat a row, so the count cannot stall.
+    if (remaining <= 12'sd0)
+      expected = 7'd1;
+    else if (remaining > $signed({5'd0, row_limit}))
+      expected = row_limit;
+    else
+      expected = remaining[6:0];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      count_valid <= 8'd0;
+    else
+      count_valid <= beat_valid;
+    count_frame    <= beat_frame;
+    count_expected <= expected;
+  end
+
+  // OPEN ROWS AND COMPLETED ROWS
+  always_comb begin
+    row_closed = 2'b00;
+    for (int k = 0; k < 8; k++)
+      if (count_valid[k] && row_beats[count_frame][k] + 7'd1 == count_expected)
+        row_closed[count_frame] = 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      row_beats <= '0;
+      rows_done <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++)
+        if (count_valid[k])
+          row_beats[count_frame][k] <= (row_beats[count_frame][k] + 7'd1 == count_expected)
+                                       ? 7'd0 : row_beats[count_frame][k] + 7'd1;
+      for (int f = 0; f < 2; f++)
+        if (row_closed[f])
+          rows_done[f] <= (rows_done[f] + 16'd1 == rows_per_frame) ? 16'd0 : rows_done[f] + 16'd1;
+    end
+  end
+
+  assign open_rows = row_beats != '0;
+
+  // OUTSTANDING PIXELS
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      outstanding <= 7'd0;
+    else if (beat_valid != 8'd0 && !beat_frame && !result_taken)
+      outstanding <= outstanding + 7'd1;
+    else if (!(beat_valid != 8'd0 && !beat_frame) && result_taken)
+      outstanding <= outstanding - 7'd1;
+  end
+
+  // BOUNDARY
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      frame_boundary <= 1'b0;
+    else
+      frame_boundary <= rows_done == '0 && !open_rows && outstanding == 7'd0
+                        && count_valid == 8'd0 && beat_valid == 8'd0 && !beats_waiting;
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_n) $countones(beat_valid) <= 1);
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(result_taken && outstanding == 7'd0));
+
+endmodule

@@ -1,0 +1,40 @@
+include = "signoff/cvo_slice.limits.toml"
+design = "designs/cvo_slice.json"
+
+[files]
+synth = "build/cvo_slice/1_synth.v"
+odb = "build/cvo_slice/6_final.odb"
+gds = "build/cvo_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cvo_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cvo_slice.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Port budgets of the slice, from the top's channel registers on either side
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 30]
+output_pct = [0, 30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
