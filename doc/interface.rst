@@ -36,7 +36,9 @@ Clocks and resets
 Both resets are synchronized inside the block on both edges. A ready output
 therefore falls on an edge of its own clock, at the latest three edges after the
 reset pin falls and one edge before the logic behind it enters reset, and rises
-only after that logic has left reset. A reset shorter
+only after that logic has left reset. The release passes the synchronizer too,
+so ``feat0_ready``, ``feat1_ready``, ``res_valid`` and ``ahb_hreadyout`` stay low
+for at least the first three edges of their clock after the reset pin rises. A reset shorter
 than its minimum length has no defined effect. The two resets may be asserted in
 any order and overlap in any way.
 
@@ -104,10 +106,11 @@ order that keeps it, and makes no promise for one that doesn't.
 - While a commit that changes WIDTH or HEIGHT is open (``STATUS.COMMIT_BUSY``),
   no beat of a frame of the new size is offered.
 
-Both streams may offer a beat for the same slice in the same cycle. The block then
-accepts at most one of them in that cycle, and which one is free. A beat is
-accepted only when its slice has room for it, so a beat held back for one slice
-never delays a beat of the other stream.
+Both streams may offer a beat for the same slice in the same cycle. Each stream
+has its own two-beat input buffer, so both can be accepted, and the block passes
+them on to the slice one at a time, in an order that is free. A beat leaves its
+input buffer only when its slice has room for it, so a beat held back for one
+slice never delays a beat of the other stream.
 
 Results
 -------
@@ -239,9 +242,10 @@ An AHB-Lite slave on ``clk_fabric`` with 32-bit data.
      - Read data.
 
 Reads and most writes complete without wait states. A write to ``CTRL`` or
-``FRAME_SIZE`` takes one wait state, because its response depends on the write
-data. An ERROR response takes the usual two cycles, after the wait state where
-there is one. The reset case below adds wait states too. An access gets an ERROR
+``FRAME_SIZE`` of the right size takes one wait state, because its response
+depends on the write data. An access with the wrong size or address, or a write
+to a read-only register, is refused in its address phase and gets the usual
+two-cycle ERROR response, with no wait state before it. The reset case below adds wait states too. An access gets an ERROR
 response, and has no effect, when it is not 32 bits wide, when its address is not
 a multiple of four or lies at ``0x28`` or above, when it writes a read-only
 register, when it writes ``FRAME_SIZE`` with a size outside the legal range, or
@@ -258,7 +262,9 @@ including the two cycles after ``rst_fabric_n`` rises, is therefore kept. Its da
 phase is held with ``ahb_hreadyout`` low until the register logic has left reset,
 and is then carried out. A data phase in progress when ``rst_fabric_n`` falls is
 held in the same way and carried out after the reset, with the write data present
-in the cycle that completes it.
+in the cycle that completes it. A data phase that completes before
+``ahb_hreadyout`` has fallen is carried out as usual. Reserved register bits read
+as 0.
 
 Registers
 ---------
@@ -274,7 +280,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - ``0x4356_0120``
+     - ``0x4356_0110``
      - [31:16] ``0x4356``, [15:8] version 1, [7:0] dot-product channels per cycle.
    * - 0x04
      - ``CTRL``

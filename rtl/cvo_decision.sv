@@ -32,7 +32,8 @@ module cvo_decision (
 
   logic        product_clk;
   logic        product_valid;
-  logic [29:0] ratio_product;     // best * RATIO
+  logic [24:0] product_low;       // best * RATIO[3:0]
+  logic [24:0] product_high;      // best * RATIO[7:4]
   logic [20:0] product_second;
   logic [21:0] difference;        // best - second
   logic        best_not_positive;
@@ -45,6 +46,7 @@ module cvo_decision (
   logic [2:0]  product_slice;
 
   logic        pack_clk;
+  logic [29:0] ratio_excess;      // second * 256 - best * RATIO
   logic        ratio_flag;
   logic        margin_flag;
 
@@ -72,6 +74,8 @@ module cvo_decision (
 
   // CYCLE 13: PRODUCTS AND DIFFERENCE
   // RATIO and MARGIN are read here in the same cycle, so a result never mixes two commits.
+  // The product is kept as two halves of RATIO and summed in the next cycle, because one
+  // 21 x 8 multiplier leaves too little slack here.
   always_ff @(posedge clk_core) begin
     if (!rst_n)
       product_valid <= 1'b0;
@@ -87,7 +91,8 @@ module cvo_decision (
   );
 
   always_ff @(posedge product_clk) begin
-    ratio_product     <= $signed({{9{in_best[20]}}, in_best}) * $signed({22'd0, ratio});
+    product_low       <= $signed({{4{in_best[20]}}, in_best}) * $signed({21'd0, ratio[3:0]});
+    product_high      <= $signed({{4{in_best[20]}}, in_best}) * $signed({21'd0, ratio[7:4]});
     product_second    <= in_second;
     difference        <= {in_best[20], in_best} - {in_second[20], in_second};
     best_not_positive <= in_best[20] || in_best == 21'd0;
@@ -101,8 +106,11 @@ module cvo_decision (
   end
 
   // CYCLE 14: TESTS AND PACKING
-  assign ratio_flag  = best_not_positive
-                    || $signed({product_second[20], product_second, 8'd0}) >= $signed(ratio_product);
+  // Both products lie within +-2^28, so the 30-bit difference cannot overflow.
+  assign ratio_excess = {product_second[20], product_second, 8'd0}
+                        - {product_high[24], product_high, 4'd0}
+                        - {{5{product_low[24]}}, product_low};
+  assign ratio_flag   = best_not_positive || !ratio_excess[29];
   assign margin_flag = $signed(difference) < $signed({2'b00, product_margin});
 
   always_ff @(posedge clk_core) begin

@@ -48,6 +48,8 @@ module cvo_dot_array #(
     return levels;
   endfunction
 
+  // Stage 1 stops three levels short of two rows, four at 16 channels where
+  // the half select adds delay. Stage 2 finishes the groups and merges them.
   localparam int GROUP_LEVELS = levels_for(GROUP_ROWS) - ((DOT_CHANNELS == 16) ? 4 : 3);
   localparam int GROUP_OUT    = rows_after(GROUP_ROWS, GROUP_LEVELS);
   localparam int MERGE_ROWS   = GROUPS * GROUP_OUT + 1;                 // partial sums and the offset
@@ -118,6 +120,7 @@ module cvo_dot_array #(
   row_t       group_total [GROUPS][GROUP_OUT];
   row_t       group_sum   [GROUPS][GROUP_OUT];
 
+  // Half select
   always_comb begin
     for (int channel = 0; channel < DOT_CHANNELS; channel++) begin
       if (DOT_CHANNELS == 16 && in_half) begin

@@ -23,9 +23,8 @@ module cvo_output_queue (
 
   localparam int DEPTH = 16;
 
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [4:0]  count;
+  logic [4:0]  write_pointer;     // top bit tells a full queue from an empty one
+  logic [4:0]  read_pointer;
   logic        load_output;
   logic [39:0] entry_word [DEPTH];
   logic [39:0] head_word;
@@ -37,7 +36,7 @@ module cvo_output_queue (
 
     cvo_clock_gate u_gate (
       .clk        (clk_core),
-      .enable     (in_valid && write_pointer == 4'(i)),
+      .enable     (in_valid && write_pointer[3:0] == 4'(i)),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -48,25 +47,21 @@ module cvo_output_queue (
     assign entry_word[i] = word;
   end
 
-  assign head_word   = entry_word[read_pointer];
-  assign queue_empty = count == 5'd0;
+  assign head_word   = entry_word[read_pointer[3:0]];
+  assign queue_empty = write_pointer == read_pointer;
   assign load_output = !queue_empty && (!res_valid || res_ready);
 
-  // POINTERS AND COUNT
+  // POINTERS
+  // No occupancy count, so that res_ready reaches only the read pointer and the output register.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer  <= 4'd0;
-      count         <= 5'd0;
+      write_pointer <= 5'd0;
+      read_pointer  <= 5'd0;
     end else begin
       if (in_valid)
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 5'd1;
       if (load_output)
-        read_pointer <= read_pointer + 4'd1;
-      if (in_valid && !load_output)
-        count <= count + 5'd1;
-      else if (!in_valid && load_output)
-        count <= count - 5'd1;
+        read_pointer <= read_pointer + 5'd1;
     end
   end
 
@@ -93,6 +88,7 @@ module cvo_output_queue (
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!rst_n) !(in_valid && count == 5'(DEPTH)));
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(in_valid && write_pointer == {!read_pointer[4], read_pointer[3:0]}));
 
 endmodule

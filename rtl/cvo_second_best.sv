@@ -34,22 +34,6 @@ module cvo_second_best #(
     logic [6:0] column_near;
   } position_t;
 
-  typedef position_t [63:0] position_table_t;
-
-  function automatic position_table_t position_table();
-    for (int index = 0; index < 64; index++) begin
-      position_table[index] = 'x;
-      if (index < 49) begin
-        position_table[index].dy = 3'(index / 7);
-        position_table[index].dx = 3'(index % 7);
-        for (int line = 0; line < 7; line++) begin
-          position_table[index].row_near[line]    = index / 7 >= line - 1 && index / 7 <= line + 1;
-          position_table[index].column_near[line] = index % 7 >= line - 1 && index % 7 <= line + 1;
-        end
-      end
-    end
-  endfunction
-
   function automatic node_t larger(node_t a, node_t b);
     logic take_a;
     take_a         = !a.blocked && (b.blocked || a.score >= b.score);
@@ -82,8 +66,6 @@ module cvo_second_best #(
                             | ({21{win[2]}} & c.score) | ({21{win[3]}} & d.score);
   endfunction
 
-  localparam position_table_t POSITION = position_table();
-
   position_t best_position;
   node_t     leaf [49];
   node_t     level2 [13];
@@ -102,7 +84,22 @@ module cvo_second_best #(
   // FIRST TWO LEVELS
   // Entries next to the best are flagged rather than forced to the lowest
   // score, which keeps the masking out of the 1029 bank bits.
-  assign best_position = POSITION[best_index];
+  // Yosys and Verilator disagreed on a constant-function table of packed
+  // structs here, so the position is decoded with a plain loop instead.
+  always_comb begin
+    best_position = '0;
+    for (int index = 0; index < 49; index++) begin
+      if (best_index == 6'(index)) begin
+        best_position.dy = 3'(index / 7);
+        best_position.dx = 3'(index % 7);
+      end
+    end
+
+    for (int line = 0; line < 7; line++) begin
+      best_position.row_near[line]    = 4'(best_position.dy) + 4'd1 >= 4'(line) && 4'(best_position.dy) <= 4'(line + 1);
+      best_position.column_near[line] = 4'(best_position.dx) + 4'd1 >= 4'(line) && 4'(best_position.dx) <= 4'(line + 1);
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < 49; entry++) begin
