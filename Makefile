@@ -141,3 +141,25 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include flow/physical.mk
+
+# CONTINUOUS INTEGRATION
+# Each signoff run gets its own folder, because a run empties its folder first.
+SIGNOFF_CI := signoff run -j 8
+
+.PHONY: ci ci_function ci_flow
+ci: ci_function ci_flow
+
+ci_function:
+	$(SIGNOFF_CI) signoff/cvo_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
+	$(SIGNOFF_CI) signoff/cvo_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+
+ci_flow:
+	$(PYTHON) model/gen_cases.py --check
+	$(MAKE) place LEVEL=cvo_slice
+	$(MAKE) check_floorplan
+	$(MAKE) faults
+	$(MAKE) vt_share LEVEL=cvo_slice
+	$(SIGNOFF_CI) signoff/cvo_slice.toml --early build/cvo_slice/4_place.odb --out build/signoff/ci_slice_early
+	$(MAKE) abstract LEVEL=cvo_slice
+	$(MAKE) synth LEVEL=cvo_top
+	$(SIGNOFF_CI) signoff/cvo_top.toml --early build/cvo_top/1_synth.v --out build/signoff/ci_top_early

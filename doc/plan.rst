@@ -414,5 +414,54 @@ the west strip, on a local tree.
 Sizing
 ------
 
-Filled in from the first synthesis: the cell counts at 16 and 32 channels, the
-choice of ``DOT_CHANNELS``, and the slice and die outlines derived from them.
+Both settings of ``DOT_CHANNELS`` were synthesized at the first synthesis
+(runs/01_first_synthesis.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Synthesized cells
+     - Placed estimate with tree and hold buffers
+   * - 32 channels
+     - 37,455
+     - about 39,000
+   * - 16 channels
+     - 29,774
+     - about 31,500
+
+The setting nearest 26,000 placed cells is 16 channels, so ``DOT_CHANNELS`` is
+16 in ``rtl/cvo_pkg.sv``. The slot period is then 98 cycles and the result
+latency 17 cycles.
+
+Floorplan
+---------
+
+The slice outline follows from 52% utilization, counted as standard cells, taps
+and SRAMs over the slice core:
+
+- cells of the scan netlist, 4,173 um2, grown by 1.2 for tree, hold and repair
+  buffers, give 5,008 um2
+- eight SRAMs of 33.25 x 46.8 um give 12,449 um2
+- (5,008 + 12,449) / 0.52 = 33,571 um2 of core
+- four SRAMs a column and their halos set the height, 195.75 um, so the slice is
+  180.48 um wide, with a logic channel of 103.65 um between the SRAM columns
+
+The SRAM columns face each other: the west column is mirrored (MY) and the east
+one is R0, so every SRAM pin faces the logic. The top places the bottom row of
+slices R0 and the top row MX, so every slice's bus, summary and clock pins face
+the central channel.
+
+The die follows from four slice columns, three 10.56 um channels, a 36.48 um
+west strip and a 30 um east strip, 816.24 um wide, and from two slice rows, a
+20.25 um central channel and about 5 um at each edge, 422.28 um high. That is
+1.93 to 1, wider than the 1.8 to 1 the requirements ask for, because the
+measured slice is 180 um wide against the 162 um of the first plan. Turning the
+SRAM columns to make the slice narrower and taller is the change that would
+restore the ratio, and is open.
+
+Power grid
+----------
+
+The 3% static drop is shared as 0.5% in the slice and 2.5% at the top, because
+the drops of the two levels add. Each SRAM counts 1.2 mW.

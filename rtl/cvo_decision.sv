@@ -46,7 +46,7 @@ module cvo_decision (
   logic [2:0]  product_slice;
 
   logic        pack_clk;
-  logic [29:0] ratio_excess;      // second * 256 - best * RATIO
+  logic [29:0] partial_excess;    // second * 256 - best * RATIO[7:4] * 16
   logic        ratio_flag;
   logic        margin_flag;
 
@@ -106,11 +106,10 @@ module cvo_decision (
   end
 
   // CYCLE 14: TESTS AND PACKING
-  // Both products lie within +-2^28, so the 30-bit difference cannot overflow.
-  assign ratio_excess = {product_second[20], product_second, 8'd0}
-                        - {product_high[24], product_high, 4'd0}
-                        - {{5{product_low[24]}}, product_low};
-  assign ratio_flag   = best_not_positive || !ratio_excess[29];
+  // Both terms lie within +-2^28, so the 30-bit difference cannot overflow.
+  assign partial_excess = {product_second[20], product_second, 8'd0} - {product_high[24], product_high, 4'd0};
+  assign ratio_flag     = best_not_positive
+                          || $signed(partial_excess) >= $signed({{5{product_low[24]}}, product_low});
   assign margin_flag = $signed(difference) < $signed({2'b00, product_margin});
 
   always_ff @(posedge clk_core) begin

@@ -12,9 +12,9 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "cvo_slice"
-lef = "build/cvo_slice/abstract/cvo_slice.lef"
+lef = "build/cvo_slice/cvo_slice.lef"
 gds = "build/cvo_slice/6_final.gds"
-lib = { slow = "build/cvo_slice/abstract/cvo_slice_slow.lib", fast = "build/cvo_slice/abstract/cvo_slice_fast.lib", typical = "build/cvo_slice/abstract/cvo_slice_typical.lib" }
+lib = { slow = "build/cvo_slice/cvo_slice_slow.lib", fast = "build/cvo_slice/cvo_slice_fast.lib", typical = "build/cvo_slice/cvo_slice_typical.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,165 @@
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports   $build_dir/reports
+
+read_db $build_dir/2_floorplan.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CELL GRID
+# Rails on M1 and M2 under every row pair, and M5 and M6 straps over the
+# whole outline, SRAMs included. Widths are taken from the layers' width
+# tables. The straps stand at a quarter and a half of the kit's 5.4 um pitch,
+# since the kit's pitch left the slice at 1% of drop against its 0.5% share.
+# The slice's supply pins are its M6 straps.
+if {$level eq "cvo_slice"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains CORE
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {$level eq "cvo_top"} {
+  source flow/rules.tcl
+
+  # M7 carries only minimum-width lines, on free tracks whose neighbours are
+  # free too, and the via landings between M8 and M6. A line pair repeats
+  # every 16 reserved-track periods, with VSS one period east of VDD.
+  set m7_period_um [expr {$rules(m7_period) * $rules(m7_pitch_dbu) / double($dbu)}]
+  set m7_width     [expr {$rules(m7_width_dbu) / double($dbu)}]
+  set core_x       [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set m7_offset    [expr {[m7_free_x $core_x] - $core_x - $m7_width / 2}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width \
+    -spacing [expr {$m7_period_um - $m7_width}] -pitch [expr {16 * $m7_period_um}] \
+    -offset $m7_offset
+
+  # Wide M8 and M9 straps, VDD and VSS 10 um apart, so that bumps on a 100 um
+  # grid per rail land on a strap of their own rail 50 um from the other.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
+
+  # pdngen's default via arrays break V6 and V8 spacing on ASAP7.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Over the slices the same M7 lines come from a grid of their own, which
+  # joins them to the slices' M6 pins. Slice origins lie on a multiple of
+  # five M7 pitches, so the offset from the slice edge keeps the lines on
+  # free tracks.
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells cvo_slice \
+    -grid_over_boundary -halo {0 0 0 0}
+  add_pdn_stripe -grid slices -layer M7 -width $m7_width \
+    -spacing [expr {$m7_period_um - $m7_width}] -pitch [expr {16 * $m7_period_um}] \
+    -offset [expr {[m7_free_x 0.0] - $m7_width / 2}]
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid slices -layers {M7 M8}
+}
+
+# SRAM GRID
+# The SRAMs' supply pins are M4 bars across the macro, met by the M5 straps.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+# The top has no supply pins, as the bumps feed it from above.
+foreach net {VDD VSS} {
+  if {$level eq "cvo_top"} {
+    check_power_grid -net $net -dont_require_terminals
+  } else {
+    check_power_grid -net $net
+  }
+}
+
+# BUMPS
+# A 16 um pad on a 100 um grid per rail, VSS 50 um east of VDD. Each pad is
+# modelled as source points every 2 um along the M9 strap beneath it. The
+# points are written as sign-off's power sources and as PDNSim's sources.
+if {$level eq "cvo_top"} {
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          dict lappend straps $net [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  set die        [$block getDieArea]
+  set die_w      [expr {[$die dx] / double($dbu)}]
+  set die_h      [expr {[$die dy] / double($dbu)}]
+  set pad        16.0
+  set bump_pitch 100.0
+  set step       2.0
+
+  proc nearest_strap {straps x} {
+    set best {}
+    foreach strap $straps {
+      if {$best eq {} || abs($strap - $x) < abs($best - $x)} {
+        set best $strap
+      }
+    }
+    return $best
+  }
+
+  set columns [expr {int(floor(($die_w - $pad - 50.0) / $bump_pitch)) + 1}]
+  set rows    [expr {int(floor(($die_h - $pad) / $bump_pitch)) + 1}]
+  set x0      [expr {($die_w - 50.0 - ($columns - 1) * $bump_pitch) / 2}]
+  set y0      [expr {($die_h - ($rows - 1) * $bump_pitch) / 2}]
+
+  set points {VDD {} VSS {}}
+  for {set column 0} {$column < $columns} {incr column} {
+    set vdd_x [expr {[nearest_strap [dict get $straps VDD] \
+      [expr {round(($x0 + $column * $bump_pitch) * $dbu)}]] / double($dbu)}]
+    set vss_x [expr {[nearest_strap [dict get $straps VSS] \
+      [expr {round(($vdd_x + 50.0) * $dbu)}]] / double($dbu)}]
+    if {abs($vss_x - $vdd_x - 50.0) > 0.5} {
+      error "no VSS strap 50 um east of the VDD strap at $vdd_x"
+    }
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$y0 + $row * $bump_pitch}]
+      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
+        dict lappend points VDD [list $vdd_x [expr {$y + $offset}]]
+        dict lappend points VSS [list $vss_x [expr {$y + $offset}]]
+      }
+    }
+  }
+
+  set toml [open $build_dir/power_sources.toml w]
+  puts $toml "# Keys for the \[power\] table of the top's sign-off configuration"
+  foreach net {VDD VSS} {
+    set entries {}
+    foreach point [dict get $points $net] {
+      lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+    }
+    puts $toml "sources.$net = \[\n  [join $entries ",\n  "],\n\]"
+    set voltage [expr {$net eq "VDD" ? $::env(SUPPLY_VOLTAGE) : 0}]
+    set vsrc [open $build_dir/power_sources_$net.vsrc w]
+    foreach point [dict get $points $net] {
+      puts $vsrc [format "%.3f,%.3f,0.1,%s" {*}$point $voltage]
+    }
+    close $vsrc
+  }
+  close $toml
+  puts [format "bumps: %d x %d per rail, %d source points per rail, in %s" \
+    $columns $rows [llength [dict get $points VDD]] $build_dir/power_sources.toml]
+}
+
+write_db $build_dir/3_pdn.odb

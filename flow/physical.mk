@@ -1,0 +1,193 @@
+# PHYSICAL STAGES
+# The top reads the abstract and timing views of the slice built with the same
+# DOT_CHANNELS.
+SLICE_BUILD_DIR := build/cvo_slice$(if $(DOT_CHANNELS),_dot$(DOT_CHANNELS))
+LIMITS_FILE      = signoff/$(LEVEL).limits.toml
+
+# FLOORPLAN
+# The slice is sized for 52% on the routed slice (cells, taps and macros over
+# the core). Cell area grows from the scan netlist by the tree, hold buffers
+# and repair. The keep-out is in um, the x value on the SRAMs' pin edge.
+SLICE_UTILIZATION     := 52
+UTILIZATION_TOLERANCE := 5
+CELL_AREA_GROWTH      := 1.2
+MACRO_HALO_X          := 3.0
+MACRO_HALO_Y          := 1.08
+TAP_CELL              := TAPCELL_ASAP7_75t_R
+SCAN_SWAP_TCL         := flow/scan_swap.tcl
+MIN_ROUTING_LAYER     := M2
+MAX_ROUTING_LAYER      = $(if $(filter cvo_top,$(LEVEL)),M7,M6)
+
+# PLACEMENT
+# The top's trial clock trunk uses SLVT repeaters, which gave the shortest
+# insertion at this spacing.
+PLACE_DENSITY     := 0.60
+TRUNK_BUFFER      := BUFx12f_ASAP7_75t_SL
+TRUNK_REPEATER_UM := 130
+SUPPLY_VOLTAGE    := 0.7
+SDC_FILE           = constraints/$(LEVEL).func.sdc
+IMAGE_WIDTH        = $(if $(filter cvo_top,$(LEVEL)),3400,1600)
+
+# ABSTRACT
+# Views come from the placed slice until the routed one exists.
+ABSTRACT_SOURCE := 4_place
+VIEW_CORNERS    := slow typical fast
+
+PHYSICAL_ENV = LEVEL='$(LEVEL)' \
+               BUILD_DIR='$(BUILD_DIR)' \
+               SLICE_DIR='$(SLICE_BUILD_DIR)' \
+               PLATFORM_DIR='$(PLATFORM_DIR)' \
+               TECH_LEF='$(TECH_LEF)' \
+               CELL_LEFS='$(CELL_LEFS)' \
+               SRAM_MASTER='$(SRAM_MASTER)' \
+               SRAM_LEF='$(SRAM_LEF)' \
+               SRAM_LIB='$(SRAM_LIB)' \
+               SET_RC_TCL='$(SET_RC_TCL)' \
+               SLOW_LIBS='$(SLOW_LIBS)' \
+               TYPICAL_LIBS='$(TYPICAL_LIBS)' \
+               FAST_LIBS='$(FAST_LIBS)' \
+               DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+               SCAN_SWAP_TCL='$(SCAN_SWAP_TCL)' \
+               SCAN_PLAIN_FLOP='$(SCAN_PLAIN_FLOP)' \
+               SCAN_FLOP='$(SCAN_FLOP)' \
+               SCAN_ENABLE='$(SCAN_ENABLE)' \
+               SLICE_UTILIZATION='$(SLICE_UTILIZATION)' \
+               UTILIZATION_TOLERANCE='$(UTILIZATION_TOLERANCE)' \
+               CELL_AREA_GROWTH='$(CELL_AREA_GROWTH)' \
+               MACRO_HALO_X='$(MACRO_HALO_X)' \
+               MACRO_HALO_Y='$(MACRO_HALO_Y)' \
+               TAP_CELL='$(TAP_CELL)' \
+               MIN_ROUTING_LAYER='$(MIN_ROUTING_LAYER)' \
+               MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' \
+               PLACE_DENSITY='$(PLACE_DENSITY)' \
+               TRUNK_BUFFER='$(TRUNK_BUFFER)' \
+               TRUNK_REPEATER_UM='$(TRUNK_REPEATER_UM)' \
+               SUPPLY_VOLTAGE='$(SUPPLY_VOLTAGE)' \
+               SDC_FILE='$(SDC_FILE)' \
+               LIMITS_FILE='$(LIMITS_FILE)' \
+               IMAGE_WIDTH='$(IMAGE_WIDTH)' \
+               ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
+
+# A failed stage shows the end of its log.
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "openroad $(1): $(BUILD_NAME)"
+	@$(PHYSICAL_ENV) $(3) $(OPENROAD) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+# SLICE VIEWS FOR THE TOP
+ifeq ($(LEVEL),cvo_top)
+SLICE_VIEWS := $(SLICE_BUILD_DIR)/cvo_slice.lef $(SLICE_BUILD_DIR)/cvo_slice_slow.lib
+
+# One grouped target, so the slice is brought up to date once a run.
+$(SLICE_VIEWS) &: FORCE
+	$(MAKE) abstract LEVEL=cvo_slice DOT_CHANNELS=$(DOT_CHANNELS)
+endif
+
+# FLOORPLAN
+FLOORPLAN_INPUTS = $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/rules.tcl \
+                   $(wildcard $(SCAN_SWAP_TCL)) $(filter %.lef,$(SLICE_VIEWS))
+FLOORPLAN_SETTINGS = util=$(SLICE_UTILIZATION) growth=$(CELL_AREA_GROWTH) \
+                     halo=$(MACRO_HALO_X),$(MACRO_HALO_Y) tap=$(TAP_CELL) \
+                     layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+                     scan=$(SCAN_PLAIN_FLOP),$(SCAN_FLOP),$(SCAN_ENABLE) openroad=$(shell openroad -version)
+
+$(BUILD_DIR)/2_floorplan.md5: $(FLOORPLAN_INPUTS) FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.md5
+	$(call run_stage,2_floorplan,flow/floorplan.tcl)
+	@cat $(REPORT_DIR)/floorplan_size.txt
+
+.PHONY: floorplan
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# POWER GRID
+PDN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/rules.tcl
+
+$(BUILD_DIR)/3_pdn.md5: $(PDN_INPUTS) FORCE
+	$(call write_stamp,$(PDN_INPUTS),supply=$(SUPPLY_VOLTAGE))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.md5
+	$(call run_stage,3_pdn,flow/pdn.tcl)
+
+.PHONY: pdn
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+# PLACEMENT
+PLACE_INPUTS = $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/rules.tcl $(SDC_FILE) \
+               $(filter %.lib,$(SLICE_VIEWS))
+PLACE_SETTINGS = density=$(PLACE_DENSITY) trunk=$(TRUNK_BUFFER),$(TRUNK_REPEATER_UM) dont_use=$(DONT_USE_CELLS) supply=$(SUPPLY_VOLTAGE)
+
+$(BUILD_DIR)/4_place.md5: $(PLACE_INPUTS) FORCE
+	$(call write_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.md5
+	$(call run_stage,4_place,flow/place.tcl)
+	$(call run_stage,4_place_picture,scripts/layout_picture.tcl,\
+	  DESIGN_FILE=$@ IMAGE_FILE=$(REPORT_DIR)/4_place.png)
+	@cat $(REPORT_DIR)/place_summary.txt
+
+.PHONY: place
+place: $(BUILD_DIR)/4_place.odb
+
+# ABSTRACT
+# The LEF and each corner's timing view come from sessions of their own.
+ABSTRACT_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SDC_FILE)
+
+$(BUILD_DIR)/abstract.md5: $(ABSTRACT_INPUTS) FORCE
+	$(call write_stamp,$(ABSTRACT_INPUTS),source=$(ABSTRACT_SOURCE))
+
+$(BUILD_DIR)/cvo_slice.lef: $(BUILD_DIR)/abstract.md5
+	$(call run_stage,5_abstract_lef,flow/abstract.tcl,VIEW_CORNER=lef)
+
+$(BUILD_DIR)/cvo_slice_%.lib: $(BUILD_DIR)/abstract.md5
+	$(call run_stage,5_abstract_$*,flow/abstract.tcl,VIEW_CORNER=$*)
+
+.PHONY: abstract
+abstract: $(BUILD_DIR)/cvo_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/cvo_slice_$(corner).lib)
+
+# CHECKS
+CHECK_ENV = $(PHYSICAL_ENV) DESIGN_FILE=$(BUILD_DIR)/4_place.odb
+
+.PHONY: compliance
+compliance: $(BUILD_DIR)/4_place.odb
+	@$(CHECK_ENV) $(OPENROAD) scripts/compliance.tcl 2>&1 | grep -v '^OpenROAD\|^Features\|license' ; exit $${PIPESTATUS[0]}
+
+.PHONY: check_floorplan
+check_floorplan:
+	@$(MAKE) --no-print-directory $(SLICE_BUILD_DIR)/4_place.odb LEVEL=cvo_slice DOT_CHANNELS=$(DOT_CHANNELS)
+	@$(PHYSICAL_ENV) LEVEL=cvo_slice MAX_ROUTING_LAYER=M6 LIMITS_FILE=signoff/cvo_slice.limits.toml \
+	  DESIGN_FILE=$(SLICE_BUILD_DIR)/4_place.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^OpenROAD\|^Features\|license' ; exit $${PIPESTATUS[0]}
+
+# FAULTS
+# Each fault script spoils a copy of the placed slice, and its check must
+# then fail with exit status 1 and name the fault in its summary.
+FAULT_DIR := $(SLICE_BUILD_DIR)/faults
+FAULTS    := $(basename $(notdir $(wildcard tests/faults/*.tcl)))
+
+.PHONY: faults
+faults:
+	@$(MAKE) --no-print-directory $(SLICE_BUILD_DIR)/4_place.odb LEVEL=cvo_slice DOT_CHANNELS=$(DOT_CHANNELS)
+	@mkdir -p $(FAULT_DIR)
+	@test -n "$(FAULTS)" || { echo "faults: no fault scripts in tests/faults"; exit 1; }
+	@for fault in $(FAULTS); do \
+	  read -r check expect < tests/faults/$$fault.expect || exit 1; \
+	  $(PHYSICAL_ENV) LEVEL=cvo_slice MAX_ROUTING_LAYER=M6 LIMITS_FILE=signoff/cvo_slice.limits.toml \
+	    DESIGN_FILE=$(SLICE_BUILD_DIR)/4_place.odb FAULT_FILE=$(FAULT_DIR)/$$fault.odb \
+	    $(OPENROAD) tests/faults/$$fault.tcl > $(FAULT_DIR)/$$fault.make.log 2>&1 \
+	    || { echo "fault $$fault: could not be made"; tail -5 $(FAULT_DIR)/$$fault.make.log; exit 1; }; \
+	  $(PHYSICAL_ENV) LEVEL=cvo_slice MAX_ROUTING_LAYER=M6 LIMITS_FILE=signoff/cvo_slice.limits.toml \
+	    DESIGN_FILE=$(FAULT_DIR)/$$fault.odb \
+	    $(OPENROAD) scripts/$$check.tcl > $(FAULT_DIR)/$$fault.check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "fault $$fault: $$check exited $$status, expected 1"; exit 1; \
+	  fi; \
+	  if ! grep -Eq "$$expect" $(FAULT_DIR)/$$fault.check.log; then \
+	    echo "fault $$fault: $$check failed without '$$expect'"; exit 1; \
+	  fi; \
+	  echo "fault $$fault: $$check failed as expected: $$(grep -E "$$expect" $(FAULT_DIR)/$$fault.check.log | head -1 | sed 's/^ *//')"; \
+	done

@@ -1,0 +1,175 @@
+set design $::env(DESIGN_FILE)
+if {![file exists $design]} {
+  puts "check_floorplan: no database $design"
+  exit 2
+}
+read_db $design
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set misses 0
+
+proc result {name ok detail} {
+  global misses
+  if {$ok} {
+    puts [format "  pass  %-22s %s" $name $detail]
+  } else {
+    puts [format "  FAIL  %-22s %s" $name $detail]
+    incr misses
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [format %.3f [expr {$value / double($dbu)}]]
+}
+
+puts "floorplan check of $design"
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
+# UTILIZATION
+# Cells, taps and macros over the core, held to the planned figure.
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+}
+set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+set target $::env(SLICE_UTILIZATION)
+set tolerance $::env(UTILIZATION_TOLERANCE)
+result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+  [format "%.1f %% against %s +/- %s %%" $utilization $target $tolerance]
+
+# SRAMS
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    lappend srams $inst
+  }
+}
+result "SRAM count" [expr {[llength $srams] == 8}] "[llength $srams] of 8"
+
+# West column mirrored, east column as drawn, so the pins face the channel.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set wrong {}
+foreach inst $srams {
+  set box [$inst getBBox]
+  set west [expr {[$box xMax] <= $middle}]
+  set orient [$inst getOrient]
+  if {($west && $orient ne "MY") || (!$west && $orient ne "R0")} {
+    lappend wrong "[$inst getName] $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend wrong "[$inst getName] [$inst getPlacementStatus]"
+  }
+}
+result "SRAM orientation" [expr {[llength $wrong] == 0}] [join [concat MY/R0 $wrong] ", "]
+
+# No cell within the keep-out around an SRAM.
+set halo_x [expr {round($::env(MACRO_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_HALO_Y) * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach sram $srams {
+    set keep [$sram getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+        [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+result "SRAM keep-out" [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within $::env(MACRO_HALO_X) x $::env(MACRO_HALO_Y) um [lrange $intruders 0 4]"
+
+# PINS
+# Signal ports on the north edge, facing the top's central channel.
+set off_edge {}
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_layers [[$box getTechLayer] getName]
+      if {[$box yMax] != [$die yMax]} {
+        lappend off_edge [$bterm getName]
+      }
+    }
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend off_edge "[$bterm getName] (no pin)"
+  }
+}
+result "pin side" [expr {[llength $off_edge] == 0}] \
+  "[llength $off_edge] ports off the north edge [lrange $off_edge 0 4]"
+
+# SCAN
+# Every flop is a scan flop.
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} {
+    incr scan_flops
+  } elseif {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+result "scan flops" [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
+  "$scan_flops scan flops, [llength $plain_flops] other flops [lrange $plain_flops 0 4]"
+
+# ROUTING LAYERS
+# The flow's setting, the database and the limits agree on the top layer.
+set limits [open $::env(LIMITS_FILE)]
+set limits_text [read $limits]
+close $limits
+regexp {\[routing\][^\[]*top_layer\s*=\s*"(\w+)"} $limits_text -> limit_layer
+regexp {\[routing\][^\[]*top_supply_layer\s*=\s*"(\w+)"} $limits_text -> limit_supply_layer
+set max_layer [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+set max_name  [expr {$max_layer eq "NULL" ? "none" : [$max_layer getName]}]
+result "top routing layer" \
+  [expr {[info exists limit_layer] && $max_name eq $::env(MAX_ROUTING_LAYER) && $max_name eq $limit_layer}] \
+  "database $max_name, setting $::env(MAX_ROUTING_LAYER), limit [expr {[info exists limit_layer] ? $limit_layer : "unread"}]"
+
+set limit_level [[$tech findLayer [expr {[info exists limit_layer] ? $limit_layer : "M1"}]] getRoutingLevel]
+set high_pins {}
+foreach layer [lsort -unique $pin_layers] {
+  if {[[$tech findLayer $layer] getRoutingLevel] > $limit_level} {
+    lappend high_pins $layer
+  }
+}
+result "signal pin layers" [expr {[llength $high_pins] == 0}] "[lsort -unique $pin_layers]"
+
+set supply_layers {}
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    lappend supply_layers "$net:none"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend supply_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result "supply pin layer" \
+  [expr {[info exists limit_supply_layer] && $supply_layers eq [list $limit_supply_layer]}] \
+  "$supply_layers against [expr {[info exists limit_supply_layer] ? $limit_supply_layer : "unread"}]"
+
+if {$misses > 0} {
+  puts "check_floorplan: $misses misses"
+  exit 1
+}
+puts "check_floorplan: all pass"
+exit 0
