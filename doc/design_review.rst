@@ -56,7 +56,7 @@ it. Bench runs are those of tb/README.rst.
      - On each slice and stream, a stripe starts only after the slice's previous
        stripe on that stream has ended. The rotation runs on across the change
        of stripe.
-     - Bench run ``orders`` (a slice's next stripe as early as the order
+     - Bench run ``feeder`` (a slice's next stripe as early as the order
        allows).
    * - R5
      - Frame 1 running far ahead deadlocks: frame-1 row 8 needs row 0's store,
@@ -65,7 +65,7 @@ it. Bench runs are those of tb/README.rst.
      - serious
      - Frame 1 leads by at most five rows on a slice, counted on across its
        stripes. No accepted beat waits on another slice's credit.
-     - Bench run ``orders`` (both limits of the order, random stalls).
+     - Bench run ``feeder`` (both limits of the order, random stalls).
    * - R6
      - With back-to-back pixels the next pixel writes bank entries 0 to 2 while
        the second-best search still reads them.
@@ -98,8 +98,8 @@ it. Bench runs are those of tb/README.rst.
      - Ready outputs fall before the logic enters reset, and credits start at
        zero until each slice returns them. The second review's case S2 changed
        how ready falls.
-     - Bench run ``resets`` (reset in mid-traffic with valid and ready high),
-       and the four-state reset simulation.
+     - Bench run ``resets`` (reset in mid-traffic with valid and ready high).
+       The four-state reset simulation is not written yet.
    * - R10
      - A missing ``last`` flag hangs the block, because the slice writes past the
        row and waits for a row that has passed.
@@ -148,7 +148,7 @@ it. Bench runs are those of tb/README.rst.
      - The address phase is captured by registers that the reset does not
        hold, and its data phase waits with ``ahb_hreadyout`` low until the
        register logic is out of reset.
-     - Bench run ``ahb_reset`` (HREADY driven by a second slave).
+     - Bench run ``ahb`` (HREADY driven by a second slave).
    * - S2
      - A ready output that falls with the asynchronous assertion of a reset can
        fall inside the setup window of the neighbour's registers, which then
