@@ -261,4 +261,12 @@ module cvo_slice #(
     end
   end
 
+  // LATENCY
+  // The summary leaves a fixed number of cycles after the edge on which the
+  // SRAM takes the last candidate's address (11 cycles, 10 at 32 channels).
+  localparam int SUMMARY_DELAY = DOT_CHANNELS == 16 ? 12 : 11;
+
+  assert property (@(posedge clk_core) disable iff (!reset_n || !$past(reset_n, SUMMARY_DELAY))
+    sum_valid == $past(u_window_seq.issue_valid && u_window_seq.issue_last && !u_window_seq.issue_half, SUMMARY_DELAY));
+
 endmodule
