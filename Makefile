@@ -157,6 +157,7 @@ ci_flow:
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) place LEVEL=cvo_slice
 	$(MAKE) check_floorplan
+	$(MAKE) compliance LEVEL=cvo_slice
 	$(MAKE) faults
 	$(MAKE) vt_share LEVEL=cvo_slice
 	$(SIGNOFF_CI) signoff/cvo_slice.toml --early build/cvo_slice/4_place.odb --out build/signoff/ci_slice_early

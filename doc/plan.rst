@@ -453,9 +453,9 @@ slices R0 and the top row MX, so every slice's bus, summary and clock pins face
 the central channel.
 
 The die follows from four slice columns, three 10.56 um channels, a 36.48 um
-west strip and a 30 um east strip, 816.24 um wide, and from two slice rows, a
+west strip and a 30 um east strip, 820.08 um wide, and from two slice rows, a
 20.25 um central channel and about 5 um at each edge, 422.28 um high. That is
-1.93 to 1, wider than the 1.8 to 1 the requirements ask for, because the
+1.94 to 1, wider than the 1.8 to 1 the requirements ask for, because the
 measured slice is 180 um wide against the 162 um of the first plan. Turning the
 SRAM columns to make the slice narrower and taller is the change that would
 restore the ratio, and is open.

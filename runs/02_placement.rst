@@ -42,32 +42,49 @@ Top
 .. code-block:: text
 
    top sizing
-     slice                 179.52 x 195.75 um
-     die                   816.24 x 422.28 um (1.93 to 1)
+     slice                 180.48 x 195.75 um
+     die                   820.08 x 422.28 um (1.94 to 1)
    cvo_top after placement
-     worst setup slack (slow)      0.1 ps
-     total negative slack          0.0 ps
-     VDD drop at macro nodes     17.31 mV (2.47 %)
-     VSS drop at macro nodes     17.68 mV (2.53 %)
+     worst setup slack (slow)    -19.4 ps
+     total negative slack       -891.4 ps
+     VDD drop at cells            9.67 mV (1.38 %)
+     VDD drop at macro nodes     17.68 mV (2.53 %)
+     VSS drop at macro nodes     18.13 mV (2.59 %)
 
-The worst path is a commit crossing (``commit_ratio`` to the decision's
-``ratio``), bounded by its 1.0 ns maximum delay. The die came out wider than
-the plan's 744 um, because the measured slice is 180 um wide against 162, and
-its ratio is 1.93 to 1 against about 1.8.
+An earlier placement of the top, before the last RTL changes of the top's
+units, read +0.1 ps. The worst path now runs from the read pointer of a feature
+input buffer through its read multiplexer into the west-strip bus register
+(``u_distributor.u_buffer1.read_pointer`` to ``u_distributor.west_data``), a
+256-bit multiplexer whose select fans out across the whole bus. The fix belongs
+in the RTL: a one-hot read select registered beside each half of the buffer.
+The die came out wider than the plan's 744 um, because the measured slice is
+180 um wide against 162, and its ratio is 1.94 to 1 against about 1.8.
 
 The trial ``clk_core`` trunk, BUFx12f repeaters every 130 um from the
-south-west corner, reached the slice pins at 865 to 891 ps:
+south-west corner, reaches the four column buffers at 359 ps and the slice pins
+at 887 ps:
 
 .. code-block:: text
 
-   insertion 890.8 ps against 400 ps, skew 26.0 ps against 60 ps
+   slice clock pin load 541.6 fF
+   insertion 887.2 ps against 400 ps, skew 13.0 ps against 60 ps
+
+The last stage costs about 520 ps because the slice's timing view comes from the
+placed slice, before its clock tree, so its clock pin carries the load of every
+flop (0.54 pF). With views from a slice that has its tree, the last stage drives
+four quadrant buffers instead, and we estimate about 400 ps in all, which is at
+the edge of the budget and not measured.
+
+Top drop is worst at the slices' supply nodes, where the analysis feeds each
+slice's whole current into one node. The drop at the top's own cells is 1.45%.
 
 Open after this run
 -------------------
 
-- Trunk insertion is more than twice its 400 ps budget. The trunk was built
-  with placement wire estimates and no non-default rule, so the first fix is a
-  wide M6 and M7 trunk with fewer, larger repeaters and a route of its own.
-- Top IR drop reads 2.53% on VSS at the slice supply nodes against 2.5%. The
-  slices' power at this stage comes from placement estimates.
+- Trunk insertion is more than twice its 400 ps budget, mostly because the
+  slice views have no clock tree yet. The next top run takes views from the
+  slice after its tree.
+- Top IR drop reads 2.59% on VSS at the slice supply nodes against 2.5%. The
+  slices' power at this stage comes from the SS corner with default activity.
+- Top setup misses by 19.4 ps in the distributor's input buffers.
 - No hold analysis, no clock tree and no routing yet.

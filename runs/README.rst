@@ -57,12 +57,12 @@ is an estimate until extraction. The pictures in runs/images are written by
    * - 02_placement
      - ``cvo_top``
      - placement, trial trunk
-     - +0.1
-     - 0
+     - -19.4
+     - -891
      - not run
      - not routed
      - not run
-     - 3,089 cells, 339,338 core
+     - 3,056 cells, 340,940 core
    * - 03_function
      - both
      - RTL sign-off checks
