@@ -361,14 +361,18 @@ reset values in the table above, so software commits again after a core reset.
 A fabric reset during a commit leaves the held set as it is. The core either has
 taken the whole set or takes none of it, and the fabric side waits for the core's
 side of the handshake to close before it accepts a new commit, so
-``COMMIT_BUSY`` can read high for a few cycles after the fabric reset.
+``COMMIT_BUSY`` can read high for a few cycles after the fabric reset. A fabric
+reset while the core holds a changed size for the frame boundary is the
+exception: ``COMMIT_BUSY`` then reads 0, the core still applies that size at the
+boundary, and a commit written meanwhile is taken after it.
 
 Snapshot
 ~~~~~~~~
 
 Writing ``CTRL.SNAPSHOT`` asks the core to copy its counters and status into a
 held set. ``STATUS.SNAPSHOT_BUSY`` is high until the fabric side has copied the
-set into ``SNAP_RESULTS``, ``SNAP_OCCLUDED``, ``SNAP_STATUS`` and ``SNAP_SIZE``.
+set into ``SNAP_RESULTS``, ``SNAP_OCCLUDED``, ``SNAP_STATUS`` and ``SNAP_SIZE``
+and the handshake has closed, a few cycles after the copy.
 All four come from one ``clk_core`` cycle. A snapshot open during a core reset
 completes after the reset with the counters at their reset values. A fabric reset
 clears the ``SNAP_`` registers.

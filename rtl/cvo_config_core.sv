@@ -19,13 +19,15 @@ module cvo_config_core (
   output logic [10:0] snapshot_height,
 
   input  logic        frame_boundary,
+  input  logic        size_ready,            // the frame tracker has derived the stripe count
   input  logic        thresholds_settled,
   input  logic        result_taken,
   input  logic        result_occluded,
   input  logic [7:0]  slice_error,
 
   output logic [10:0] width,
-  output logic [10:0] height
+  output logic [10:0] height,
+  output logic        size_load
 );
 
   // Cycles from a load of the thresholds or the size until every user holds the new value
@@ -82,7 +84,7 @@ module cvo_config_core (
   assign commit_take     = commit_state == COMMIT_IDLE && commit_sync && commit_armed;
   assign size_apply      = size_pending && frame_boundary;
   assign commit_complete = commit_state == COMMIT_APPLY && !size_check && !size_pending
-                           && settle_count == 3'd0 && settled;
+                           && settle_count == 3'd0 && settled && size_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -90,12 +92,14 @@ module cvo_config_core (
       commit_armed       <= 1'b1;
       commit_acknowledge <= 1'b0;
       threshold_load     <= 1'b0;
+      size_load          <= 1'b0;
       size_check         <= 1'b0;
       size_pending       <= 1'b0;
       settle_count       <= 3'd0;
       settled            <= 1'b1;
     end else begin
       threshold_load <= commit_take;
+      size_load      <= size_apply;
       settled        <= thresholds_settled;
 
       if (!commit_sync)

@@ -12,13 +12,16 @@ module cvo_frame_tracker
 
   input  logic [10:0] width,
   input  logic [10:0] height,
+  input  logic        size_load,       // width and height have just changed
+  output logic        size_ready,
   input  logic        result_taken,
 
   output logic        frame_boundary
 );
 
-  logic [5:0]       stripes;             // ceil(WIDTH / 58)
-  logic [15:0]      rows_per_frame;      // stripes * HEIGHT, per stream
+  logic [5:0]       stripes;             // ceil(WIDTH / 58), found after a size load
+  logic [10:0]      stripes_end;         // 58 * stripes
+  logic             stripes_found;
   logic [10:0]      stripe_offset;
   logic signed [11:0] remaining;
   logic [6:0]       row_limit;
@@ -29,24 +32,31 @@ module cvo_frame_tracker
   logic [6:0]       count_expected;
 
   logic [1:0][7:0][6:0] row_beats;       // beats of the open stripe row, per stream and slice
-  logic [1:0][15:0] rows_done;           // completed stripe rows of the current frame
+  logic [1:0][10:0] rows_in_unit;        // completed stripe rows of the current frame, counted
+  logic [1:0][5:0]  units;               // in units of HEIGHT rows
   logic [1:0]       row_closed;
   logic [6:0]       outstanding;         // frame-0 beats not yet answered at res_
   logic             open_rows;
 
   // STRIPES PER FRAME
-  // Found by comparison against the stripe edges, so no divider is needed.
-  function automatic logic [5:0] stripe_count(input logic [10:0] frame_width);
-    stripe_count = 6'd1;
-    for (int i = 1; i < 32; i++)
-      if (frame_width > 11'(i * STRIPE_COLS))
-        stripe_count = 6'(i + 1);
-  endfunction
-
+  // Stepped through the stripe edges after each size load, up to 32 cycles, so no divider is
+  // needed. The count is used only when a frame's rows are complete, long after that.
   always_ff @(posedge clk_core) begin
-    stripes        <= stripe_count(width);
-    rows_per_frame <= 16'(stripes) * 16'(height);
+    if (!rst_n || size_load) begin
+      stripes       <= 6'd1;
+      stripes_end   <= 11'(STRIPE_COLS);
+      stripes_found <= 1'b0;
+    end else if (!stripes_found) begin
+      if (stripes_end >= width) begin
+        stripes_found <= 1'b1;
+      end else begin
+        stripes     <= stripes + 6'd1;
+        stripes_end <= stripes_end + 11'(STRIPE_COLS);
+      end
+    end
   end
+
+  assign size_ready = stripes_found;
 
   // BEATS PER STRIPE ROW
   // Frame 0 holds columns 58s to 58s+57, frame 1 three more on each side, both cut at the frame edge.
@@ -92,16 +102,25 @@ module cvo_frame_tracker
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      row_beats <= '0;
-      rows_done <= '0;
+      row_beats    <= '0;
+      rows_in_unit <= '0;
+      units        <= '0;
     end else begin
       for (int k = 0; k < 8; k++)
         if (count_valid[k])
           row_beats[count_frame][k] <= (row_beats[count_frame][k] + 7'd1 == count_expected)
                                        ? 7'd0 : row_beats[count_frame][k] + 7'd1;
-      for (int f = 0; f < 2; f++)
-        if (row_closed[f])
-          rows_done[f] <= (rows_done[f] + 16'd1 == rows_per_frame) ? 16'd0 : rows_done[f] + 16'd1;
+      // A frame holds stripes * HEIGHT rows on each stream.
+      for (int f = 0; f < 2; f++) begin
+        if (row_closed[f]) begin
+          if (rows_in_unit[f] + 11'd1 == height) begin
+            rows_in_unit[f] <= 11'd0;
+            units[f]        <= (units[f] + 6'd1 == stripes) ? 6'd0 : units[f] + 6'd1;
+          end else begin
+            rows_in_unit[f] <= rows_in_unit[f] + 11'd1;
+          end
+        end
+      end
     end
   end
 
@@ -122,7 +141,7 @@ module cvo_frame_tracker
     if (!rst_n)
       frame_boundary <= 1'b0;
     else
-      frame_boundary <= rows_done == '0 && !open_rows && outstanding == 7'd0
+      frame_boundary <= rows_in_unit == '0 && units == '0 && !open_rows && outstanding == 7'd0
                         && count_valid == 8'd0 && beat_valid == 8'd0 && !beats_waiting;
   end
 

@@ -94,6 +94,8 @@ module cvo_top
   logic [4:0]       issue_stripe;
   logic             beats_waiting;
   logic             frame_boundary;
+  logic             size_load;
+  logic             size_ready;
 
   // RESULT PATH
   logic             merged_valid;
@@ -199,6 +201,8 @@ module cvo_top
     .beats_waiting (beats_waiting),
     .width         (width),
     .height        (height),
+    .size_load     (size_load),
+    .size_ready    (size_ready),
     .result_taken  (result_taken),
     .frame_boundary(frame_boundary)
   );
@@ -554,12 +558,14 @@ module cvo_top
     .snapshot_width      (snapshot_width),
     .snapshot_height     (snapshot_height),
     .frame_boundary      (frame_boundary),
+    .size_ready          (size_ready),
     .thresholds_settled  (thresholds_settled),
     .result_taken        (result_taken),
     .result_occluded     (result_occluded),
     .slice_error         (slice_error),
     .width               (width),
-    .height              (height)
+    .height              (height),
+    .size_load           (size_load)
   );
 
   cvo_ahb_regs u_ahb_regs (

@@ -56,3 +56,34 @@ A bench at the slice's own ports would, and is not written yet.
 
 The bench was run with the RTL at 32 channels too, before the size was set, and
 passed there with 157.8 Mpixel/s.
+
+Rerun with the last changes of the top's units (the stripe count found in steps
+after a size load, the split ratio product, the output queue's pointer
+compare):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``cvo_top``
+     - 10 of 10 runs
+     - 99.8%
+     - 99.2%
+     - 30 of 30
+     - 20 of 20
+   * - ``cvo_slice``
+     - 10 of 10 runs
+     - 100%
+     - 98.7%
+     - 29 of 30
+     - 20 of 20
+
+The branches not reached are the test-mode arm of the reset synchronizer, which
+functional runs never take, a branch of the second-best unit's last stage, and
+one case item of the core-side configuration. None is excluded. The slice's
+survivor is the one above.
