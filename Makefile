@@ -164,3 +164,13 @@ ci_flow:
 	$(MAKE) abstract LEVEL=cvo_slice
 	$(MAKE) synth LEVEL=cvo_top
 	$(SIGNOFF_CI) signoff/cvo_top.toml --early build/cvo_top/1_synth.v --out build/signoff/ci_top_early
+
+# PICTURES
+# The layout pictures committed with the README and the run records
+.PHONY: pictures
+pictures:
+	DESIGN_FILE=build/cvo_top/4_place.odb IMAGE_FILE=doc/images/cvo_top_place.png IMAGE_WIDTH=900 \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	cp doc/images/cvo_top_place.png runs/images/cvo_top_place.png
+	DESIGN_FILE=build/cvo_slice/4_place.odb IMAGE_FILE=runs/images/cvo_slice_place.png IMAGE_WIDTH=500 \
+	  $(OPENROAD) scripts/layout_picture.tcl

@@ -45,29 +45,30 @@ Top
      slice                 180.48 x 195.75 um
      die                   820.08 x 422.28 um (1.94 to 1)
    cvo_top after placement
-     worst setup slack (slow)    -19.4 ps
-     total negative slack       -891.4 ps
+     worst setup slack (slow)     33.0 ps
+     total negative slack          0.0 ps
      VDD drop at cells            9.67 mV (1.38 %)
      VDD drop at macro nodes     17.68 mV (2.53 %)
-     VSS drop at macro nodes     18.13 mV (2.59 %)
+     VSS drop at macro nodes     18.10 mV (2.59 %)
 
-An earlier placement of the top, before the last RTL changes of the top's
-units, read +0.1 ps. The worst path now runs from the read pointer of a feature
-input buffer through its read multiplexer into the west-strip bus register
-(``u_distributor.u_buffer1.read_pointer`` to ``u_distributor.west_data``), a
-256-bit multiplexer whose select fans out across the whole bus. The fix belongs
-in the RTL: a one-hot read select registered beside each half of the buffer.
-The die came out wider than the plan's 744 um, because the measured slice is
-180 um wide against 162, and its ratio is 1.94 to 1 against about 1.8.
+Two earlier placements of the top read +0.1 ps and then -19.4 ps. The miss was
+in the distributor's input buffers, from the read pointer through the 256-bit
+read multiplexer into the west-strip bus register. After the last timing
+changes of the top's units (the output queue's pointer compare, the split ratio
+product and the stepped stripe count) the same floorplan placed with positive
+slack. We did not isolate which change mattered for that path. The worst path is now a commit crossing (``commit_ratio`` to
+the decision's ``ratio``), bounded by its 1.0 ns maximum delay. The die came
+out wider than the plan's 744 um, because the measured slice is 180 um wide
+against 162, and its ratio is 1.94 to 1 against about 1.8.
 
 The trial ``clk_core`` trunk, BUFx12f repeaters every 130 um from the
 south-west corner, reaches the four column buffers at 359 ps and the slice pins
-at 887 ps:
+at 888 ps:
 
 .. code-block:: text
 
    slice clock pin load 541.6 fF
-   insertion 887.2 ps against 400 ps, skew 13.0 ps against 60 ps
+   insertion 887.5 ps against 400 ps, skew 13.0 ps against 60 ps
 
 The last stage costs about 520 ps because the slice's timing view comes from the
 placed slice, before its clock tree, so its clock pin carries the load of every
@@ -86,5 +87,4 @@ Open after this run
   slice after its tree.
 - Top IR drop reads 2.59% on VSS at the slice supply nodes against 2.5%. The
   slices' power at this stage comes from the SS corner with default activity.
-- Top setup misses by 19.4 ps in the distributor's input buffers.
 - No hold analysis, no clock tree and no routing yet.

@@ -4,7 +4,7 @@ Runs
 One row per run that decided something. Slack is at the SS corner in the
 functional mode, from placement parasitics where the stage is placement, so it
 is an estimate until extraction. The pictures in runs/images are written by
-``scripts/layout_picture.tcl`` from the placed databases.
+``scripts/layout_picture.tcl`` from the placed databases, with ``make pictures``.
 
 .. list-table::
    :header-rows: 1
@@ -57,12 +57,12 @@ is an estimate until extraction. The pictures in runs/images are written by
    * - 02_placement
      - ``cvo_top``
      - placement, trial trunk
-     - -19.4
-     - -891
+     - +33.0
+     - 0
      - not run
      - not routed
      - not run
-     - 3,056 cells, 340,940 core
+     - 2,998 cells, 340,940 core
    * - 03_function
      - both
      - RTL sign-off checks
