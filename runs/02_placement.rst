@@ -88,3 +88,7 @@ Open after this run
 - Top IR drop reads 2.59% on VSS at the slice supply nodes against 2.5%. The
   slices' power at this stage comes from the SS corner with default activity.
 - No hold analysis, no clock tree and no routing yet.
+
+The slice netlist placed here counts 30,343 cells against 29,774 at the first
+synthesis, after the second-best unit's position decode was rewritten (see
+runs/03_function.rst). Placement adds taps and buffers, for 34,529 instances.
