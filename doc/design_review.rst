@@ -6,7 +6,7 @@ requirements and the plan, each working concrete cases through it. A second
 reading of the plan found three more cases on resets and the frame size. Every
 finding below held for the plan it was raised against, and the plan now carries
 the fix. The last column names the bench run, assertion or flow run that covers
-it. Bench runs are those of tb/README.rst.
+it. Bench runs are those of the testbench's test plan, section "Runs".
 
 .. list-table::
    :header-rows: 1

@@ -5,7 +5,7 @@ MENDIP-CVO takes two streams of feature beats, frame 0 and frame 1, and returns 
 32-bit result for every frame-0 pixel. Software sets the frame size and the two
 occlusion thresholds over AHB-Lite and reads status back the same way. This note
 gives everything that is visible at the block's ports. The function itself, the
-arithmetic and the pixel schedule are in the plan (doc/plan.rst, sections
+arithmetic and the pixel schedule are in the plan (MENDIP-CVO plan, sections
 "Function" and "Pixel schedule").
 
 Clocks and resets

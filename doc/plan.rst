@@ -10,7 +10,7 @@ hardened slices (``cvo_slice``) and a top (``cvo_top``), with ``clk_core`` at
 1.0 GHz and the register port on ``clk_fabric`` at 500 MHz.
 
 This plan is the specification of the function, the schedule and the physical
-design. What is seen at the ports and registers is in doc/interface.rst. The
+design. What is seen at the ports and registers is in the interface note (MENDIP-CVO interface). The
 reference model in ``model/cvo_model.py`` is bit-exact with both.
 
 Function
@@ -47,7 +47,7 @@ and dx inner.
   unsigned 20 bits and the difference 22 bits signed.
 - ``OCCLUDED`` is set when either flag is.
 
-The result word is given in doc/interface.rst.
+The result word is given in the interface note, section "Results".
 
 Throughput and the size parameter
 ---------------------------------
@@ -85,7 +85,7 @@ A frame-1 stripe row carries three extra columns on each side where the frame ha
 them (64 beats inside the frame). The feeder delays frame 0 by three rows, so the
 7x7 window of each frame-0 row is in the slice when its beats arrive, and hands
 consecutive stripes, counted on across frames, to consecutive slices. The order
-that the block relies on is listed in doc/interface.rst.
+that the block relies on is listed in the interface note, section "Feature streams".
 
 Why the feeder's rules are as they are:
 
@@ -341,7 +341,7 @@ set only while neither its request nor the synchronized acknowledge is high, so
 the set is stable whenever the core can sample it, and a fabric reset clears the
 request but not the held set. The core side takes the set on the rising edge of
 the synchronized request, applies ``RATIO`` and ``MARGIN`` at once, and keeps a
-changed size pending until the frame boundary defined in doc/interface.rst. It
+changed size pending until the frame boundary defined in the interface note, section "Commit". It
 raises the acknowledge when every field has taken effect, and drops it when the
 request falls. A core reset clears the acknowledge and the pending state, and a
 request still high after the reset is taken again.
@@ -378,7 +378,7 @@ for at least one cycle with margin.
 Minimum length of ``rst_fabric_n``: two synchronizer cycles, one for
 ``ahb_hreadyout`` and one for the register logic, four cycles, doubled to 8.
 
-A core reset alone drops all pixel traffic, as in doc/interface.rst, and leaves
+A core reset alone drops all pixel traffic, as in the interface note, section "Resets in detail", and leaves
 the fabric side running. The commit and snapshot handshakes recover from a reset
 of either side, because each side waits for the other's signal to fall before it
 starts again.
@@ -415,7 +415,7 @@ Sizing
 ------
 
 Both settings of ``DOT_CHANNELS`` were synthesized at the first synthesis
-(runs/01_first_synthesis.rst):
+(run record "First synthesis and the size parameter"):
 
 .. list-table::
    :header-rows: 1

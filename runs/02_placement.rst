@@ -90,5 +90,5 @@ Open after this run
 - No hold analysis, no clock tree and no routing yet.
 
 The slice netlist placed here counts 30,343 cells against 29,774 at the first
-synthesis, after the second-best unit's position decode was rewritten (see
-runs/03_function.rst). Placement adds taps and buffers, for 34,529 instances.
+synthesis, after the second-best unit's position decode was rewritten (see the run record
+"RTL sign-off checks"). Placement adds taps and buffers, for 34,529 instances.
