@@ -295,6 +295,11 @@ between the slice edge and the channel registers.
      - 1
      - Test mode. With ``scan_en`` it keeps the SRAMs disabled during shift.
 
+The summary fields (``sum_best``, ``sum_second``, ``sum_dx``, ``sum_dy``,
+``sum_edge`` and ``sum_stripe``) change only in the cycle in which ``sum_valid``
+is asserted, and hold their values in every other cycle until the next summary.
+After a reset they are not defined until the slice's first summary.
+
 Top
 ---
 

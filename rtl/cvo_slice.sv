@@ -105,6 +105,8 @@ module cvo_slice #(
   logic [5:0]   dot_index;
   logic [255:0] dot_pixel;
 
+  logic [4:0] last_stripe;
+
   cvo_window_seq #(
     .DOT_CHANNELS(DOT_CHANNELS)
   ) u_window_seq (
@@ -135,7 +137,7 @@ module cvo_slice #(
     .dot_excluded (dot_excluded),
     .dot_index    (dot_index),
     .dot_pixel    (dot_pixel),
-    .sum_stripe   (sum_stripe)
+    .sum_stripe   (last_stripe)
   );
 
   // LINE BUFFER
@@ -258,6 +260,7 @@ module cvo_slice #(
       sum_dx     <= second_dx;
       sum_dy     <= second_dy;
       sum_edge   <= second_edge;
+      sum_stripe <= last_stripe;
     end
   end
 
