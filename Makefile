@@ -93,7 +93,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # CHECKS
 # The SLVT share is judged on the latest checkpoint of the level
-VT_SHARE_FILE ?= $(lastword $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb)))
+VT_SHARE_FILE ?= $(lastword $(wildcard $(addprefix $(BUILD_DIR)/,1_synth.v 2_floorplan.odb 3_pdn.odb 4_place.odb 5_cts.odb 6_final.odb)))
 
 .PHONY: vt_share
 vt_share:
@@ -150,8 +150,8 @@ SIGNOFF_CI := signoff run -j 8
 ci: ci_function ci_flow
 
 ci_function:
-	$(SIGNOFF_CI) signoff/cvo_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice
-	$(SIGNOFF_CI) signoff/cvo_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF_CI) signoff/cvo_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
+	$(SIGNOFF_CI) signoff/cvo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 ci_flow:
 	$(PYTHON) model/gen_cases.py --check
@@ -161,9 +161,42 @@ ci_flow:
 	$(MAKE) faults
 	$(MAKE) vt_share LEVEL=cvo_slice
 	$(SIGNOFF_CI) signoff/cvo_slice.toml --early build/cvo_slice/4_place.odb --out build/signoff/ci_slice_early
-	$(MAKE) abstract LEVEL=cvo_slice
+	$(MAKE) abstract LEVEL=cvo_slice ABSTRACT_SOURCE=4_place
 	$(MAKE) synth LEVEL=cvo_top
 	$(SIGNOFF_CI) signoff/cvo_top.toml --early build/cvo_top/1_synth.v --out build/signoff/ci_top_early
+
+# SIGN-OFF
+# Both levels to GDS, the slice's views from its routed database, then signoff
+# at both levels and the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_RUN := signoff run -j 8
+OWN_CHECKS  := check_floorplan \
+               compliance@cvo_slice compliance@cvo_top \
+               vt_share@cvo_slice vt_share@cvo_top \
+               scan_shift@cvo_slice scan_shift@cvo_top \
+               four_state latency flat_timing clock_skew
+
+.PHONY: signoff signoff_build signoff_checks
+signoff: signoff_build
+	@status=0; \
+	for level in cvo_slice cvo_top; do \
+	  $(SIGNOFF_RUN) signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k signoff_checks CHECK_STAGE=6_final || status=1; \
+	exit $$status
+
+signoff_build:
+	$(MAKE) gds LEVEL=cvo_slice
+	$(MAKE) abstract LEVEL=cvo_slice ABSTRACT_SOURCE=6_final
+	$(MAKE) gds LEVEL=cvo_top ABSTRACT_SOURCE=6_final
+
+signoff_checks: $(OWN_CHECKS)
+
+.PHONY: $(filter %@cvo_slice %@cvo_top,$(OWN_CHECKS))
+%@cvo_slice:
+	$(MAKE) --no-print-directory $* LEVEL=cvo_slice
+%@cvo_top:
+	$(MAKE) --no-print-directory $* LEVEL=cvo_top
 
 # PICTURES
 # The layout pictures committed with the README and the run records

@@ -408,9 +408,11 @@ pin to a slice has the same length, about 830 um.
 The insertion budget is 400 ps from the pin to each slice's clock pin and 200 ps
 inside the slice, against 600 ps, and skew is split as 60 ps at the top and 40 ps
 in a slice, against 100 ps. Inside a slice the trunk runs on M5 and M6 from the
-pin to four quadrant buffers. The SRAM clock pins join the register tree one level
-above the leaves, so they see the edge early, which pays for their 50 ps of input
-hold and gives the read path more time. The top's own registers are balanced to
+pin to the quadrant buffers. Each SRAM's clock pin has a buffer of its own, driven
+from the nearest quadrant buffer, so the SRAMs see the edge about 100 ps before
+the registers. That pays for their 50 ps of input hold, which would otherwise
+need hold buffers on some 1,400 SRAM input pins, and gives the read path more
+time. The top's own registers are balanced to
 the slice leaves.
 
 ``clk_fabric`` clocks only the AHB slave and the fabric side of the crossings, in

@@ -56,8 +56,13 @@ foreach line [split $text \n] {
 }
 close $output
 read_sdc $view_sdc
+set_propagated_clock [all_clocks]
 
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 write_timing_model -library_name cvo_slice_$corner -cell_name cvo_slice \
   $build_dir/cvo_slice_$corner.lib

@@ -72,19 +72,37 @@ set halo_y     $::env(MACRO_HALO_Y)
 if {$level eq "cvo_slice"} {
 
   # SLICE SIZE
-  # The slice height follows the SRAM column, and the width gives the target
-  # utilization on the routed slice. Cell area grows from the scan netlist to
-  # routing by the tree, hold buffers, repair and taps.
+  # The core area gives the target utilization on the routed slice, since cell
+  # area grows from the scan netlist to routing by the tree, hold buffers,
+  # repair and taps. Its shape gives the top's die its 1.8 to 1 ratio with the
+  # top's strips and channels (TOP SIZE below), and the SRAM columns stand at
+  # the south edge with the spare height as a logic band along the pin edge.
   set sram       [$db findMaster $::env(SRAM_MASTER)]
   set sram_w     [expr {[$sram getWidth] / double($dbu)}]
   set sram_h     [expr {[$sram getHeight] / double($dbu)}]
   set utilization [expr {$::env(SLICE_UTILIZATION) / 100.0}]
   set growth     $::env(CELL_AREA_GROWTH)
+  set die_ratio  1.8
+  set top_strips_x [expr {36.48 + 30.0 + 3 * 10.56}]
+  set top_strips_y [expr {5.4 + 20.25 + 5.0}]
   set north_band 4.0
   set min_channel 20.0
 
-  set core_h  [snap_up [expr {4 * $sram_h + $north_band}] $row_height]
   set needed  [expr {($macro_area + $cell_area * $growth) / $utilization}]
+  set low  [expr {4 * $sram_h + $north_band}]
+  set high [expr {4 * $low}]
+  for {set step 0} {$step < 60} {incr step} {
+    set core_h [expr {($low + $high) / 2}]
+    set core_w [expr {$needed / $core_h}]
+    set top_w  [expr {4 * ($core_w + 2 * $margin) + $top_strips_x}]
+    set top_h  [expr {2 * ($core_h + 2 * $margin) + $top_strips_y}]
+    if {$top_w / $top_h > $die_ratio} {
+      set low $core_h
+    } else {
+      set high $core_h
+    }
+  }
+  set core_h  [snap_up [expr {max($core_h, 4 * $sram_h + $north_band)}] $row_height]
   set core_w  [expr {max($needed / $core_h, 2 * ($sram_w + $halo_x) + $min_channel)}]
   set die_w   [snap_up [expr {$core_w + 2 * $margin}] $x_grid]
   set die_h   [expr {$core_h + 2 * $margin}]

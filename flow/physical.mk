@@ -28,9 +28,32 @@ SUPPLY_VOLTAGE    := 0.7
 SDC_FILE           = constraints/$(LEVEL).func.sdc
 IMAGE_WIDTH        = $(if $(filter cvo_top,$(LEVEL)),3400,1600)
 
+# CLOCK TREE
+# SLVT clock buffers keep the slice's share of the insertion budget. Hold is
+# repaired with the margin that flat timing loses against the slice alone.
+CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
+CLOCK_BUFFERS     := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
+SRAM_CLOCK_BUFFER  := BUFx4_ASAP7_75t_SL
+SETUP_MARGIN_PS   := 10
+HOLD_MARGIN_PS    := 10
+
+# ROUTING
+# M2 carries most cell pins, so it keeps more of its capacity free.
+ROUTE_ADJUSTMENT    := 0.25
+ROUTE_ADJUSTMENT_M2 := 0.40
+FILL_CELLS          := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                       DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                       DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
+# FINAL
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # ABSTRACT
-# Views come from the placed slice until the routed one exists.
-ABSTRACT_SOURCE := 4_place
+# The top starts from the slice's views after its clock tree.
+ABSTRACT_SOURCE := 5_cts
 VIEW_CORNERS    := slow typical fast
 
 PHYSICAL_ENV = LEVEL='$(LEVEL)' \
@@ -66,6 +89,16 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                SDC_FILE='$(SDC_FILE)' \
                LIMITS_FILE='$(LIMITS_FILE)' \
                IMAGE_WIDTH='$(IMAGE_WIDTH)' \
+               CLOCK_ROOT_BUFFER='$(CLOCK_ROOT_BUFFER)' \
+               CLOCK_BUFFERS='$(CLOCK_BUFFERS)' \
+               CLOCK_DELAY_BUFFER='$(CLOCK_DELAY_BUFFER)' \
+               SRAM_CLOCK_BUFFER='$(SRAM_CLOCK_BUFFER)' \
+               SETUP_MARGIN_PS='$(SETUP_MARGIN_PS)' \
+               HOLD_MARGIN_PS='$(HOLD_MARGIN_PS)' \
+               ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' \
+               ROUTE_ADJUSTMENT_M2='$(ROUTE_ADJUSTMENT_M2)' \
+               FILL_CELLS='$(FILL_CELLS)' \
+               RCX_RULES='$(RCX_RULES)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
 
 # A failed stage shows the end of its log.
@@ -116,7 +149,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.md5
 pdn: $(BUILD_DIR)/3_pdn.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/rules.tcl $(SDC_FILE) \
+PLACE_INPUTS = $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl flow/power_drop.tcl $(SDC_FILE) \
                $(filter %.lib,$(SLICE_VIEWS))
 PLACE_SETTINGS = density=$(PLACE_DENSITY) trunk=$(TRUNK_BUFFER),$(TRUNK_REPEATER_UM) dont_use=$(DONT_USE_CELLS) supply=$(SUPPLY_VOLTAGE)
 
@@ -131,6 +164,64 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.md5
 
 .PHONY: place
 place: $(BUILD_DIR)/4_place.odb
+
+# CLOCK TREE
+CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
+             $(filter %.lib,$(SLICE_VIEWS))
+CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
+
+$(BUILD_DIR)/5_cts.md5: $(CTS_INPUTS) FORCE
+	$(call write_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts.md5
+	$(call run_stage,5_cts,flow/cts.tcl)
+
+.PHONY: cts
+cts: $(BUILD_DIR)/5_cts.odb
+
+# ROUTING
+ROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
+               $(filter %.lib,$(SLICE_VIEWS))
+ROUTE_SETTINGS = adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) fill=$(FILL_CELLS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS)
+
+$(BUILD_DIR)/6_route.md5: $(ROUTE_INPUTS) FORCE
+	$(call write_stamp,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_route.md5
+	$(call run_stage,6_route,flow/route.tcl)
+
+.PHONY: route
+route: $(BUILD_DIR)/6_route.odb
+
+# FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# The SRAM's kit GDS is empty, so its cell stays empty in the merged GDS.
+FINAL_INPUTS = $(BUILD_DIR)/6_route.odb flow/final.tcl flow/corners.tcl flow/power_drop.tcl $(SDC_FILE) $(filter %.lib,$(SLICE_VIEWS))
+SLICE_GDS    = $(if $(filter cvo_top,$(LEVEL)),$(SLICE_BUILD_DIR)/6_final.gds)
+SLICE_LEF    = $(if $(filter cvo_top,$(LEVEL)),$(SLICE_BUILD_DIR)/cvo_slice.lef)
+
+$(BUILD_DIR)/6_final.md5: $(FINAL_INPUTS) FORCE
+	$(call write_stamp,$(FINAL_INPUTS),rcx=$(RCX_RULES))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.md5
+	$(call run_stage,6_final,flow/final.tcl)
+	$(call run_stage,6_final_picture,scripts/layout_picture.tcl,\
+	  DESIGN_FILE=$@ IMAGE_FILE=$(REPORT_DIR)/6_final.png)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(SLICE_GDS)
+	@echo "klayout gds: $(BUILD_NAME)"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KLAYOUT_TECH) --output $(BUILD_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SLICE_LEF) \
+	  --reference-dir $(BUILD_DIR) > $(LOG_DIR)/6_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='$(SRAM_MASTER)' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(SLICE_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_gds.log; rm -f $@; exit 1; }
+
+.PHONY: final gds
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # ABSTRACT
 # The LEF and each corner's timing view come from sessions of their own.
@@ -149,17 +240,19 @@ $(BUILD_DIR)/cvo_slice_%.lib: $(BUILD_DIR)/abstract.md5
 abstract: $(BUILD_DIR)/cvo_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/cvo_slice_$(corner).lib)
 
 # CHECKS
-CHECK_ENV = $(PHYSICAL_ENV) DESIGN_FILE=$(BUILD_DIR)/4_place.odb
+# The checks read the placed database unless CHECK_STAGE names a later one.
+CHECK_STAGE ?= 4_place
+CHECK_ENV = $(PHYSICAL_ENV) DESIGN_FILE=$(BUILD_DIR)/$(CHECK_STAGE).odb
 
 .PHONY: compliance
-compliance: $(BUILD_DIR)/4_place.odb
+compliance: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	@$(CHECK_ENV) $(OPENROAD) scripts/compliance.tcl 2>&1 | grep -v '^OpenROAD\|^Features\|license' ; exit $${PIPESTATUS[0]}
 
 .PHONY: check_floorplan
 check_floorplan:
-	@$(MAKE) --no-print-directory $(SLICE_BUILD_DIR)/4_place.odb LEVEL=cvo_slice DOT_CHANNELS=$(DOT_CHANNELS)
+	@$(MAKE) --no-print-directory $(SLICE_BUILD_DIR)/$(CHECK_STAGE).odb LEVEL=cvo_slice DOT_CHANNELS=$(DOT_CHANNELS)
 	@$(PHYSICAL_ENV) LEVEL=cvo_slice MAX_ROUTING_LAYER=M6 LIMITS_FILE=signoff/cvo_slice.limits.toml \
-	  DESIGN_FILE=$(SLICE_BUILD_DIR)/4_place.odb \
+	  DESIGN_FILE=$(SLICE_BUILD_DIR)/$(CHECK_STAGE).odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^OpenROAD\|^Features\|license' ; exit $${PIPESTATUS[0]}
 
 # FAULTS

@@ -127,6 +127,70 @@ foreach inst [$block getInsts] {
 result "scan flops" [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
   "$scan_flops scan flops, [llength $plain_flops] other flops [lrange $plain_flops 0 4]"
 
+# CHAINS
+# Each chain is followed from its scan input through SI pins to its scan
+# output. Every scan flop must lie on exactly one chain, and the slice has two
+# chains of equal length within one flop.
+proc chain_next {net} {
+  set next {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend next [$iterm getInst]
+    }
+  }
+  return $next
+}
+set chain_lengths {}
+set chain_faults {}
+set on_chain [dict create]
+foreach index {0 1} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  set length 0
+  set ended 0
+  while {$net ne "NULL"} {
+    set out_ports [lmap port [$net getBTerms] {$port getName}]
+    set next [chain_next $net]
+    if {"scan_out\[$index\]" in $out_ports && [llength $next] == 0} {
+      set ended 1
+      break
+    }
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $index: [llength $next] SI loads after $length flops"
+      break
+    }
+    set inst [lindex $next 0]
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend chain_faults "chain $index: loop at [$inst getName]"
+      break
+    }
+    dict set on_chain [$inst getName] $index
+    incr length
+    set net [[$inst findITerm QN] getNet]
+    # Buffers from repair on a chain net are passed through
+    while {$net ne "NULL" && [llength [chain_next $net]] == 0} {
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+        }
+      }
+      if {$buffer eq "" || [llength [$net getBTerms]] > 0} {
+        break
+      }
+      set net [[$buffer getFirstOutput] getNet]
+    }
+  }
+  if {!$ended && [llength $chain_faults] == 0} {
+    lappend chain_faults "chain $index: does not reach scan_out\[$index\]"
+  }
+  lappend chain_lengths $length
+}
+set off_chain [expr {$scan_flops - [dict size $on_chain]}]
+set balanced [expr {abs([lindex $chain_lengths 0] - [lindex $chain_lengths 1]) <= 1}]
+result "scan chains" [expr {[llength $chain_faults] == 0 && $off_chain == 0 && $balanced}] \
+  "lengths [join $chain_lengths {, }], $off_chain scan flops off the chains [lrange $chain_faults 0 2]"
+
 # ROUTING LAYERS
 # The flow's setting, the database and the limits agree on the top layer.
 set limits [open $::env(LIMITS_FILE)]

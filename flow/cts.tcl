@@ -1,0 +1,273 @@
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports   $build_dir/reports
+
+read_db $build_dir/4_place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# CORNERS
+source flow/corners.tcl
+read_sdc $::env(SDC_FILE)
+
+source $::env(SET_RC_TCL)
+source flow/rules.tcl
+set_wire_rc -clock -layer [lindex $rules(trunk_layers) 0]
+set_dont_use $::env(DONT_USE_CELLS)
+apply_padding
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM CLOCK PINS
+# The SRAMs leave the tree while it is built and join it afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+set cts_args [list -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load]
+if {$level eq "cvo_top"} {
+
+  # The trunk to the slices is built at placement. Only the top's own
+  # registers get a tree here, behind the local buffer and their clock gates.
+  set tree_nets [list [[[$block findInst clk_core_local] getFirstOutput] getNet]]
+  lappend tree_nets [[$block findBTerm clk_fabric] getNet]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  lappend cts_args -clk_nets [lmap net $tree_nets {$net getName}]
+}
+clock_tree_synthesis {*}$cts_args
+
+# SLICE TRUNK
+# The tree's root buffer and the four buffers below it are named as trunk and
+# quadrant buffers, so that the trunk from the clock pin through the root to
+# the quadrant buffers runs on the trunk layers.
+if {$level eq "cvo_slice"} {
+  set root_net [[$block findBTerm clk_core] getNet]
+  set quadrant_index 0
+  foreach iterm [$root_net getITerms] {
+    set root [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    $root rename clk_trunk_root
+    foreach load [[[$root getFirstOutput] getNet] getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst rename clk_quadrant_$quadrant_index
+        incr quadrant_index
+      }
+    }
+  }
+  puts "slice trunk: $quadrant_index quadrant buffers"
+}
+apply_trunk_rules
+
+proc rise_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc mean {values} {
+  return [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Mean slow-corner arrival at the top's own clk_core flops
+proc local_flop_arrival {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      continue
+    }
+    lappend arrivals [rise_arrival $pin]
+  }
+  return [mean $arrivals]
+}
+
+# TOP BALANCE
+# The top's own registers are balanced to the slice leaves: the arrival at the
+# slice pins plus the slice's own mean insertion. A chain of buffers ahead of
+# the local tree makes up the difference.
+if {$level eq "cvo_top"} {
+  set slice_report [open $::env(SLICE_DIR)/reports/cts_summary.txt]
+  set slice_text [read $slice_report]
+  close $slice_report
+  if {![regexp {flop insertion mean\s+([-0-9.]+) ps} $slice_text -> slice_insertion]} {
+    error "no insertion figure in $::env(SLICE_DIR)/reports/cts_summary.txt"
+  }
+  set_propagated_clock [get_clocks clk_core]
+  estimate_parasitics -placement
+  set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
+  set slice_leaf [expr {[mean [lmap pin $slice_pins {rise_arrival $pin}]] + $slice_insertion}]
+  set local_buffer [$block findInst clk_core_local]
+  lassign [centre_of $local_buffer] local_x local_y
+  set delay_index 0
+  set step 0.0
+  while {1} {
+    estimate_parasitics -placement
+    set local_leaf [local_flop_arrival]
+    set missing [expr {$slice_leaf - $local_leaf}]
+    puts [format "top balance: slice leaves %.1f ps, local leaves %.1f ps" $slice_leaf $local_leaf]
+    if {$missing < max($step, 10.0) || $delay_index >= 40} {
+      break
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins clk_core_local/A] \
+      -location [list [expr {$local_x / double($dbu) + 2.0 * $delay_index}] [expr {$local_y / double($dbu)}]] \
+      -buffer_name clk_core_delay_$delay_index -net_name clk_core_delay_${delay_index}_net
+    incr delay_index
+    estimate_parasitics -placement
+    set step [expr {$missing - ($slice_leaf - [local_flop_arrival])}]
+  }
+  puts "top balance: $delay_index delay buffers"
+  unset_propagated_clock [get_clocks clk_core]
+}
+
+# SRAMs onto the tree
+# Each SRAM gets a buffer of its own near its clock pin, driven from the
+# nearest quadrant buffer, so that it sees the edge about 100 ps before the
+# registers. That pays for the SRAM's 50 ps of input hold, which would
+# otherwise take several hold buffers on each of its 1,400 input pins, and
+# gives the read path the same time.
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clk_quadrant* [$inst getName]]} {
+    lappend taps [list [[$inst getFirstOutput] getNet] {*}[centre_of $inst]]
+  }
+}
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+foreach iterm $sram_clock_pins {
+  set sram [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 1] - $pin_x) + abs([lindex $tap 2] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $tap 0]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no quadrant buffer for [$sram getName]"
+  }
+  set name clkbuf_sram_[llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] clkbuf_sram_*]]
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set sram_box [$sram getBBox]
+  set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
+  set offset [expr {round(($::env(MACRO_HALO_X) + 1.0) * $dbu)}]
+  $buffer setLocation [expr {$pin_x + $side * $offset}] $pin_y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
+# TIMING REPAIR
+# The SDC is read again with the tree built, so that the port budgets follow
+# the mean clock arrival. The constants on the scan enable and test mode are
+# lifted, so that shift paths get their hold repair as well.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set held_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
+unset_case_analysis $held_ports
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+set_case_analysis 0 $held_ports
+
+# DETAILED PLACEMENT
+apply_padding
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set setup_worst [sta::worst_slack -max -corner slow]
+set setup_tns   [sta::total_negative_slack -max -corner slow]
+set hold_worst  [sta::worst_slack -min -corner fast]
+set hold_slow   [sta::worst_slack -min -corner slow]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_hold_paths.txt
+report_clock_skew -corner slow > $reports/cts_skew.txt
+
+# Rising-edge arrival at every clk_core register and SRAM at the slow corner
+set flop_arrivals {}
+set sram_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match SDFH* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    continue
+  }
+  lappend flop_arrivals [rise_arrival $pin]
+}
+foreach iterm $sram_clock_pins {
+  set pin [get_pins [[$iterm getInst] getName]/clk]
+  lappend sram_arrivals [rise_arrival $pin]
+}
+set flop_min [tcl::mathfunc::min {*}$flop_arrivals]
+set flop_max [tcl::mathfunc::max {*}$flop_arrivals]
+set flop_mean [mean $flop_arrivals]
+
+set clock_buffers 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name]} {
+    incr clock_buffers
+  } elseif {[string match hold* $name]} {
+    incr hold_buffers
+  }
+}
+
+set summary [open $reports/cts_summary.txt w]
+puts $summary "$level after clock tree and repair"
+puts $summary [format "  worst setup slack (slow)   %8.1f ps" $setup_worst]
+puts $summary [format "  total negative slack       %8.1f ps" $setup_tns]
+puts $summary [format "  worst hold slack (fast)    %8.1f ps" $hold_worst]
+puts $summary [format "  worst hold slack (slow)    %8.1f ps" $hold_slow]
+puts $summary [format "  clk_core flops             %8d" [llength $flop_arrivals]]
+puts $summary [format "  flop insertion min         %8.1f ps" $flop_min]
+puts $summary [format "  flop insertion mean        %8.1f ps" $flop_mean]
+puts $summary [format "  flop insertion max         %8.1f ps" $flop_max]
+puts $summary [format "  flop skew                  %8.1f ps" [expr {$flop_max - $flop_min}]]
+if {[llength $sram_arrivals] > 0} {
+  puts $summary [format "  SRAM insertion             %8.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+}
+puts $summary [format "  clock tree buffers         %8d" $clock_buffers]
+puts $summary [format "  hold buffers               %8d" $hold_buffers]
+puts $summary [format "  instances                  %8d" [llength [$block getInsts]]]
+close $summary
+puts [exec cat $reports/cts_summary.txt]
+
+write_db $build_dir/5_cts.odb
