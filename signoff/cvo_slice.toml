@@ -38,3 +38,9 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Slice-level bench
+[[extra_bench]]
+top = "cvo_slice_tb"
+files = ["tb/cvo_tb_pkg.sv", "tb/cvo_slice_tb.sv"]
+plusargs = ["+test=stripes", "+test=stripes +seed=3 +lead=4 +gaps=30", "+test=resets"]
