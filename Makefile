@@ -142,6 +142,12 @@ clean:
 
 include flow/physical.mk
 
+# PROJECT CHECKS
+# Checks that signoff does not make: flat timing and clock of the whole
+# block, scan shift, four-state reset and result latency.
+include scripts/flat_timing.mk
+include scripts/scan_shift.mk
+
 # CONTINUOUS INTEGRATION
 # Each signoff run gets its own folder, because a run empties its folder first.
 SIGNOFF_CI := signoff run -j 8

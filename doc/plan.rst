@@ -445,27 +445,29 @@ Floorplan
 ---------
 
 The slice outline follows from 52% utilization, counted as standard cells, taps
-and SRAMs over the slice core:
+and SRAMs over the slice core, and from the 1.8 to 1 die:
 
-- cells of the scan netlist, 4,173 um2, grown by 1.2 for tree, hold and repair
-  buffers, give 5,008 um2
+- cells of the scan netlist at the frozen RTL, 4,176 um2, grown by 1.2 for tree,
+  hold and repair buffers, give 5,011 um2
 - eight SRAMs of 33.25 x 46.8 um give 12,449 um2
-- (5,008 + 12,449) / 0.52 = 33,571 um2 of core
-- four SRAMs a column and their halos set the height, 195.75 um, so the slice is
-  180.48 um wide, with a logic channel of 103.65 um between the SRAM columns
+- (5,011 + 12,449) / 0.52 = 33,577 um2 of core
+- the top adds a 36.48 um west strip, a 30 um east strip and three 10.56 um
+  channels across, and 5.4 um edges and a 20.25 um central channel up the die,
+  so a slice core of 168.48 x 199.53 um gives the die its 1.8 to 1
+
+The slice is then 172.80 x 203.85 um with its 2.16 um margin. Four SRAMs a
+column stand on the south edge of the core, 187.2 um high, which leaves a logic
+band of 12 um along the pin edge above them and a logic channel 95.98 um wide
+between the columns. ``flow/floorplan.tcl`` makes this derivation from the
+netlist at every run.
 
 The SRAM columns face each other: the west column is mirrored (MY) and the east
 one is R0, so every SRAM pin faces the logic. The top places the bottom row of
 slices R0 and the top row MX, so every slice's bus, summary and clock pins face
 the central channel.
 
-The die follows from four slice columns, three 10.56 um channels, a 36.48 um
-west strip and a 30 um east strip, 820.08 um wide, and from two slice rows, a
-20.25 um central channel and about 5 um at each edge, 422.28 um high. That is
-1.94 to 1, wider than the 1.8 to 1 the requirements ask for, because the
-measured slice is 180 um wide against the 162 um of the first plan. Turning the
-SRAM columns to make the slice narrower and taller is the change that would
-restore the ratio, and is open.
+The die is 789.36 x 438.48 um (346,118 um2), 1.80 to 1, with four slice columns
+at a 183.36 um pitch and two rows.
 
 Power grid
 ----------

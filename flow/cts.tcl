@@ -40,19 +40,27 @@ if {$level eq "cvo_top"} {
 
   # The trunk to the slices is built at placement. Only the top's own
   # registers get a tree here, behind the local buffer and their clock gates.
-  set tree_nets [list [[[$block findInst clk_core_local] getFirstOutput] getNet]]
+  # insert_buffer appends a number to the names that it is given.
+  set local_buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_local*] 0]
+  if {$local_buffer eq ""} {
+    error "no clk_core_local buffer from placement"
+  }
+  set local_buffer [$block findInst $local_buffer]
+  set tree_nets [list [[$local_buffer getFirstOutput] getNet]]
   lappend tree_nets [[$block findBTerm clk_fabric] getNet]
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend tree_nets [[$inst findITerm GCLK] getNet]
     }
   }
-  lappend cts_args -clk_nets [lmap net $tree_nets {$net getName}]
+  # The names go as plain text, since a Tcl list would escape the backslashes
+  # that the database keeps in names with brackets.
+  lappend cts_args -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
 }
 clock_tree_synthesis {*}$cts_args
 
 # SLICE TRUNK
-# The tree's root buffer and the four buffers below it are named as trunk and
+# The tree's root buffer and the buffers below it are named as trunk and
 # quadrant buffers, so that the trunk from the clock pin through the root to
 # the quadrant buffers runs on the trunk layers.
 if {$level eq "cvo_slice"} {
@@ -116,7 +124,6 @@ if {$level eq "cvo_top"} {
   estimate_parasitics -placement
   set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
   set slice_leaf [expr {[mean [lmap pin $slice_pins {rise_arrival $pin}]] + $slice_insertion}]
-  set local_buffer [$block findInst clk_core_local]
   lassign [centre_of $local_buffer] local_x local_y
   set delay_index 0
   set step 0.0
@@ -128,7 +135,7 @@ if {$level eq "cvo_top"} {
     if {$missing < max($step, 10.0) || $delay_index >= 40} {
       break
     }
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins clk_core_local/A] \
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins [$local_buffer getName]/A] \
       -location [list [expr {$local_x / double($dbu) + 2.0 * $delay_index}] [expr {$local_y / double($dbu)}]] \
       -buffer_name clk_core_delay_$delay_index -net_name clk_core_delay_${delay_index}_net
     incr delay_index

@@ -2,7 +2,7 @@ set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set reports   $build_dir/reports
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_2_route.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

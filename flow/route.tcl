@@ -2,55 +2,12 @@ set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set reports   $build_dir/reports
 
-read_db $build_dir/5_cts.odb
+read_db $build_dir/6_1_groute.odb
 
 set block [ord::get_db_block]
 
-# CORNERS
-source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-source $::env(SET_RC_TCL)
 source flow/rules.tcl
-set_dont_use $::env(DONT_USE_CELLS)
 apply_padding
-
-# GLOBAL ROUTE
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-apply_trunk_rules
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
-global_route -congestion_iterations 50 \
-  -congestion_report_file $reports/route_congestion.rpt -verbose
-
-# REPAIR AT GLOBAL ROUTE
-# Shift paths join the hold repair with the mode constants lifted.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-set held_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
-unset_case_analysis $held_ports
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-apply_padding
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-set_case_analysis 0 $held_ports
-
-estimate_parasitics -global_routing
-set grt_setup [sta::worst_slack -max -corner slow]
-set grt_hold  [sta::worst_slack -min -corner fast]
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/groute_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
-  -digits 1 > $reports/groute_hold_paths.txt
-
-# ANTENNAS
-repair_antennas -ratio_margin 30 -iterations 5
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -61,15 +18,14 @@ detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter 64 -verbose 1
+# The kit has no antenna rules and no diode cell, so the check should find nothing.
 set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
 
 set summary [open $reports/route_summary.txt w]
 puts $summary "$level after routing"
-puts $summary [format "  worst setup slack at global route (slow) %8.1f ps" $grt_setup]
-puts $summary [format "  worst hold slack at global route (fast)  %8.1f ps" $grt_hold]
-puts $summary [format "  antenna violations                       %8d" $antenna_violations]
-puts $summary [format "  instances                                %8d" [llength [$block getInsts]]]
+puts $summary [format "  antenna violations         %8d" $antenna_violations]
+puts $summary [format "  instances                  %8d" [llength [$block getInsts]]]
 close $summary
 puts [exec cat $reports/route_summary.txt]
 
-write_db $build_dir/6_route.odb
+write_db $build_dir/6_2_route.odb

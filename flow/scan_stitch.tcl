@@ -110,7 +110,8 @@ foreach port [dict keys $flops_by_clock] {
 }
 
 # FREE SCAN PORTS
-# Scan ports that no slice uses, in index order
+# Scan inputs that nothing reads and scan outputs that the RTL ties low, in
+# index order. At the top the others belong to the slices' chains.
 proc stitch_free_ports {prefix} {
   set free {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -118,15 +119,32 @@ proc stitch_free_ports {prefix} {
       continue
     }
     set net [$bterm getNet]
-    set used 0
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          set used 1
+    if {[$bterm getIoType] eq "INPUT"} {
+      set free_port [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+    } else {
+      set free_port 0
+      for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
         }
+        if {$driver eq ""} {
+          break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match TIELO* $master]} {
+          set free_port 1
+          break
+        }
+        if {![string match BUF* $master]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
       }
     }
-    if {!$used} {
+    if {$free_port} {
       lappend free [list $index $bterm]
     }
   }
@@ -197,11 +215,12 @@ foreach {clock count} $stitch_chains {
           incr loads
         }
       }
+      # Removed through the timer's own commands, which keep its graph whole
       if {$loads == 0} {
         foreach iterm [$tie_net getITerms] {
-          odb::dbInst_destroy [$iterm getInst]
+          delete_instance [get_cells [[$iterm getInst] getName]]
         }
-        odb::dbNet_destroy $tie_net
+        delete_net [get_nets scan_tie_$chain]
       }
     }
     $out_bterm connect $previous

@@ -1,4 +1,4 @@
-include = "signoff/cvo_top.limits.toml"
+include = ["signoff/cvo_top.limits.toml", "signoff/cvo_top.power.toml"]
 design = "designs/cvo_top.json"
 
 [files]
