@@ -37,25 +37,7 @@ foreach inst [$block getInsts] {
 set cts_args [list -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load]
 if {$level eq "cvo_top"} {
-
-  # The trunk to the slices is built at placement. Only the top's own
-  # registers get a tree here, behind the local buffer and their clock gates.
-  # insert_buffer appends a number to the names that it is given.
-  set local_buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_local*] 0]
-  if {$local_buffer eq ""} {
-    error "no clk_core_local buffer from placement"
-  }
-  set local_buffer [$block findInst $local_buffer]
-  set tree_nets [list [[$local_buffer getFirstOutput] getNet]]
-  lappend tree_nets [[$block findBTerm clk_fabric] getNet]
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend tree_nets [[$inst findITerm GCLK] getNet]
-    }
-  }
-  # The names go as plain text, since a Tcl list would escape the backslashes
-  # that the database keeps in names with brackets.
-  lappend cts_args -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
+  source flow/top_clock_nets.tcl
 }
 clock_tree_synthesis {*}$cts_args
 
@@ -84,8 +66,12 @@ if {$level eq "cvo_slice"} {
 }
 apply_trunk_rules
 
+# Rising arrival at a pin, or nothing where the clock does not reach it
 proc rise_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return {}
+  }
   return [sta::time_sta_ui [$path arrival]]
 }
 
@@ -93,57 +79,9 @@ proc mean {values} {
   return [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Mean slow-corner arrival at the top's own clk_core flops
-proc local_flop_arrival {} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match SDFH* [get_property $cell ref_name]]} {
-      continue
-    }
-    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      continue
-    }
-    lappend arrivals [rise_arrival $pin]
-  }
-  return [mean $arrivals]
-}
-
 # TOP BALANCE
-# The top's own registers are balanced to the slice leaves: the arrival at the
-# slice pins plus the slice's own mean insertion. A chain of buffers ahead of
-# the local tree makes up the difference.
 if {$level eq "cvo_top"} {
-  set slice_report [open $::env(SLICE_DIR)/reports/cts_summary.txt]
-  set slice_text [read $slice_report]
-  close $slice_report
-  if {![regexp {flop insertion mean\s+([-0-9.]+) ps} $slice_text -> slice_insertion]} {
-    error "no insertion figure in $::env(SLICE_DIR)/reports/cts_summary.txt"
-  }
-  set_propagated_clock [get_clocks clk_core]
-  estimate_parasitics -placement
-  set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
-  set slice_leaf [expr {[mean [lmap pin $slice_pins {rise_arrival $pin}]] + $slice_insertion}]
-  lassign [centre_of $local_buffer] local_x local_y
-  set delay_index 0
-  set step 0.0
-  while {1} {
-    estimate_parasitics -placement
-    set local_leaf [local_flop_arrival]
-    set missing [expr {$slice_leaf - $local_leaf}]
-    puts [format "top balance: slice leaves %.1f ps, local leaves %.1f ps" $slice_leaf $local_leaf]
-    if {$missing < max($step, 10.0) || $delay_index >= 40} {
-      break
-    }
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins [$local_buffer getName]/A] \
-      -location [list [expr {$local_x / double($dbu) + 2.0 * $delay_index}] [expr {$local_y / double($dbu)}]] \
-      -buffer_name clk_core_delay_$delay_index -net_name clk_core_delay_${delay_index}_net
-    incr delay_index
-    estimate_parasitics -placement
-    set step [expr {$missing - ($slice_leaf - [local_flop_arrival])}]
-  }
-  puts "top balance: $delay_index delay buffers"
-  unset_propagated_clock [get_clocks clk_core]
+  source flow/top_clock_balance.tcl
 }
 
 # SRAMs onto the tree
@@ -235,11 +173,11 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
     continue
   }
-  lappend flop_arrivals [rise_arrival $pin]
+  lappend flop_arrivals {*}[rise_arrival $pin]
 }
 foreach iterm $sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/clk]
-  lappend sram_arrivals [rise_arrival $pin]
+  lappend sram_arrivals {*}[rise_arrival $pin]
 }
 set flop_min [tcl::mathfunc::min {*}$flop_arrivals]
 set flop_max [tcl::mathfunc::max {*}$flop_arrivals]

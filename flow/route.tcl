@@ -14,10 +14,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 # The kit has no antenna rules and no diode cell, so the check should find nothing.
 set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
 

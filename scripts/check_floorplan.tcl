@@ -31,10 +31,14 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 
 # UTILIZATION
-# Cells, taps and macros over the core, held to the planned figure.
+# Cells, taps and macros over the core, held to the planned figure. Fill and
+# decap cells of a routed database are left out.
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
