@@ -147,6 +147,7 @@ include flow/physical.mk
 # block, scan shift, four-state reset and result latency.
 include scripts/flat_timing.mk
 include scripts/scan_shift.mk
+include scripts/reset_sim.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run gets its own folder, because a run empties its folder first.
@@ -180,7 +181,8 @@ OWN_CHECKS  := check_floorplan \
                compliance@cvo_slice compliance@cvo_top \
                vt_share@cvo_slice vt_share@cvo_top \
                scan_shift@cvo_slice scan_shift@cvo_top \
-               four_state latency flat_timing clock_skew
+               four_state@cvo_slice four_state@cvo_top \
+               latency flat_timing clock_skew
 
 .PHONY: signoff signoff_build signoff_checks
 signoff: signoff_build
@@ -203,6 +205,17 @@ signoff_checks: $(OWN_CHECKS)
 	$(MAKE) --no-print-directory $* LEVEL=cvo_slice
 %@cvo_top:
 	$(MAKE) --no-print-directory $* LEVEL=cvo_top
+
+# FAULTS OF THE PROJECT'S CHECKS
+# Each project check is run once on a planted fault and must fail there.
+.PHONY: check_faults
+check_faults:
+	$(MAKE) faults
+	$(MAKE) scan_shift_fault LEVEL=cvo_slice
+	$(MAKE) four_state_fault LEVEL=cvo_slice
+	$(MAKE) four_state_fault LEVEL=cvo_top
+	$(MAKE) latency_fault
+	$(MAKE) flat_timing_faults
 
 # PICTURES
 # The layout pictures committed with the README and the run records
