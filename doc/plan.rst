@@ -441,6 +441,14 @@ The setting nearest 26,000 placed cells is 16 channels, so ``DOT_CHANNELS`` is
 16 in ``rtl/cvo_pkg.sv``. The slot period is then 98 cycles and the result
 latency 17 cycles.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cc96bb5`` (the slice summary fields hold between
+summaries). A later change under ``rtl/`` needs a reason from a report, a review
+or a failing test, given in its commit message. The sizes below are those of
+the frozen RTL.
+
 Floorplan
 ---------
 

@@ -26,8 +26,11 @@ close $slice_report
 if {![regexp {flop insertion mean\s+([-0-9.]+) ps} $slice_text -> slice_insertion]} {
   error "no insertion figure in $::env(SLICE_DIR)/reports/cts_summary.txt"
 }
+# Arrivals are read from the timer's graph, so each estimate is followed by a
+# full timing update.
 set_propagated_clock [get_clocks clk_core]
 estimate_parasitics -placement
+sta::worst_slack -max
 set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
 set slice_arrivals [concat {*}[lmap pin $slice_pins {rise_arrival $pin}]]
 if {[llength $slice_arrivals] != 8} {
@@ -53,6 +56,7 @@ set delay_index 0
 set step 0.0
 while {1} {
   estimate_parasitics -placement
+  sta::worst_slack -max
   set local_leaf [local_flop_arrival]
   set missing [expr {$slice_leaf - $local_leaf}]
   puts [format "top balance: slice leaves %.1f ps, local leaves %.1f ps" $slice_leaf $local_leaf]
@@ -64,6 +68,7 @@ while {1} {
     -buffer_name clk_core_delay_$delay_index -net_name clk_core_delay_${delay_index}_net
   incr delay_index
   estimate_parasitics -placement
+  sta::worst_slack -max
   set step [expr {$missing - ($slice_leaf - [local_flop_arrival])}]
 }
 puts "top balance: $delay_index delay buffers, [llength $local_pins] local roots"

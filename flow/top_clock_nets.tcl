@@ -6,6 +6,11 @@ if {$local_buffer eq ""} {
   error "no clk_core_local buffer from placement"
 }
 set local_buffer [$block findInst $local_buffer]
+
+# The tree builder skips a net whose driver looks like one of its own buffers
+# (a clock buffer master inserted by timing repair), so the local buffer is
+# marked as placed by the user.
+$local_buffer setSourceType USER
 set tree_nets [list [[$local_buffer getFirstOutput] getNet]]
 lappend tree_nets [[$block findBTerm clk_fabric] getNet]
 foreach inst [$block getInsts] {
