@@ -18,11 +18,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 apply_padding
 
 # GLOBAL ROUTE
+# The router holds every clock net with a tree to the clock layers, which at
+# the top are M6 and M7. There the local trees filled M6 in the channels
+# (1,081 of 1,175 overflows), so only the trunk keeps the clock type and the
+# other clock nets route as signal nets.
+if {$::env(ROUTE_CLOCK_LAYERS_TRUNK_ONLY)} {
+  set trunk [trunk_nets]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && $net ni $trunk} {
+      $net setSigType SIGNAL
+    }
+  }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 apply_trunk_rules
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
-global_route -congestion_iterations 50 \
+# The top's channels are judged at detailed route, so its global route may end
+# with overflow, which the congestion report then shows.
+set congestion_args {}
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion_args -allow_congestion
+}
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args \
   -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # REPAIR AT GLOBAL ROUTE
@@ -38,7 +56,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 apply_padding
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/route_congestion_repair.rpt
 set_case_analysis 0 $held_ports
 
 estimate_parasitics -global_routing

@@ -39,9 +39,18 @@ SETUP_MARGIN_PS   := 10
 HOLD_MARGIN_PS    := 10
 
 # ROUTING
-# M2 carries most cell pins, so it keeps more of its capacity free.
-ROUTE_ADJUSTMENT    := 0.25
-ROUTE_ADJUSTMENT_M2 := 0.40
+# M2 carries most cell pins, so it keeps more of its capacity free. The top's
+# channels are narrow and full, so its global route keeps less in reserve and
+# may end with overflow for detailed routing to settle.
+ROUTE_ADJUSTMENT    = $(if $(filter cvo_top,$(LEVEL)),0.10,0.25)
+ROUTE_ADJUSTMENT_M2 = $(if $(filter cvo_top,$(LEVEL)),0.25,0.40)
+ROUTE_ALLOW_CONGESTION      = $(if $(filter cvo_top,$(LEVEL)),1,0)
+ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
+ROUTE_CLOCK_LAYERS_TRUNK_ONLY = $(if $(filter cvo_top,$(LEVEL)),1,0)
+# Each detailed-route iteration of the slice takes about 25 minutes on 8
+# threads, and the count was 14,544, 11,372 and 2,923 after the first three,
+# so a run stops after three and leaves the rest to the next.
+DROUTE_END_ITER := 2
 FILL_CELLS          := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL
@@ -95,6 +104,10 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                HOLD_MARGIN_PS='$(HOLD_MARGIN_PS)' \
                ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' \
                ROUTE_ADJUSTMENT_M2='$(ROUTE_ADJUSTMENT_M2)' \
+               ROUTE_ALLOW_CONGESTION='$(ROUTE_ALLOW_CONGESTION)' \
+               ROUTE_CONGESTION_ITERATIONS='$(ROUTE_CONGESTION_ITERATIONS)' \
+               ROUTE_CLOCK_LAYERS_TRUNK_ONLY='$(ROUTE_CLOCK_LAYERS_TRUNK_ONLY)' \
+               DROUTE_END_ITER='$(DROUTE_END_ITER)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
@@ -182,7 +195,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 # Global route with timing repair, then antennas, fill and detailed route.
 GROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
                 $(filter %.lib,$(SLICE_VIEWS))
-GROUTE_SETTINGS = adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
+GROUTE_SETTINGS = adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) clock_layers=$(ROUTE_CLOCK_LAYERS_TRUNK_ONLY) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
 
 $(BUILD_DIR)/6_1_groute.md5: $(GROUTE_INPUTS) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
@@ -193,7 +206,7 @@ $(BUILD_DIR)/6_1_groute.odb: $(BUILD_DIR)/6_1_groute.md5
 ROUTE_INPUTS = $(BUILD_DIR)/6_1_groute.odb flow/route.tcl flow/rules.tcl
 
 $(BUILD_DIR)/6_2_route.md5: $(ROUTE_INPUTS) FORCE
-	$(call write_stamp,$(ROUTE_INPUTS),fill=$(FILL_CELLS) layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER))
+	$(call write_stamp,$(ROUTE_INPUTS),fill=$(FILL_CELLS) layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(DROUTE_END_ITER))
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_2_route.md5
 	$(call run_stage,6_2_route,flow/route.tcl)

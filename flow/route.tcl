@@ -15,7 +15,7 @@ check_placement
 
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 # The kit has no antenna rules and no diode cell, so the check should find nothing.
 set antenna_violations [check_antennas -report_file $reports/route_antenna.rpt]
 

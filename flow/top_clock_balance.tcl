@@ -38,10 +38,10 @@ if {[llength $slice_arrivals] != 8} {
 }
 set slice_leaf [expr {[mean $slice_arrivals] + $slice_insertion}]
 
-# The tree builder replaces the local buffer, so the local roots are found
-# again: every load of the clock port that is not a trunk buffer.
+# The local roots are every load of the trunk's centre buffer that is not a
+# trunk buffer.
 set local_pins {}
-foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+foreach iterm [[[$centre getFirstOutput] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[$iterm isInputSignal] && ![string match *clk_trunk* [$inst getName]]} {
     lappend local_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -49,7 +49,7 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   }
 }
 if {[llength $local_pins] == 0} {
-  error "no local clock root on the clk_core port net"
+  error "no local clock root on the trunk's centre net"
 }
 
 set delay_index 0
