@@ -18,18 +18,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 apply_padding
 
 # GLOBAL ROUTE
-# The router holds every clock net with a tree to the clock layers, which at
-# the top are M6 and M7. There the local trees filled M6 in the channels
-# (1,081 of 1,175 overflows), so only the trunk keeps the clock type and the
-# other clock nets route as signal nets.
-if {$::env(ROUTE_CLOCK_LAYERS_TRUNK_ONLY)} {
-  set trunk [trunk_nets]
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && $net ni $trunk} {
-      $net setSigType SIGNAL
-    }
-  }
-}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 apply_trunk_rules
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)

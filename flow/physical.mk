@@ -46,7 +46,6 @@ ROUTE_ADJUSTMENT    = $(if $(filter cvo_top,$(LEVEL)),0.10,0.25)
 ROUTE_ADJUSTMENT_M2 = $(if $(filter cvo_top,$(LEVEL)),0.25,0.40)
 ROUTE_ALLOW_CONGESTION      = $(if $(filter cvo_top,$(LEVEL)),1,0)
 ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
-ROUTE_CLOCK_LAYERS_TRUNK_ONLY = $(if $(filter cvo_top,$(LEVEL)),1,0)
 # Each detailed-route iteration of the slice takes about 25 minutes on 8
 # threads, and the count was 14,544, 11,372 and 2,923 after the first three,
 # so a run stops after three and leaves the rest to the next.
@@ -106,7 +105,6 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                ROUTE_ADJUSTMENT_M2='$(ROUTE_ADJUSTMENT_M2)' \
                ROUTE_ALLOW_CONGESTION='$(ROUTE_ALLOW_CONGESTION)' \
                ROUTE_CONGESTION_ITERATIONS='$(ROUTE_CONGESTION_ITERATIONS)' \
-               ROUTE_CLOCK_LAYERS_TRUNK_ONLY='$(ROUTE_CLOCK_LAYERS_TRUNK_ONLY)' \
                DROUTE_END_ITER='$(DROUTE_END_ITER)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
@@ -195,7 +193,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 # Global route with timing repair, then antennas, fill and detailed route.
 GROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
                 $(filter %.lib,$(SLICE_VIEWS))
-GROUTE_SETTINGS = adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) clock_layers=$(ROUTE_CLOCK_LAYERS_TRUNK_ONLY) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
+GROUTE_SETTINGS = adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
 
 $(BUILD_DIR)/6_1_groute.md5: $(GROUTE_INPUTS) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
