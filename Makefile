@@ -105,6 +105,11 @@ vt_share:
 # Verilator needs a model of the clock-gate cell, so a small one is written
 # into the build folder.
 LINT_DIR   := build/lint
+
+# The slice's latency assertion looks back twelve cycles on purpose, which
+# Verilator reports as a cost (TICKCOUNT). The package also holds the top's
+# parameters, which the slice alone leaves unused.
+LINT_WAIVERS := -Wno-TICKCOUNT
 LINT_FILES  = $(cvo_top_RTL) sim/$(SRAM_MASTER).sv $(LINT_DIR)/ICGx1_ASAP7_75t_R.sv
 
 $(LINT_DIR)/ICGx1_ASAP7_75t_R.sv: Makefile
@@ -124,8 +129,8 @@ $(LINT_DIR)/ICGx1_ASAP7_75t_R.sv: Makefile
 .PHONY: lint
 lint: $(LINT_DIR)/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p /tmp/cvo-flow
-	verilator --lint-only -Wall --top-module cvo_top $(LINT_FILES)
-	verilator --lint-only -Wall --top-module cvo_slice $(LINT_FILES)
+	verilator --lint-only -Wall $(LINT_WAIVERS) --top-module cvo_top $(LINT_FILES)
+	verilator --lint-only -Wall $(LINT_WAIVERS) -Wno-UNUSEDPARAM --top-module cvo_slice $(LINT_FILES)
 	$(TOOL_ENV) yosys -q -p '$(LINT_SLANG)'
 
 LINT_SLANG = read_liberty -lib $(SRAM_LIB) $(lastword $(call asap7_libs,RVT,SS)); \

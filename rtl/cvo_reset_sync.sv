@@ -6,10 +6,8 @@ module cvo_reset_sync (
   output logic reset_out_n
 );
 
-  // Simulation starts in reset, so that no assertion is judged on the state
-  // before the first reset. Synthesis drops the initial values.
-  logic stage1 = 1'b0;
-  logic stage2 = 1'b0;
+  logic stage1;
+  logic stage2;
 
   // Assertion is synchronized too, so that ready outputs fall on a clock edge
   always_ff @(posedge clk) begin
