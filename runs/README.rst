@@ -2,9 +2,11 @@ Runs
 ====
 
 One row per run that decided something. Slack is at the SS corner in the
-functional mode, from placement parasitics where the stage is placement, so it
-is an estimate until extraction. The pictures in runs/images are written by
-``scripts/layout_picture.tcl`` from the placed databases, with ``make pictures``.
+functional mode, from estimated parasitics before extraction, so it is an
+estimate until then. Hold is at the FF corner. The pictures in runs/images are
+written by ``scripts/layout_picture.tcl`` with ``make pictures``.
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the main
+figures of the last recorded sign-off run of each level.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +74,49 @@ is an estimate until extraction. The pictures in runs/images are written by
      - n/a
      - n/a
      - n/a
+   * - 04_clock_tree
+     - ``cvo_slice``
+     - clock tree, first SRAM tap
+     - not read
+     - not read
+     - -28.4 ps, repair stopped at 7,021 buffers
+     - not routed
+     - not run
+     - not read
+   * - 04_clock_tree
+     - ``cvo_slice``
+     - clock tree
+     - +8.7
+     - 0
+     - -6.7 ps (FF, 10 ps margin), 4,418 buffers
+     - not routed
+     - not run
+     - 39,521 instances
+   * - 04_clock_tree
+     - ``cvo_top``
+     - clock tree, last of four
+     - -149.5
+     - -37,268
+     - -270.5 ps (FF)
+     - not routed
+     - not run
+     - 37,809 instances
+   * - 05_routing
+     - ``cvo_slice``
+     - global route
+     - -1.2
+     - n/a
+     - +6.2 ps (FF)
+     - 0
+     - not run
+     - 40,005 instances
+   * - 05_routing
+     - ``cvo_top``
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 1,175 (scratch route)
+     - not run
+     - not read
+@SLICE_ROUTE_ROW@
