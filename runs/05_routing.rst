@@ -45,13 +45,54 @@ Detailed routing converged slowly:
      - 14,544
      - 27 min
    * - 1
-     - 11,372
+     - 3,443
      - about 25 min
    * - 2
      - 2,923
      - 25 min
 
-@SLICE_FINAL@
+Each pass took about 25 minutes on 8 to 10 threads and the count fell slowly
+after the first, so the run stops after three passes (``DROUTE_END_ITER``) and
+the database keeps 2,923 violations:
+
+.. code-block:: text
+
+   1090 violation type: Lef58EolKeepOut
+    988 violation type: Metal Spacing
+    303 violation type: Short
+    259 violation type: Lef58SpacingEndOfLine
+    186 violation type: Recheck
+     90 violation type: Lef58CutSpacingTable
+
+Where they lie and what causes them was not analysed in this run. The next
+run should read the marker map of ``reports/route_drc.rpt`` before changing
+the pin access, the padding or the M2 reserve.
+
+After extraction (one set of rules, read at both corners):
+
+.. code-block:: text
+
+   cvo_slice final, extracted
+     worst setup slack (slow)      -14.9 ps
+     setup TNS (slow)              -75.6 ps
+     worst hold slack (fast)         6.0 ps
+     cells without fill            39997
+     cell area                    5001.1 um2
+     utilization                    51.9 %
+     power                         41.20 mW
+     VDD drop at cells              1.85 mV (0.26 %)
+     VSS drop at cells              1.98 mV (0.28 %)
+
+The worst setup paths end at SRAM inputs (``u_ingress.commit_entry`` to the
+write data of ``u_line_buffer.g_store[7]``). The SRAMs are clocked about 100 ps
+early and carry the 10% derate of a typical-only view, so their input paths
+are now the tightest. Utilization is 51.9% against the 52% that sized the
+slice, and the cell area grew 1.20 times from the scan netlist (4,176 um2), the
+growth that the floorplan assumed.
+
+.. image:: images/cvo_slice_final.png
+   :width: 300
+   :alt: routed cvo_slice
 
 Top
 ---

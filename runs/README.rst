@@ -119,4 +119,12 @@ figures of the last recorded sign-off run of each level.
      - 1,175 (scratch route)
      - not run
      - not read
-@SLICE_ROUTE_ROW@
+   * - 05_routing
+     - ``cvo_slice``
+     - detailed route (3 passes), extraction, GDS
+     - -14.9
+     - -75.6
+     - +6.0 ps (FF)
+     - 0
+     - 2,923 router violations
+     - 5,001 cells, 33,617 core

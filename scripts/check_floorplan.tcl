@@ -135,15 +135,34 @@ result "scan flops" [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
 # Each chain is followed from its scan input through SI pins to its scan
 # output. Every scan flop must lie on exactly one chain, and the slice has two
 # chains of equal length within one flop.
-proc chain_next {net} {
-  set next {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend next [$iterm getInst]
+# The scan inputs that a net reaches directly or through repair buffers,
+# and whether it reaches an output port
+proc chain_reach {net} {
+  set loads {}
+  set port 0
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set port 1
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
     }
   }
-  return $next
+  return [list $loads $port]
 }
+
 set chain_lengths {}
 set chain_faults {}
 set on_chain [dict create]
@@ -153,9 +172,8 @@ foreach index {0 1} {
   set length 0
   set ended 0
   while {$net ne "NULL"} {
-    set out_ports [lmap port [$net getBTerms] {$port getName}]
-    set next [chain_next $net]
-    if {"scan_out\[$index\]" in $out_ports && [llength $next] == 0} {
+    lassign [chain_reach $net] next port
+    if {$port && [llength $next] == 0} {
       set ended 1
       break
     }
@@ -171,19 +189,6 @@ foreach index {0 1} {
     dict set on_chain [$inst getName] $index
     incr length
     set net [[$inst findITerm QN] getNet]
-    # Buffers from repair on a chain net are passed through
-    while {$net ne "NULL" && [llength [chain_next $net]] == 0} {
-      set buffer ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          set buffer [$iterm getInst]
-        }
-      }
-      if {$buffer eq "" || [llength [$net getBTerms]] > 0} {
-        break
-      }
-      set net [[$buffer getFirstOutput] getNet]
-    }
   }
   if {!$ended && [llength $chain_faults] == 0} {
     lappend chain_faults "chain $index: does not reach scan_out\[$index\]"

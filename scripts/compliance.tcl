@@ -25,11 +25,23 @@ proc wire_shapes {wire} {
         lappend shapes [list segment [[$shape getTechLayer] getName] \
           [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       } else {
-        foreach box [odb::dbShape_getViaBoxes $shape] {
+        # The via's boxes are placed by the offset between its own outline
+        # and the shape's.
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set boxes [$via getBoxes]
+        set via_x [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set via_y [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+        set dx [expr {[$shape xMin] - $via_x}]
+        set dy [expr {[$shape yMin] - $via_y}]
+        foreach box $boxes {
           set layer [$box getTechLayer]
-          if {[$layer getType] eq "ROUTING"} {
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
             lappend shapes [list via [$layer getName] \
-              [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+              [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
           }
         }
       }
