@@ -412,8 +412,9 @@ pin to the quadrant buffers. Each SRAM's clock pin has a buffer of its own, driv
 from the nearest quadrant buffer, so the SRAMs see the edge about 100 ps before
 the registers. That pays for their 50 ps of input hold, which would otherwise
 need hold buffers on some 1,400 SRAM input pins, and gives the read path more
-time. The top's own registers are balanced to
-the slice leaves.
+time. The top's own registers hang on a local tree that starts at the trunk's
+centre buffer, with a chain of delay buffers ahead of it that balances its mean
+arrival to the slice leaves.
 
 ``clk_fabric`` clocks only the AHB slave and the fabric side of the crossings, in
 the west strip, on a local tree.

@@ -4,6 +4,11 @@ set reports   $build_dir/reports
 
 read_db $build_dir/6_2_route.odb
 
+# SUPPLY PINS
+# Cells added since the grid (repair, tree, hold and fill) join the supply
+# nets by the grid's rules, before the drop analysis counts them.
+global_connect
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

@@ -63,4 +63,9 @@ puts $summary [format "  instances                  %8d" [llength [$block getIns
 close $summary
 puts [exec cat $reports/groute_summary.txt]
 
+# SUPPLY PINS
+# Cells added since the grid (repair, tree, hold and fill) join the supply
+# nets by the grid's rules.
+global_connect
+
 write_db $build_dir/6_1_groute.odb

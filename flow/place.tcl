@@ -222,5 +222,10 @@ foreach {net cell_volts macro_volts} $drop {
 close $summary
 puts [exec cat $reports/place_summary.txt]
 
+# SUPPLY PINS
+# Cells added since the grid (repair, tree, hold and fill) join the supply
+# nets by the grid's rules.
+global_connect
+
 write_db $build_dir/4_place.odb
 write_verilog -remove_cells [list $::env(TAP_CELL)] $build_dir/4_place.v
