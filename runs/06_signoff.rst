@@ -53,7 +53,22 @@ the top below (at this level the first assertion to fire is
 ``cvo_frame_tracker.sv:148`` in the top's RTL). Mutants pass (30 of 30 and 20
 of 20 with the slice bench, 96.7% by the top bench alone).
 
-@SLICE_VERDICT@
+The router's own checker, run afresh by signoff, finds markers in 37 of 41 of
+its rule items (Corner_Spacing 2,881 on M3 and 1,004 on M4 the largest). The
+run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cvo_slice (not signed off): 9 passed; failed: equiv, rtl, structure,
+   crossings, placement, macros, antenna, power, corners, parasitics, clocks, record;
+   open: gatesim, grid, routing, ir, drc, lvs, slack, electrical
+   figures: ... setup_slack_ns=-0.014941 hold_slack_ns=0.006045 power_mw=41.204
+
+Every check under "failed" failed only because its pending row no longer had
+anything to hold; those rows were removed from ``signoff/pending`` after the
+run. The run was not repeated with the trimmed list, so its verdict stays FAIL
+in this record. ``runs/signoff.csv`` holds the 13 figures that ``--record``
+wrote.
 
 Top
 ---
