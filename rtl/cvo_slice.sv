@@ -269,7 +269,28 @@ module cvo_slice #(
   // SRAM takes the last candidate's address (11 cycles, 10 at 32 channels).
   localparam int SUMMARY_DELAY = DOT_CHANNELS == 16 ? 12 : 11;
 
-  assert property (@(posedge clk_core) disable iff (!reset_n || !$past(reset_n, SUMMARY_DELAY))
+  // Registers start from any value, so the check waits for a first reset of
+  // at least eight cycles, half the pin's minimum (a run of low cycles from
+  // the random start of the reset pipeline is shorter), and after each reset
+  // until the pipeline has run SUMMARY_DELAY cycles from it. Only the
+  // assertion reads these registers, and synthesis removes them.
+  // verilator lint_off PROCASSINIT
+  logic [2:0] reset_run = 3'd0;
+  logic       reset_seen = 1'b0;
+  logic [4:0] reset_age = 5'd0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    reset_run <= reset_n ? 3'd0 : reset_run == 3'd7 ? 3'd7 : reset_run + 3'd1;
+    if (!reset_n && reset_run == 3'd7)
+      reset_seen <= 1'b1;
+    if (!reset_n)
+      reset_age <= 5'd1;
+    else if (reset_age != 5'd0 && reset_age <= 5'(SUMMARY_DELAY))
+      reset_age <= reset_age + 5'd1;
+  end
+
+  assert property (@(posedge clk_core) disable iff (!reset_n || !reset_seen || reset_age <= 5'(SUMMARY_DELAY))
     sum_valid == $past(u_window_seq.issue_valid && u_window_seq.issue_last && !u_window_seq.issue_half, SUMMARY_DELAY));
 
 endmodule

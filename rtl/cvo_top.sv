@@ -599,8 +599,30 @@ module cvo_top
   );
 
   // ASSERTIONS
+  // Registers start from any value, so the checks wait for a first reset of
+  // at least eight cycles, half the pin's minimum (a run of low cycles from
+  // the random start of the reset pipeline is shorter and leaves the slices
+  // unreset), and those that look back six cycles until six cycles have
+  // passed since the last reset. Only the assertions read these registers,
+  // and synthesis removes them.
+  // verilator lint_off PROCASSINIT
+  logic [2:0] reset_run = 3'd0;
+  logic       reset_seen = 1'b0;
+  logic [2:0] reset_age = 3'd0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk_core) begin
+    reset_run <= core_rst_n ? 3'd0 : reset_run == 3'd7 ? 3'd7 : reset_run + 3'd1;
+    if (!core_rst_n && reset_run == 3'd7)
+      reset_seen <= 1'b1;
+    if (!core_rst_n)
+      reset_age <= 3'd1;
+    else if (reset_age != 3'd0 && reset_age != 3'd7)
+      reset_age <= reset_age + 3'd1;
+  end
+
   // Slices start on distinct phases, so their summaries never meet at the merge.
-  assert property (@(posedge clk_core) disable iff (!core_rst_n) $countones(slice_sum_valid) <= 1);
+  assert property (@(posedge clk_core) disable iff (!core_rst_n || !reset_seen) $countones(slice_sum_valid) <= 1);
 
   // From the summary register at the slice edge to the output register: channel, merge,
   // two decision cycles, queue and output, six cycles in all.
@@ -618,7 +640,7 @@ module cvo_top
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  assert property (@(posedge clk_core) disable iff (!core_rst_n || !reset_seen || reset_age != 3'd7)
     !($past(core_rst_n, 6) && $past(slice_sum_valid != 8'd0, 6) && $past(queue_empty, 2)
       && $past(!res_valid || res_ready))
     || (res_valid && res_slice == $past(summary_index, 6) && res_data[20:0] == $past(summary_best_any, 6)));
@@ -636,7 +658,7 @@ module cvo_top
         gap <= gap + 7'd1;
     end
 
-    assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    assert property (@(posedge clk_core) disable iff (!core_rst_n || !reset_seen)
       !slice_slot_go[k] || gap >= 7'(SLOT_PERIOD - 1));
   end
 

@@ -80,10 +80,27 @@ module cvo_tracker #(
     assign bank[21*entry +: 21] = stored;
   end
 
+  // FIRST RESET (simulation)
+  // Registers start from any value, so the checks below wait for a first
+  // reset of at least eight cycles, half the pin's minimum: a run of low
+  // cycles from the random start of the reset pipeline is shorter and is
+  // no reset of the logic around. Only the assertions read these bits, and
+  // synthesis removes them.
+  // verilator lint_off PROCASSINIT
+  logic [2:0] reset_run = 3'd0;
+  logic       reset_seen = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    reset_run <= rst_n ? 3'd0 : reset_run == 3'd7 ? 3'd7 : reset_run + 3'd1;
+    if (!rst_n && reset_run == 3'd7)
+      reset_seen <= 1'b1;
+  end
+
   // ASSERTIONS
   // The search relies on an included centre candidate, so best is always real.
   always_ff @(posedge clk) begin
-    if (rst_n && score_valid) begin
+    if (rst_n && reset_seen && score_valid) begin
       assert (!(score_index == 6'd24 && score_excluded));
       assert (score_first == (score_index == 6'd0));
       assert (score_last == (score_index == 6'd48));

@@ -248,6 +248,7 @@ module cvo_tb;
   int    core_release_age = 100;
   int    fabric_release_age = 100;
   int    core_reset_age = 0;
+  bit    core_port_defined = 1'b0;    // the result port is defined from the fourth edge of the first core reset
   bit    feed_at_release = 1'b0;
 
   // FABRIC RESET CONTROL
@@ -629,6 +630,13 @@ module cvo_tb;
   endtask
 
   task automatic check_result_port();
+    // From a random start res_valid is undefined until the reset has passed
+    // the synchronizer: at the latest three edges after the pin falls.
+    if (!core_port_defined) begin
+      prev_res_valid = 1'b0;
+      prev_res_ready = 1'b0;
+      return;
+    end
     if (prev_res_valid && !prev_res_ready && core_reset_age == 0) begin
       if (!res_valid) fail("res_valid fell before res_ready");
       else if ({res_stripe, res_slice, res_data} != prev_res) fail("result changed while res_ready was low");
@@ -678,6 +686,7 @@ module cvo_tb;
     // reset pin, ready and valid outputs
     if (!rst_core_n) core_reset_age++;
     else core_reset_age = 0;
+    if (core_reset_age > 3) core_port_defined = 1'b1;
     if (!rst_core_n) core_release_age = 0;
     else if (core_release_age < 100) core_release_age++;
     // The release passes the two-stage synchronizer, so nothing may be offered
