@@ -36,10 +36,13 @@ TOOL_ENV := TMPDIR=/tmp/cvo-flow
 # files and the text of its settings. The stamp is rewritten only when that
 # changes, so a fresh checkout with new file dates reruns nothing.
 #   $(call write_stamp,FILES,SETTINGS)
+# The scratch file is named by the shell's process, so that a top run, which
+# brings the slice's views up to date, and a slice run can check one stamp at
+# the same time.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); printf '%s\n' '$(subst ','"'"',$(2))'; } | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$.new; { md5sum $(1); printf '%s\n' '$(subst ','"'"',$(2))'; } | md5sum > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: FORCE

@@ -187,7 +187,7 @@ set clock_buffers 0
 set hold_buffers 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name]} {
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name] || [string match clk_core_group* $name]} {
     incr clock_buffers
   } elseif {[string match hold* $name]} {
     incr hold_buffers

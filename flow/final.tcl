@@ -2,7 +2,7 @@ set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set reports   $build_dir/reports
 
-read_db $build_dir/6_2_route.odb
+read_db $build_dir/6_3_eco.odb
 
 # SUPPLY PINS
 # Cells added since the grid (repair, tree, hold and fill) join the supply
@@ -12,19 +12,9 @@ global_connect
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# CORNERS
-source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# EXTRACTION
-# The platform's rules hold one corner, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_final.spef
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+# CORNERS AND EXTRACTION
+set spef_file $build_dir/6_final.spef
+source flow/extracted_timing.tcl
 
 # TIMING
 set setup_worst [sta::worst_slack -max -corner slow]

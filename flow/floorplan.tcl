@@ -253,12 +253,30 @@ if {$level eq "cvo_slice"} {
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 } else {
   # Clocks and resets enter at the south-west corner, features and AHB on the
-  # west edge, results on the east edge.
+  # west edge, results on the east edge. Each slice's scan ports lie on the
+  # edge nearer to it: slices 0, 1, 4 and 5 (the west half) on the west edge,
+  # the others on the east edge. With every scan input on the west edge, the
+  # wire from scan_in[6] to slice 3 took 450 ps, and the path missed its
+  # functional-mode budget by 80 ps after the tree. The top's own chains start
+  # on the west edge and end on the east edge.
   place_pin -pin_name clk_core -layer M7 -location [list [m7_free_x 18.0] 0] -pin_size {0.032 0.4} -force_to_die_boundary
   set_io_pin_constraint -region bottom:4-30 \
     -pin_names [get_ports {clk_fabric rst_core_n rst_fabric_n test_mode scan_en}]
-  set_io_pin_constraint -region left:10-[expr {$die_ymax - 10}] -pin_names [get_ports {feat* ahb_* scan_in*}]
-  set_io_pin_constraint -region right:10-[expr {$die_ymax - 10}] -pin_names [get_ports {res_* scan_out*}]
+  set west_scan {}
+  set east_scan {}
+  foreach slice {0 1 2 3 4 5 6 7} {
+    set side [expr {$slice % 4 < 2 ? "west_scan" : "east_scan"}]
+    foreach chain {0 1} {
+      set bit [expr {2 * $slice + $chain}]
+      lappend $side [format {scan_in\[%d\]} $bit] [format {scan_out\[%d\]} $bit]
+    }
+  }
+  lappend west_scan {scan_in\[16\]} {scan_in\[17\]}
+  lappend east_scan {scan_out\[16\]} {scan_out\[17\]}
+  set_io_pin_constraint -region left:10-[expr {$die_ymax - 10}] \
+    -pin_names [concat [get_ports {feat* ahb_*}] [get_ports $west_scan]]
+  set_io_pin_constraint -region right:10-[expr {$die_ymax - 10}] \
+    -pin_names [concat [get_ports {res_*}] [get_ports $east_scan]]
   place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }
 

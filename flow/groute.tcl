@@ -8,9 +8,6 @@ set block [ord::get_db_block]
 
 # CORNERS
 source flow/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
 source $::env(SET_RC_TCL)
 source flow/rules.tcl
@@ -18,8 +15,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 apply_padding
 
 # GLOBAL ROUTE
+# The router holds every clock net that drives no register to the clock
+# layers, and takes the clock nets from the timer once an SDC is read. At the
+# slice those are the trunk and the tree's inner nets. At the top, the local
+# trees' inner nets and the nets to the slices' clock pins would crowd M6 and
+# M7 in the channels, so only the trunk keeps the clock type there and the
+# SDC is read after the route.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 apply_trunk_rules
+if {$level eq "cvo_top"} {
+  set trunk [trunk_nets]
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && $net ni $trunk} {
+      $net setSigType SIGNAL
+      incr released
+    }
+  }
+  puts "clock nets routed as signals: $released; trunk nets: [llength $trunk]"
+} else {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 # The top's channels are judged at detailed route, so its global route may end
@@ -30,6 +48,12 @@ if {$::env(ROUTE_ALLOW_CONGESTION)} {
 }
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args \
   -congestion_report_file $reports/route_congestion.rpt -verbose
+
+if {$level eq "cvo_top"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 
 # REPAIR AT GLOBAL ROUTE
 # Shift paths join the hold repair with the mode constants lifted.

@@ -46,10 +46,11 @@ ROUTE_ADJUSTMENT    = $(if $(filter cvo_top,$(LEVEL)),0.10,0.25)
 ROUTE_ADJUSTMENT_M2 = $(if $(filter cvo_top,$(LEVEL)),0.25,0.40)
 ROUTE_ALLOW_CONGESTION      = $(if $(filter cvo_top,$(LEVEL)),1,0)
 ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
-# Each detailed-route iteration of the slice takes about 25 minutes on 8
-# threads, and the count was 14,544, 11,372 and 2,923 after the first three,
-# so a run stops after three and leaves the rest to the next.
-DROUTE_END_ITER := 2
+# The first three detailed-route passes cover the whole core (about 25
+# minutes each on the slice at 8 threads); later passes rework only the
+# windows with markers. A slice run stopped after three passes kept 2,923
+# violations, so the route runs on to the fifteenth pass.
+DROUTE_END_ITER := 14
 FILL_CELLS          := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL
@@ -108,6 +109,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                DROUTE_END_ITER='$(DROUTE_END_ITER)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
+               ECO_SETUP_MARGIN_PS='$(ECO_SETUP_MARGIN_PS)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
 
 # A failed stage shows the end of its log.
@@ -209,13 +211,27 @@ $(BUILD_DIR)/6_2_route.md5: $(ROUTE_INPUTS) FORCE
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_2_route.md5
 	$(call run_stage,6_2_route,flow/route.tcl)
 
-.PHONY: groute route
+# ECO
+# Threshold-voltage swaps on extracted parasitics of the routed database, up
+# to this setup margin.
+ECO_SETUP_MARGIN_PS := 5
+ECO_INPUTS = $(BUILD_DIR)/6_2_route.odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl $(SDC_FILE) \
+             $(filter %.lib,$(SLICE_VIEWS))
+
+$(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
+	$(call write_stamp,$(ECO_INPUTS),margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES))
+
+$(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.md5
+	$(call run_stage,6_3_eco,flow/eco.tcl)
+
+.PHONY: groute route eco
 groute: $(BUILD_DIR)/6_1_groute.odb
 route: $(BUILD_DIR)/6_2_route.odb
+eco: $(BUILD_DIR)/6_3_eco.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The SRAM's kit GDS is empty, so its cell stays empty in the merged GDS.
-FINAL_INPUTS = $(BUILD_DIR)/6_2_route.odb flow/final.tcl flow/corners.tcl flow/power_drop.tcl $(SDC_FILE) $(filter %.lib,$(SLICE_VIEWS))
+FINAL_INPUTS = $(BUILD_DIR)/6_3_eco.odb flow/final.tcl flow/extracted_timing.tcl flow/corners.tcl flow/power_drop.tcl $(SDC_FILE) $(filter %.lib,$(SLICE_VIEWS))
 SLICE_GDS    = $(if $(filter cvo_top,$(LEVEL)),$(SLICE_BUILD_DIR)/6_final.gds)
 SLICE_LEF    = $(if $(filter cvo_top,$(LEVEL)),$(SLICE_BUILD_DIR)/cvo_slice.lef)
 

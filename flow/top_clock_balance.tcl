@@ -1,25 +1,45 @@
-# Mean slow-corner arrival at the top's own clk_core flops
-proc local_flop_arrival {} {
+# Registers below a group root, behind buffers and clock gates
+proc group_registers {root} {
+  set pins {}
+  set nets [list [[$root getFirstOutput] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean slow-corner arrival over a list of clock pins
+proc mean_arrival {pins} {
   set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match SDFH* [get_property $cell ref_name]]} {
-      continue
-    }
-    if {"clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      continue
-    }
+  foreach pin $pins {
     lappend arrivals {*}[rise_arrival $pin]
   }
   if {[llength $arrivals] == 0} {
-    error "the clock reaches none of the top's clk_core flops"
+    error "the clock reaches none of the pins"
   }
   return [mean $arrivals]
 }
 
 # The top's own registers are balanced to the slice leaves: the arrival at the
 # slice pins plus the slice's own mean insertion. A chain of buffers ahead of
-# the local tree makes up the difference.
+# each group root makes up the difference for that group.
 set slice_report [open $::env(SLICE_DIR)/reports/cts_summary.txt]
 set slice_text [read $slice_report]
 close $slice_report
@@ -38,38 +58,33 @@ if {[llength $slice_arrivals] != 8} {
 }
 set slice_leaf [expr {[mean $slice_arrivals] + $slice_insertion}]
 
-# The local roots are every load of the trunk's centre buffer that is not a
-# trunk buffer.
-set local_pins {}
-foreach iterm [[[$centre getFirstOutput] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && ![string match *clk_trunk* [$inst getName]]} {
-    lappend local_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    lassign [centre_of $inst] local_x local_y
+set delay_total 0
+foreach root $group_roots {
+  set name [$root getName]
+  set pins [group_registers $root]
+  if {[llength $pins] == 0} {
+    error "no registers below $name"
   }
-}
-if {[llength $local_pins] == 0} {
-  error "no local clock root on the trunk's centre net"
-}
-
-set delay_index 0
-set step 0.0
-while {1} {
-  estimate_parasitics -placement
-  sta::worst_slack -max
-  set local_leaf [local_flop_arrival]
-  set missing [expr {$slice_leaf - $local_leaf}]
-  puts [format "top balance: slice leaves %.1f ps, local leaves %.1f ps" $slice_leaf $local_leaf]
-  if {$missing < max($step, 10.0) || $delay_index >= 40} {
-    break
+  lassign [centre_of $root] root_x root_y
+  set root_input [get_pins $name/A]
+  set delay_index 0
+  set step 0.0
+  while {1} {
+    set missing [expr {$slice_leaf - [mean_arrival $pins]}]
+    if {$missing < max($step / 2, 5.0) || $delay_index >= 20} {
+      break
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_input \
+      -location [list [expr {$root_x / double($dbu) - 2.0 * ($delay_index + 1)}] [expr {$root_y / double($dbu)}]] \
+      -buffer_name ${name}_delay_$delay_index -net_name ${name}_delay_${delay_index}_net
+    incr delay_index
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set step [expr {$missing - ($slice_leaf - [mean_arrival $pins])}]
   }
-  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $local_pins \
-    -location [list [expr {$local_x / double($dbu) + 2.0 * $delay_index}] [expr {$local_y / double($dbu)}]] \
-    -buffer_name clk_core_delay_$delay_index -net_name clk_core_delay_${delay_index}_net
-  incr delay_index
-  estimate_parasitics -placement
-  sta::worst_slack -max
-  set step [expr {$missing - ($slice_leaf - [local_flop_arrival])}]
+  incr delay_total $delay_index
+  puts [format "top balance %s: %d registers, %d delay buffers, mean %.1f ps against the slice leaves' %.1f ps" \
+    $name [llength $pins] $delay_index [mean_arrival $pins] $slice_leaf]
 }
-puts "top balance: $delay_index delay buffers, [llength $local_pins] local roots"
+puts "top balance: $delay_total delay buffers on [llength $group_roots] group roots"
 unset_propagated_clock [get_clocks clk_core]

@@ -1,0 +1,130 @@
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set reports   $build_dir/reports
+
+# ECO ON THE ROUTED DATABASE
+# The last setup misses, and slew misses at a driver, are repaired on
+# extracted parasitics by threshold-voltage swaps only: the kit's LVT, RVT and
+# SLVT variants of a cell share outline and pins, so no cell moves and no wire
+# changes. A trial that inserted buffers and routed the touched nets again
+# left the router with 712,860 markers a quarter of the way through its first
+# pass on the routed slice, so cells are not added here.
+read_db $build_dir/6_2_route.odb
+
+set block [ord::get_db_block]
+
+set spef_file $build_dir/6_3_eco.spef
+source flow/extracted_timing.tcl
+
+# Pins above the slew limit, as the timer lists them
+proc slew_violation_pins {file} {
+  report_check_types -max_slew -violators > $file
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins [get_pins $name]
+    }
+  }
+  return $pins
+}
+set margin $::env(ECO_SETUP_MARGIN_PS)
+set before_setup [sta::worst_slack -max -corner slow]
+set before_hold  [sta::worst_slack -min -corner fast]
+set slew_pins    [slew_violation_pins $reports/eco_slew_before.txt]
+set before_slew  [llength $slew_pins]
+
+# SLVT variant of a kit cell, or nothing where it is SLVT already or has none
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast]} {
+    return {}
+  }
+  set master [[ord::get_db] findMaster $fast]
+  if {$master eq "NULL"} {
+    return {}
+  }
+  return $master
+}
+
+set swapped [dict create]
+proc swap_to_slvt {inst} {
+  global swapped
+  set master [slvt_master $inst]
+  if {$master eq {} || [$inst isDoNotTouch]} {
+    return 0
+  }
+  dict set swapped [$inst getName] [[$inst getMaster] getName]
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+  return 1
+}
+
+proc path_instances {path_end} {
+  set insts {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![$inst isBlock]} {
+      lappend insts $inst
+    }
+  }
+  return [lsort -unique $insts]
+}
+
+# Every cell on each path below the margin, worst paths first, until the
+# paths meet it or have no cell left to swap
+set rounds 0
+while {$rounds < 20} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed 0
+  foreach path_end $ends {
+    foreach inst [path_instances $path_end] {
+      incr changed [swap_to_slvt $inst]
+    }
+  }
+  incr rounds
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Drivers of pins above the slew limit
+foreach pin $slew_pins {
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && ![$inst isBlock]} {
+      swap_to_slvt $inst
+    }
+  }
+}
+
+set after_setup [sta::worst_slack -max -corner slow]
+set after_hold  [sta::worst_slack -min -corner fast]
+set after_slew  [llength [slew_violation_pins $reports/eco_slew_after.txt]]
+
+set listing [open $reports/eco_swaps.txt w]
+dict for {name old} $swapped {
+  puts $listing "$name $old [[[$block findInst $name] getMaster] getName]"
+}
+close $listing
+
+set summary [open $reports/eco_summary.txt w]
+puts $summary "$level ECO on the routed database (threshold-voltage swaps)"
+puts $summary [format "  worst setup slack (slow)    %8.1f ps before, %8.1f ps after" $before_setup $after_setup]
+puts $summary [format "  worst hold slack (fast)     %8.1f ps before, %8.1f ps after" $before_hold $after_hold]
+puts $summary [format "  slew misses                 %8d before, %8d after" $before_slew $after_slew]
+puts $summary [format "  cells swapped to SLVT       %8d in %d rounds" [dict size $swapped] $rounds]
+close $summary
+puts [exec cat $reports/eco_summary.txt]
+
+write_db $build_dir/6_3_eco.odb
