@@ -450,6 +450,15 @@ summaries). A later change under ``rtl/`` needs a reason from a report, a review
 or a failing test, given in its commit message. The sizes below are those of
 the frozen RTL.
 
+Changes since the freeze:
+
+- ``e1ad945``: the assertions wait for a first reset of at least eight cycles,
+  and the slice's and the top's look-back checks for their depth after each
+  reset. Reason: signoff's gate-level simulation failed from its random and
+  all-ones starts, because an internal reset register that started low by
+  chance armed the checks while the logic around it was still random. Only
+  assertions read the new registers; neither synthesized netlist holds them.
+
 Floorplan
 ---------
 
