@@ -33,6 +33,20 @@ if {$level eq "cvo_top"} {
     }
   }
   puts "clock nets routed as signals: $released; trunk nets: [llength $trunk]"
+
+  # No non-default rules at the top. Where its channels crowd, the router
+  # drops a net's rule during its overflow passes, and the incremental route
+  # of the repair below then takes the rule's double usage off again, which
+  # stopped it with an edge usage of 65535 (GRT-0229). The trunk keeps its
+  # layers.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "non-default rules cleared: $cleared nets"
 } else {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)

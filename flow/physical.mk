@@ -46,11 +46,12 @@ ROUTE_ADJUSTMENT    = $(if $(filter cvo_top,$(LEVEL)),0.10,0.25)
 ROUTE_ADJUSTMENT_M2 = $(if $(filter cvo_top,$(LEVEL)),0.25,0.40)
 ROUTE_ALLOW_CONGESTION      = $(if $(filter cvo_top,$(LEVEL)),1,0)
 ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
-# The first three detailed-route passes cover the whole core (about 25
-# minutes each on the slice at 8 threads); later passes rework only the
-# windows with markers. A slice run stopped after three passes kept 2,923
-# violations, so the route runs on to the fifteenth pass.
-DROUTE_END_ITER := 14
+# The first three detailed-route passes cover the whole core, about 25
+# minutes each on the slice at 8 threads, and the later ones were not much
+# shorter there (18 minutes for the fourth, from 2,986 violations). The slice
+# stops after four passes and the top, whose first pass took over 30 minutes
+# at 7 threads, after two.
+DROUTE_END_ITER = $(if $(filter cvo_top,$(LEVEL)),1,3)
 FILL_CELLS          := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL
