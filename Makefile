@@ -229,10 +229,8 @@ check_faults:
 # The layout pictures committed with the README and the run records
 .PHONY: pictures
 pictures:
-	DESIGN_FILE=build/cvo_top/5_cts.odb IMAGE_FILE=doc/images/cvo_top.png IMAGE_WIDTH=900 \
+	DESIGN_FILE=build/cvo_top/6_final.odb IMAGE_FILE=doc/images/cvo_top.png IMAGE_WIDTH=900 \
 	  $(OPENROAD) scripts/layout_picture.tcl
-	cp doc/images/cvo_top.png runs/images/cvo_top_cts.png
-	DESIGN_FILE=build/cvo_slice/4_place.odb IMAGE_FILE=runs/images/cvo_slice_place.png IMAGE_WIDTH=500 \
-	  $(OPENROAD) scripts/layout_picture.tcl
+	cp doc/images/cvo_top.png runs/images/cvo_top_final.png
 	DESIGN_FILE=build/cvo_slice/6_final.odb IMAGE_FILE=runs/images/cvo_slice_final.png IMAGE_WIDTH=500 \
 	  $(OPENROAD) scripts/layout_picture.tcl

@@ -33,16 +33,21 @@ proc slew_violation_pins {file} {
 set margin $::env(ECO_SETUP_MARGIN_PS)
 set before_setup [sta::worst_slack -max -corner slow]
 set before_hold  [sta::worst_slack -min -corner fast]
+set held_ports   [get_ports [list $::env(SCAN_ENABLE) test_mode]]
+unset_case_analysis $held_ports
+set before_hold_shift [sta::worst_slack -min -corner fast]
+set_case_analysis 0 $held_ports
 set slew_pins    [slew_violation_pins $reports/eco_slew_before.txt]
 set before_slew  [llength $slew_pins]
 
-# SLVT variant of a kit cell, or nothing where it is SLVT already or has none
-proc slvt_master {inst} {
+# Variant of a kit cell at another threshold voltage (L, R or SL), or nothing
+# where it is at that one already
+proc vt_master {inst vt} {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast]} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem current] || $current eq $vt} {
     return {}
   }
-  set master [[ord::get_db] findMaster $fast]
+  set master [[ord::get_db] findMaster $stem$vt]
   if {$master eq "NULL"} {
     return {}
   }
@@ -50,13 +55,15 @@ proc slvt_master {inst} {
 }
 
 set swapped [dict create]
-proc swap_to_slvt {inst} {
+proc swap_vt {inst vt} {
   global swapped
-  set master [slvt_master $inst]
+  set master [vt_master $inst $vt]
   if {$master eq {} || [$inst isDoNotTouch]} {
     return 0
   }
-  dict set swapped [$inst getName] [[$inst getMaster] getName]
+  if {![dict exists $swapped [$inst getName]]} {
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+  }
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
   return 1
 }
@@ -88,7 +95,7 @@ while {$rounds < 20} {
   set changed 0
   foreach path_end $ends {
     foreach inst [path_instances $path_end] {
-      incr changed [swap_to_slvt $inst]
+      incr changed [swap_vt $inst SL]
     }
   }
   incr rounds
@@ -103,13 +110,65 @@ foreach pin $slew_pins {
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
     if {$inst ne "NULL" && ![$inst isBlock]} {
-      swap_to_slvt $inst
+      swap_vt $inst SL
+    }
+  }
+}
+
+set setup_swaps [dict size $swapped]
+
+# HOLD
+# Cells on paths that miss hold go to RVT, the slowest variant, with the
+# scan enable and test mode lifted, so that shift paths are judged too; hold
+# does not depend on the period. Registers and cells already made faster for
+# setup are left alone, and a swap that costs setup below the margin in
+# functional mode is taken back.
+set setup_cells [dict keys $swapped]
+set hold_cells {}
+unset_case_analysis $held_ports
+set hold_rounds 0
+while {$hold_rounds < 10} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+    -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+  set changed 0
+  foreach path_end $ends {
+    foreach inst [path_instances $path_end] {
+      set master [[$inst getMaster] getName]
+      if {[$inst getName] in $setup_cells || ![regexp {^(BUF|INV|HB|AND|OR|NAND|NOR|AO|OA|XOR|XNOR|MAJ|A2O|O2A|FA|HA)} $master]} {
+        continue
+      }
+      if {[swap_vt $inst R]} {
+        lappend hold_cells $inst
+        incr changed
+      }
+    }
+  }
+  incr hold_rounds
+  if {$changed == 0} {
+    break
+  }
+}
+set_case_analysis 0 $held_ports
+
+set restored 0
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+                    -group_path_count 500 -endpoint_path_count 1] {
+  foreach inst [path_instances $path_end] {
+    if {$inst in $hold_cells} {
+      set master [[ord::get_db] findMaster [dict get $swapped [$inst getName]]]
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
+      dict unset swapped [$inst getName]
+      set hold_cells [lsearch -all -inline -not -exact $hold_cells $inst]
+      incr restored
     }
   }
 }
 
 set after_setup [sta::worst_slack -max -corner slow]
 set after_hold  [sta::worst_slack -min -corner fast]
+unset_case_analysis $held_ports
+set after_hold_shift [sta::worst_slack -min -corner fast]
+set_case_analysis 0 $held_ports
 set after_slew  [llength [slew_violation_pins $reports/eco_slew_after.txt]]
 
 set listing [open $reports/eco_swaps.txt w]
@@ -123,7 +182,9 @@ puts $summary "$level ECO on the routed database (threshold-voltage swaps)"
 puts $summary [format "  worst setup slack (slow)    %8.1f ps before, %8.1f ps after" $before_setup $after_setup]
 puts $summary [format "  worst hold slack (fast)     %8.1f ps before, %8.1f ps after" $before_hold $after_hold]
 puts $summary [format "  slew misses                 %8d before, %8d after" $before_slew $after_slew]
-puts $summary [format "  cells swapped to SLVT       %8d in %d rounds" [dict size $swapped] $rounds]
+puts $summary [format "  hold, scan lifted (fast)    %8.1f ps before, %8.1f ps after" $before_hold_shift $after_hold_shift]
+puts $summary [format "  cells swapped to SLVT       %8d in %d rounds" $setup_swaps $rounds]
+puts $summary [format "  cells swapped to RVT        %8d in %d rounds, %d taken back" [llength $hold_cells] $hold_rounds $restored]
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 
