@@ -1,5 +1,7 @@
 include = ["signoff/cvo_top.limits.toml", "signoff/cvo_top.power.toml"]
 design = "designs/cvo_top.json"
+# The top holds eight slices over 0.35 mm2, so every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/cvo_top/1_synth.v"
