@@ -128,3 +128,21 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 2,923 router violations
      - 5,001 cells, 33,617 core
+   * - 07_second_pass.rst
+     - cvo_slice
+     - routed, ECO, GDS
+     - +20.4
+     - 0.0
+     - +6.6 ps (FF)
+     - 0
+     - 202 router violations
+     - 4,942 cells, 33,617 core
+   * - 07_second_pass.rst
+     - cvo_top
+     - routed, ECO, GDS
+     - -29.1
+     - -203.2
+     - -15.0 ps (FF)
+     - 22
+     - 19,997 router violations
+     - 3,624 cells, 83.7% with slices
