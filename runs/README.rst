@@ -128,7 +128,7 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 2,923 router violations
      - 5,001 cells, 33,617 core
-   * - 07_second_pass.rst
+   * - 07_second_pass
      - cvo_slice
      - routed, ECO, GDS
      - +20.4
@@ -137,7 +137,7 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 202 router violations
      - 4,942 cells, 33,617 core
-   * - 07_second_pass.rst
+   * - 07_second_pass
      - cvo_top
      - routed, ECO, GDS
      - -29.1
