@@ -188,4 +188,19 @@ puts $summary [format "  cells swapped to RVT        %8d in %d rounds, %d taken 
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 
-write_db $build_dir/6_3_eco.odb
+# WRITE
+# Extraction rewrites each net's wire and drops the router's patches (55,809
+# on the slice), which left thousands of spacing and area markers in the
+# written database. The swaps are therefore applied to a fresh copy of the
+# routed database, which never saw the extraction.
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $build_dir/6_2_route.odb
+set routed_block [[$routed_db getChip] getBlock]
+dict for {name old} $swapped {
+  set inst [$routed_block findInst $name]
+  set master [$routed_db findMaster [[[$block findInst $name] getMaster] getName]]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "ECO: swap of $name could not be applied to the routed database"
+  }
+}
+odb::write_db $routed_db $build_dir/6_3_eco.odb

@@ -12,9 +12,26 @@ global_connect
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# HAND-OFF FILES
+# Written before the extraction, which rewrites each net's wire and drops the
+# router's patches.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[$master isFiller] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
+      lappend physical_only $name
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_def $build_dir/6_final.def
+write_db $build_dir/6_final.odb
+
 # CORNERS AND EXTRACTION
 set spef_file $build_dir/6_final.spef
 source flow/extracted_timing.tcl
+write_sdc $build_dir/6_final.sdc
 
 # TIMING
 set setup_worst [sta::worst_slack -max -corner slow]
@@ -71,18 +88,3 @@ foreach {net cell_volts macro_volts} $drop {
 }
 close $summary
 puts [exec cat $reports/final_summary.txt]
-
-# HAND-OFF FILES
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[$master isFiller] || [string match DECAP* $name] || [string match TAPCELL* $name]} {
-      lappend physical_only $name
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build_dir/6_final.v
-write_def $build_dir/6_final.def
-write_sdc $build_dir/6_final.sdc
-write_db $build_dir/6_final.odb
