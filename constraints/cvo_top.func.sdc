@@ -44,10 +44,18 @@ set_output_delay {*}$outside -max 550 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Scan ports
-set_input_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# Chains 0 to 15 are the slices', 16 is the top's clk_core chain, and 17 the
+# top's clk_fabric chain, whose ports are timed against clk_fabric below.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 # CLK_FABRIC PORTS
 set outside [at_mean_arrival clk_fabric]
@@ -59,6 +67,12 @@ set_input_delay {*}$outside -max 1000 $ahb_inputs
 set_input_delay {*}$outside -min 0 $ahb_inputs
 set_output_delay {*}$outside -max 900 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
+
+# The clk_fabric scan chain's ports
+set_input_delay {*}$outside -max [expr {0.3 * $fabric_period}] [get_ports {scan_in[17]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$outside -max [expr {0.3 * $fabric_period}] [get_ports {scan_out[17]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[17]}]
 
 # RESETS
 # Both reset pins are asynchronous and reach only the first stage of their

@@ -31,8 +31,15 @@ set_load 10 [get_ports -filter "direction == output" res_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-set core_inputs  [get_ports {feat* res_* scan_in rst_core_n} -filter "direction == input"]
-set core_outputs [get_ports {feat* res_* scan_out} -filter "direction == output"]
+# Chain 17 is the top's clk_fabric chain; its ports go with clk_fabric below.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 17} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs  [concat [get_ports {feat* res_* rst_core_n} -filter "direction == input"] [get_ports $core_scan_in]]
+set core_outputs [concat [get_ports {feat* res_*} -filter "direction == output"] [get_ports $core_scan_out]]
 set_input_delay {*}$outside -max [expr {0.3 * $core_period}] $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max [expr {0.3 * $core_period}] $core_outputs
@@ -41,8 +48,8 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # CLK_FABRIC PORTS
 set outside [at_mean_arrival clk_fabric]
 
-set fabric_inputs  [get_ports {ahb_* rst_fabric_n} -filter "direction == input"]
-set fabric_outputs [get_ports ahb_* -filter "direction == output"]
+set fabric_inputs  [concat [get_ports {ahb_* rst_fabric_n} -filter "direction == input"] [get_ports {scan_in[17]}]]
+set fabric_outputs [concat [get_ports ahb_* -filter "direction == output"] [get_ports {scan_out[17]}]]
 set_input_delay {*}$outside -max [expr {0.3 * $fabric_period}] $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max [expr {0.3 * $fabric_period}] $fabric_outputs

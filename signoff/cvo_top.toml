@@ -3,6 +3,11 @@ design = "designs/cvo_top.json"
 # The top holds eight slices over 0.35 mm2, so every tool gets three times its time.
 patience = 3
 
+# Each slice draws its own sign-off run's power (41.13 mW, workload at TT,
+# in runs/signoff.csv), since its timing views carry no power.
+[power]
+macro_mw.cvo_slice = 41.2
+
 [files]
 synth = "build/cvo_top/1_synth.v"
 odb = "build/cvo_top/6_final.odb"
@@ -44,3 +49,48 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 30]
 output_pct = [0, 30]
+
+# AHB-Lite inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike and IDLE and BUSY alike, so htrans[1] alone decides whether a transfer is valid"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable field reaches above bit 26 (the FRAME_SIZE height, bits 26 to 16), so writes ignore bits 31 to 27"
+
+# CLOCK DOMAIN CROSSINGS
+# clk_core and clk_fabric are unrelated. Each configuration transfer is a
+# four-phase handshake: a request from clk_fabric and an acknowledge from
+# clk_core, each through a two-stage synchronizer, with the data held still
+# on the launching side for the whole handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.commit_request", "u_ahb_regs.snapshot_request", "u_config_core.commit_acknowledge", "u_config_core.snapshot_acknowledge"]
+reason = "the handshakes' request and acknowledge, each a single register into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.commit_ratio", "u_ahb_regs.commit_margin", "u_ahb_regs.commit_width", "u_ahb_regs.commit_height"]
+reason = "the commit's held set, loaded only while request and acknowledge are low; the core takes it on commit_take, which follows the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.snapshot_results", "u_config_core.snapshot_occluded", "u_config_core.snapshot_status", "u_config_core.snapshot_width", "u_config_core.snapshot_height"]
+reason = "the snapshot's held set, which changes with the acknowledge; the fabric side copies it only once the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the clk_core reset synchronizer; test mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the clk_fabric reset synchronizer; test mode bypasses it"
