@@ -77,7 +77,10 @@ report_worst_slack -min -digits 1
 set held_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
 unset_case_analysis $held_ports
 global_route -start_incremental
-repair_design
+# Routed nets came out up to a third above the slew limit where global-route
+# estimates had met it (a buffer driving 129 loads; 95 um wires to SRAM data
+# pins), so slew and capacitance are repaired with a margin.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 apply_padding

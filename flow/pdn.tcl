@@ -37,13 +37,15 @@ if {$level eq "cvo_top"} {
 
   # M7 carries only minimum-width lines, on free tracks whose neighbours are
   # free too, and the via landings between M8 and M6. A line pair repeats
-  # every 16 reserved-track periods, with VSS one period east of VDD.
+  # every TOP_M7_PERIODS reserved-track periods, with VSS one period east of
+  # VDD.
   set m7_period_um [expr {$rules(m7_period) * $rules(m7_pitch_dbu) / double($dbu)}]
   set m7_width     [expr {$rules(m7_width_dbu) / double($dbu)}]
+  set m7_pair_um   [expr {$::env(TOP_M7_PERIODS) * $m7_period_um}]
   set core_x       [expr {[[$block getCoreArea] xMin] / double($dbu)}]
   set m7_offset    [expr {[m7_free_x $core_x] - $core_x - $m7_width / 2}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width \
-    -spacing [expr {$m7_period_um - $m7_width}] -pitch [expr {16 * $m7_period_um}] \
+    -spacing [expr {$m7_period_um - $m7_width}] -pitch $m7_pair_um \
     -offset $m7_offset
 
   # Wide M8 and M9 straps, VDD and VSS 10 um apart, so that bumps on a 100 um
@@ -63,7 +65,7 @@ if {$level eq "cvo_top"} {
   define_pdn_grid -name slices -voltage_domains CORE -macro -cells cvo_slice \
     -grid_over_boundary -halo {0 0 0 0}
   add_pdn_stripe -grid slices -layer M7 -width $m7_width \
-    -spacing [expr {$m7_period_um - $m7_width}] -pitch [expr {16 * $m7_period_um}] \
+    -spacing [expr {$m7_period_um - $m7_width}] -pitch $m7_pair_um \
     -offset [expr {[m7_free_x 0.0] - $m7_width / 2}]
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid slices -layers {M7 M8}
@@ -93,11 +95,14 @@ foreach net {VDD VSS} {
 # points are written as sign-off's power sources and as PDNSim's sources.
 if {$level eq "cvo_top"} {
   set straps {}
+  set strap_spans {}
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-          dict lappend straps $net [expr {([$box xMin] + [$box xMax]) / 2}]
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          dict lappend straps $net $centre
+          dict lappend strap_spans $net [list $centre [$box yMin] [$box yMax]]
         }
       }
     }
@@ -119,6 +124,20 @@ if {$level eq "cvo_top"} {
     return $best
   }
 
+  # A strap that pdngen shortened near the die edge takes only the points
+  # that lie on it.
+  proc on_strap {spans x y dbu} {
+    set x_dbu [expr {round($x * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    foreach span $spans {
+      lassign $span centre bottom top
+      if {$centre == $x_dbu && $y_dbu >= $bottom && $y_dbu <= $top} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   set columns [expr {int(floor(($die_w - $pad - 50.0) / $bump_pitch)) + 1}]
   set rows    [expr {int(floor(($die_h - $pad) / $bump_pitch)) + 1}]
   set x0      [expr {($die_w - 50.0 - ($columns - 1) * $bump_pitch) / 2}]
@@ -135,9 +154,18 @@ if {$level eq "cvo_top"} {
     }
     for {set row 0} {$row < $rows} {incr row} {
       set y [expr {$y0 + $row * $bump_pitch}]
-      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
-        dict lappend points VDD [list $vdd_x [expr {$y + $offset}]]
-        dict lappend points VSS [list $vss_x [expr {$y + $offset}]]
+      foreach net {VDD VSS} x [list $vdd_x $vss_x] {
+        set on_strap 0
+        for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2} {set offset [expr {$offset + $step}]} {
+          set point_y [expr {$y + $offset}]
+          if {[on_strap [dict get $strap_spans $net] $x $point_y $dbu]} {
+            dict lappend points $net [list $x $point_y]
+            incr on_strap
+          }
+        }
+        if {$on_strap == 0} {
+          error "the $net bump at $x, $y lies on no M9 strap"
+        }
       }
     }
   }

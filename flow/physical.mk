@@ -18,6 +18,11 @@ SCAN_SWAP_TCL         := flow/scan_swap.tcl
 MIN_ROUTING_LAYER     := M2
 MAX_ROUTING_LAYER      = $(if $(filter cvo_top,$(LEVEL)),M7,M6)
 
+# POWER GRID
+# The top's M7 lines, which feed the slices' M6 pins from the M8 straps, pair
+# up every this many reserved-track periods.
+TOP_M7_PERIODS := 16
+
 # PLACEMENT
 # The top's trial clock trunk uses SLVT repeaters, which gave the shortest
 # insertion at this spacing.
@@ -39,6 +44,9 @@ SETUP_MARGIN_PS   := 10
 HOLD_MARGIN_PS    := 10
 
 # ROUTING
+# Repair at global route keeps slew and capacitance this many percent under
+# their limits, for the routed wires' excess over the estimate.
+SLEW_MARGIN_PCT := 20
 # M2 carries most cell pins, so it keeps more of its capacity free. The top's
 # channels are narrow and full, so its global route keeps less in reserve and
 # may end with overflow for detailed routing to settle.
@@ -48,10 +56,10 @@ ROUTE_ALLOW_CONGESTION      = $(if $(filter cvo_top,$(LEVEL)),1,0)
 ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
 # The first three detailed-route passes cover the whole core, about 25
 # minutes each on the slice at 8 threads, and the later ones were not much
-# shorter there (18 minutes for the fourth, from 2,986 violations). The slice
-# stops after four passes and the top, whose first pass took over 30 minutes
-# at 7 threads, after two.
-DROUTE_END_ITER = $(if $(filter cvo_top,$(LEVEL)),1,3)
+# shorter there (18 minutes for the fourth, from 2,986 violations). Four
+# passes left the slice with 202 violations, so it now takes six. The top,
+# whose first pass took over 30 minutes at 7 threads, stops after two.
+DROUTE_END_ITER = $(if $(filter cvo_top,$(LEVEL)),1,5)
 FILL_CELLS          := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL
@@ -94,6 +102,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                TRUNK_BUFFER='$(TRUNK_BUFFER)' \
                TRUNK_REPEATER_UM='$(TRUNK_REPEATER_UM)' \
                SUPPLY_VOLTAGE='$(SUPPLY_VOLTAGE)' \
+               TOP_M7_PERIODS='$(TOP_M7_PERIODS)' \
                SDC_FILE='$(SDC_FILE)' \
                LIMITS_FILE='$(LIMITS_FILE)' \
                IMAGE_WIDTH='$(IMAGE_WIDTH)' \
@@ -108,6 +117,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                ROUTE_ALLOW_CONGESTION='$(ROUTE_ALLOW_CONGESTION)' \
                ROUTE_CONGESTION_ITERATIONS='$(ROUTE_CONGESTION_ITERATIONS)' \
                DROUTE_END_ITER='$(DROUTE_END_ITER)' \
+               SLEW_MARGIN_PCT='$(SLEW_MARGIN_PCT)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
                ECO_SETUP_MARGIN_PS='$(ECO_SETUP_MARGIN_PS)' \
@@ -126,8 +136,12 @@ ifeq ($(LEVEL),cvo_top)
 SLICE_VIEWS := $(SLICE_BUILD_DIR)/cvo_slice.lef $(SLICE_BUILD_DIR)/cvo_slice_slow.lib
 
 # One grouped target, so the slice is brought up to date once a run.
+# SLICE_VIEWS_AS_BUILT=1 takes the views as they stand, so that the top can
+# run while the slice is rebuilt beside it.
+ifeq ($(SLICE_VIEWS_AS_BUILT),)
 $(SLICE_VIEWS) &: FORCE
 	$(MAKE) abstract LEVEL=cvo_slice DOT_CHANNELS=$(DOT_CHANNELS)
+endif
 endif
 
 # FLOORPLAN
@@ -152,7 +166,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 PDN_INPUTS = $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/rules.tcl
 
 $(BUILD_DIR)/3_pdn.md5: $(PDN_INPUTS) FORCE
-	$(call write_stamp,$(PDN_INPUTS),supply=$(SUPPLY_VOLTAGE))
+	$(call write_stamp,$(PDN_INPUTS),supply=$(SUPPLY_VOLTAGE)$(if $(filter cvo_top,$(LEVEL)), m7_periods=$(TOP_M7_PERIODS)))
 
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.md5
 	$(call run_stage,3_pdn,flow/pdn.tcl)
@@ -196,7 +210,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 # Global route with timing repair, then antennas, fill and detailed route.
 GROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
                 $(filter %.lib,$(SLICE_VIEWS))
-GROUTE_SETTINGS = adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
+GROUTE_SETTINGS = slew_margin=$(SLEW_MARGIN_PCT) adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
 
 $(BUILD_DIR)/6_1_groute.md5: $(GROUTE_INPUTS) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))

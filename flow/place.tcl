@@ -37,6 +37,15 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 set scan_flop $::env(SCAN_FLOP)
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+# Every top port that switches meets a buffer, not logic. The scan enable and
+# test mode are held by case analysis in both modes, and the clocks get their
+# trees, so buffer_ports passes them over. Sign-off finds no unbuffered port
+# on the slice without this step.
+if {$level eq "cvo_top"} {
+  buffer_ports -inputs -outputs
+}
+
 # REPAIR
 # The resizer leaves nets under case analysis alone, so the SDC's constants on
 # the scan enable and test mode are lifted while it buffers them.
