@@ -208,11 +208,14 @@ signoff_build:
 
 signoff_checks: $(OWN_CHECKS)
 
-.PHONY: $(filter %@cvo_slice %@cvo_top,$(OWN_CHECKS))
-%@cvo_slice:
-	$(MAKE) --no-print-directory $* LEVEL=cvo_slice
-%@cvo_top:
-	$(MAKE) --no-print-directory $* LEVEL=cvo_top
+# CHECK@LEVEL runs a check at one level. The rules are written out, since make
+# takes no pattern rule for a phony target and skipped these without a word.
+define level_check
+.PHONY: $(1)
+$(1):
+	$$(MAKE) --no-print-directory $(firstword $(subst @, ,$(1))) LEVEL=$(lastword $(subst @, ,$(1)))
+endef
+$(foreach check,$(filter %@cvo_slice %@cvo_top,$(OWN_CHECKS)),$(eval $(call level_check,$(check))))
 
 # FAULTS OF THE PROJECT'S CHECKS
 # Each project check is run once on a planted fault and must fail there.
