@@ -40,8 +40,8 @@ source flow/scan_stitch.tcl
 # PORT BUFFERS
 # Every top port that switches meets a buffer, not logic. The scan enable and
 # test mode are held by case analysis in both modes, and the clocks get their
-# trees, so buffer_ports passes them over. Sign-off finds no unbuffered port
-# on the slice without this step.
+# trees, so buffer_ports passes them over. The slice does not take this step
+# yet, and sign-off finds three of its ports unbuffered.
 if {$level eq "cvo_top"} {
   buffer_ports -inputs -outputs
 }

@@ -146,3 +146,21 @@ figures of the last recorded sign-off run of each level.
      - 22
      - 19,997 router violations
      - 3,624 cells, 83.7% with slices
+   * - 08_third_pass
+     - cvo_slice
+     - routed (6 passes), ECO, GDS
+     - +12.4
+     - 0.0
+     - +6.5 ps (FF)
+     - 0
+     - 9 router violations, 7 markers in sign-off
+     - 4,953 cells, 33,617 core
+   * - 08_third_pass
+     - cvo_top
+     - routed (2 passes), ECO, GDS
+     - -140.3
+     - -418.1
+     - -11.0 ps (FF)
+     - 89
+     - 24,267 router violations
+     - 3,650 cells, 83.8% with slices
