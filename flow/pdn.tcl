@@ -48,9 +48,12 @@ if {$level eq "cvo_top"} {
     -spacing [expr {$m7_period_um - $m7_width}] -pitch $m7_pair_um \
     -offset $m7_offset
 
-  # Wide M8 and M9 straps, VDD and VSS 10 um apart, so that bumps on a 100 um
-  # grid per rail land on a strap of their own rail 50 um from the other.
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
+  # Wide M9 straps, VDD and VSS 10 um apart, so that bumps on a 100 um grid
+  # per rail land on a strap of their own rail 50 um from the other. M8
+  # carries no signals at the top, so its straps repeat every 5 um: the
+  # grid's drop with the slices alone fell from 26.7 to 12.2 mV against M8
+  # at the M9 pitch, where M7 four times as dense gave only 23.2 mV.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
 
   # pdngen's default via arrays break V6 and V8 spacing on ASAP7.

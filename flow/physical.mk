@@ -25,8 +25,11 @@ TOP_M7_PERIODS := 16
 
 # PLACEMENT
 # The top's trial clock trunk uses SLVT repeaters, which gave the shortest
-# insertion at this spacing.
-PLACE_DENSITY     := 0.60
+# insertion at this spacing. The top's cells fill a twentieth of its
+# channels, but packed at the slice's density they formed one block where
+# the west strip meets the central channel, and detailed routing left most of
+# its violations there. The top spreads them and places for routability.
+PLACE_DENSITY      = $(if $(filter cvo_top,$(LEVEL)),0.35,0.60)
 TRUNK_BUFFER      := BUFx12f_ASAP7_75t_SL
 TRUNK_REPEATER_UM := 130
 SUPPLY_VOLTAGE    := 0.7
@@ -99,6 +102,8 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                MIN_ROUTING_LAYER='$(MIN_ROUTING_LAYER)' \
                MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' \
                PLACE_DENSITY='$(PLACE_DENSITY)' \
+               TIEHI_CELL='$(TIEHI_CELL)' \
+               TIELO_CELL='$(TIELO_CELL)' \
                TRUNK_BUFFER='$(TRUNK_BUFFER)' \
                TRUNK_REPEATER_UM='$(TRUNK_REPEATER_UM)' \
                SUPPLY_VOLTAGE='$(SUPPLY_VOLTAGE)' \
@@ -177,7 +182,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 # PLACEMENT
 PLACE_INPUTS = $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl flow/power_drop.tcl $(SDC_FILE) \
                $(filter %.lib,$(SLICE_VIEWS))
-PLACE_SETTINGS = density=$(PLACE_DENSITY) trunk=$(TRUNK_BUFFER),$(TRUNK_REPEATER_UM) dont_use=$(DONT_USE_CELLS) supply=$(SUPPLY_VOLTAGE)
+PLACE_SETTINGS = density=$(PLACE_DENSITY) tie=$(TIEHI_CELL),$(TIELO_CELL) trunk=$(TRUNK_BUFFER),$(TRUNK_REPEATER_UM) dont_use=$(DONT_USE_CELLS) supply=$(SUPPLY_VOLTAGE)
 
 $(BUILD_DIR)/4_place.md5: $(PLACE_INPUTS) FORCE
 	$(call write_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))

@@ -31,20 +31,27 @@ apply_trunk_rules
 
 # GLOBAL PLACEMENT
 set_dont_use $::env(DONT_USE_CELLS)
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {$level eq "cvo_top"} {
+  global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
 
 # SCAN CHAINS
 set scan_flop $::env(SCAN_FLOP)
 source flow/scan_stitch.tcl
 
+# TIE CELLS
+# Synthesis leaves a single tie cell of each kind for the level, which at the
+# top drove 16 flops 320 um away at 0.98 ns of slew. Each load gets its own.
+repair_tie_fanout -separation 1 [join $::env(TIELO_CELL) /]
+repair_tie_fanout -separation 1 [join $::env(TIEHI_CELL) /]
+
 # PORT BUFFERS
-# Every top port that switches meets a buffer, not logic. The scan enable and
-# test mode are held by case analysis in both modes, and the clocks get their
-# trees, so buffer_ports passes them over. The slice does not take this step
-# yet, and sign-off finds three of its ports unbuffered.
-if {$level eq "cvo_top"} {
-  buffer_ports -inputs -outputs
-}
+# Every port that switches meets a buffer, not logic, at both levels. The
+# scan enable and test mode are held by case analysis in both modes, and the
+# clocks get their trees, so buffer_ports passes them over.
+buffer_ports -inputs -outputs
 
 # REPAIR
 # The resizer leaves nets under case analysis alone, so the SDC's constants on
