@@ -36,7 +36,11 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 set cts_args [list -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load]
+# The top's leaf clusters in its long channel came out up to 80 um wide at
+# the default diameter, and a flop at the far end of one saw 215 ps of clock
+# slew at FF.
 if {$level eq "cvo_top"} {
+  lappend cts_args -sink_clustering_max_diameter 25
   source flow/top_clock_nets.tcl
 }
 clock_tree_synthesis {*}$cts_args

@@ -86,10 +86,11 @@ if {$level eq "cvo_slice"} {
   set top_strips_x [expr {36.48 + 30.0 + 3 * 10.56}]
   set top_strips_y [expr {5.4 + 20.25 + 5.0}]
   set north_band 4.0
+  set sram_gap   0.27
   set min_channel 20.0
 
   set needed  [expr {($macro_area + $cell_area * $growth) / $utilization}]
-  set low  [expr {4 * $sram_h + $north_band}]
+  set low  [expr {4 * $sram_h + 3 * $sram_gap + $north_band}]
   set high [expr {4 * $low}]
   for {set step 0} {$step < 60} {incr step} {
     set core_h [expr {($low + $high) / 2}]
@@ -102,7 +103,7 @@ if {$level eq "cvo_slice"} {
       set high $core_h
     }
   }
-  set core_h  [snap_up [expr {max($core_h, 4 * $sram_h + $north_band)}] $row_height]
+  set core_h  [snap_up [expr {max($core_h, 4 * $sram_h + 3 * $sram_gap + $north_band)}] $row_height]
   set core_w  [expr {max($needed / $core_h, 2 * ($sram_w + $halo_x) + $min_channel)}]
   set die_w   [snap_up [expr {$core_w + 2 * $margin}] $x_grid]
   set die_h   [expr {$core_h + 2 * $margin}]
@@ -115,7 +116,9 @@ if {$level eq "cvo_slice"} {
   # SRAM COLUMNS
   # West column mirrored and east column as drawn, so that every SRAM's pin
   # edge faces the logic channel between them. Both stand on the core's south
-  # edge and against its side edges.
+  # edge and against its side edges. A row height between stacked SRAMs keeps
+  # the wire on each one's lowest pin (read_data[0], 48 nm above its edge)
+  # clear of the obstruction below: abutted, six of eight broke M4 spacing.
   set srams {}
   foreach cell [get_cells -hierarchical -filter "ref_name == $::env(SRAM_MASTER)"] {
     lappend srams [list [get_full_name $cell] [sta::sta_to_db_inst $cell]]
@@ -128,7 +131,7 @@ if {$level eq "cvo_slice"} {
   set west_x [expr {[$core xMin] / double($dbu)}]
   set east_x [expr {[$core xMax] / double($dbu) - $sram_w}]
   foreach inst $srams index {0 1 2 3 4 5 6 7} {
-    set y [expr {$margin + ($index % 4) * $sram_h}]
+    set y [expr {$margin + ($index % 4) * ($sram_h + $sram_gap)}]
     if {$index < 4} {
       place_macro -macro_name [$inst getName] -location [list $west_x $y] -orientation MY
     } else {

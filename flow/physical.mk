@@ -57,12 +57,12 @@ ROUTE_ADJUSTMENT    = $(if $(filter cvo_top,$(LEVEL)),0.10,0.25)
 ROUTE_ADJUSTMENT_M2 = $(if $(filter cvo_top,$(LEVEL)),0.25,0.40)
 ROUTE_ALLOW_CONGESTION      = $(if $(filter cvo_top,$(LEVEL)),1,0)
 ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
-# The first three detailed-route passes cover the whole core, about 25
-# minutes each on the slice at 8 threads, and the later ones were not much
-# shorter there (18 minutes for the fourth, from 2,986 violations). Four
-# passes left the slice with 202 violations, so it now takes six. The top,
-# whose first pass took over 30 minutes at 7 threads, stops after two.
-DROUTE_END_ITER = $(if $(filter cvo_top,$(LEVEL)),1,5)
+# The first four detailed-route passes cover the whole core, 11 to 18
+# minutes each on the slice at 7 threads. The later ones take a minute or
+# two, and the sixth still left 25 violations, so the slice takes ten
+# passes. The top, whose first pass took over 30 minutes at 7 threads,
+# stops after two.
+DROUTE_END_ITER = $(if $(filter cvo_top,$(LEVEL)),1,9)
 FILL_CELLS          := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL

@@ -71,7 +71,7 @@ foreach root $group_roots {
   set step 0.0
   while {1} {
     set missing [expr {$slice_leaf - [mean_arrival $pins]}]
-    if {$missing < max($step / 2, 5.0) || $delay_index >= 20} {
+    if {$missing < max($step / 2, 5.0) || $delay_index >= 40} {
       break
     }
     insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_input \

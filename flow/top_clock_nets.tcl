@@ -56,16 +56,36 @@ proc column_group {columns x} {
   return [expr {2 * $best + ($x >= [lindex [lindex $columns $best] 0])}]
 }
 
+# Clock gates get a root of their own in each group, so that the balance step
+# can start their branches earlier by the gate and its tree. On one root, the
+# gated port registers of the west strip came 127 ps after the mean at FF.
+#
+# Sinks more than 50 um north or south of the channel form groups of their
+# own, whose root is fed by a buffer in the channel. The two reset
+# synchronizer flops at the south-west corner, on the same root as the west
+# strip, had put a 215 um branch on the first column's net and delayed every
+# root on it by about 60 ps. The tree builder moves a root to its sinks, so
+# the feed buffer keeps that branch off the column's net.
+set channel_y [lindex [lindex $columns 0] 1]
+set far_dbu   [expr {round(50.0 * $dbu)}]
 set groups [dict create]
 foreach sink $sinks {
-  dict lappend groups [column_group $columns [lindex $sink 1]] $sink
+  set kind [expr {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]] ? "_gated" : ""}]
+  set dy [expr {[lindex $sink 2] - $channel_y}]
+  if {$dy > $far_dbu} {
+    append kind _north
+  } elseif {$dy < -$far_dbu} {
+    append kind _south
+  }
+  dict lappend groups [list [column_group $columns [lindex $sink 1]] $kind] $sink
 }
 
 set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
 set group_roots {}
 set tree_nets {}
-foreach index [lsort -integer [dict keys $groups]] {
-  set members [dict get $groups $index]
+foreach key [lsort -index 0 -integer [dict keys $groups]] {
+  lassign $key index kind
+  set members [dict get $groups $key]
   set sum_x 0.0
   set sum_y 0.0
   foreach sink $members {
@@ -74,10 +94,22 @@ foreach index [lsort -integer [dict keys $groups]] {
   }
   set root_x [expr {round($sum_x / [llength $members])}]
   set root_y [expr {round($sum_y / [llength $members])}]
-  set root [odb::dbInst_create $block $root_master clk_core_group_$index]
-  set net  [odb::dbNet_create $block clk_core_group_${index}_net]
+  set root [odb::dbInst_create $block $root_master clk_core_group_$index$kind]
+  set net  [odb::dbNet_create $block clk_core_group_$index${kind}_net]
   $net setSigType CLOCK
-  [$root findITerm A] connect [lindex [lindex $columns [expr {$index / 2}]] 2]
+  set feed [lindex [lindex $columns [expr {$index / 2}]] 2]
+  if {[string match *_north $kind] || [string match *_south $kind]} {
+    set feed_buffer [odb::dbInst_create $block $root_master clk_core_group_$index${kind}_feed]
+    set feed_net [odb::dbNet_create $block clk_core_group_$index${kind}_feed_net]
+    $feed_net setSigType CLOCK
+    [$feed_buffer findITerm A] connect $feed
+    [$feed_buffer findITerm Y] connect $feed_net
+    $feed_buffer setLocation $root_x $channel_y
+    $feed_buffer setPlacementStatus PLACED
+    $feed_buffer setSourceType USER
+    set feed $feed_net
+  }
+  [$root findITerm A] connect $feed
   [$root findITerm Y] connect $net
   foreach sink $members {
     set iterm [lindex $sink 0]
@@ -91,7 +123,7 @@ foreach index [lsort -integer [dict keys $groups]] {
   $root setSourceType USER
   lappend group_roots $root
   lappend tree_nets $net
-  puts [format "top group %d: %d sinks, root at (%.1f, %.1f) um" $index [llength $members] \
+  puts [format "top group %d%s: %d sinks, root at (%.1f, %.1f) um" $index $kind [llength $members] \
     [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 }
 
