@@ -83,8 +83,9 @@ proc mean {values} {
   return [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# TOP BALANCE
+# TOP LEAVES AND BALANCE
 if {$level eq "cvo_top"} {
+  source flow/top_clock_leaves.tcl
   source flow/top_clock_balance.tcl
 }
 
@@ -191,7 +192,7 @@ set clock_buffers 0
 set hold_buffers 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name] || [string match clk_core_group* $name]} {
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name] || [string match clk_core_group* $name] || [string match clk_leaf* $name]} {
     incr clock_buffers
   } elseif {[string match hold* $name]} {
     incr hold_buffers
