@@ -229,7 +229,8 @@ check_faults:
 	$(MAKE) flat_timing_faults
 
 # PICTURES
-# The layout pictures committed with the README and the run records
+# The layout pictures committed with the README and the run records. The
+# top's cells show only at full width, so its placed west half is cropped.
 .PHONY: pictures
 pictures:
 	DESIGN_FILE=build/cvo_top/6_final.odb IMAGE_FILE=doc/images/cvo_top.png IMAGE_WIDTH=900 \
@@ -237,3 +238,6 @@ pictures:
 	cp doc/images/cvo_top.png runs/images/cvo_top_final.png
 	DESIGN_FILE=build/cvo_slice/6_final.odb IMAGE_FILE=runs/images/cvo_slice_final.png IMAGE_WIDTH=500 \
 	  $(OPENROAD) scripts/layout_picture.tcl
+	DESIGN_FILE=build/cvo_top/4_place.odb IMAGE_FILE=build/cvo_top/reports/pictures_place.png IMAGE_WIDTH=3400 \
+	  $(OPENROAD) scripts/layout_picture.tcl
+	convert build/cvo_top/reports/pictures_place.png -crop 1500x1968+0+0 -resize 50% runs/images/cvo_top_place_west.png

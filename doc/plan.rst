@@ -474,9 +474,9 @@ and SRAMs over the slice core, and from the 1.8 to 1 die:
   so a slice core of 168.48 x 199.53 um gives the die its 1.8 to 1
 
 The slice is then 172.80 x 203.85 um with its 2.16 um margin. Four SRAMs a
-column stand on the south edge of the core, 187.2 um high, which leaves a logic
-band of 12 um along the pin edge above them and a logic channel 95.98 um wide
-between the columns. ``flow/floorplan.tcl`` makes this derivation from the
+column, a row height (0.27 um) apart, stand on the south edge of the core,
+188.01 um high, which leaves a logic band of 11.52 um along the pin edge above
+them and a logic channel 95.98 um wide between the columns. ``flow/floorplan.tcl`` makes this derivation from the
 netlist at every run.
 
 The SRAM columns face each other: the west column is mirrored (MY) and the east
@@ -492,3 +492,8 @@ Power grid
 
 The 3% static drop is shared as 0.5% in the slice and 2.5% at the top, because
 the drops of the two levels add. Each SRAM counts 1.2 mW.
+
+At the top, M9 straps 1.6 um wide repeat every 20 um and carry the bumps, on a
+100 um grid for each rail. M8 carries no signals at the top, so its straps of
+the same width repeat every 5 um, which took the top's share of the drop from
+about 4% to 1.9%.

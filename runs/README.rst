@@ -164,3 +164,21 @@ figures of the last recorded sign-off run of each level.
      - 89
      - 24,267 router violations
      - 3,650 cells, 83.8% with slices
+   * - 09_fourth_pass
+     - cvo_slice
+     - routed (8 passes), ECO, GDS
+     - +8.6
+     - 0.0
+     - +5.7 ps (FF)
+     - 0
+     - 2 router violations, 0 markers in sign-off
+     - 5,054 cells, 33,617 core
+   * - 09_fourth_pass
+     - cvo_top
+     - routed (2 passes), ECO, GDS
+     - -61.8
+     - -379.0
+     - -58.4 ps (FF)
+     - 0
+     - 5,080 router violations
+     - 3,540 cells, 83.7% with slices
