@@ -159,6 +159,23 @@ compliance`` finds on M2, M4 and M5 (52 segments).
 The west half of the placed top: the west strip's cells now spread up and
 down the strip at the channel's mouth.
 
+A trial at global route kept the top's tree nets as clock nets (the global
+route stage turns every clock net but the trunk into a signal net at the top,
+from a time when M6 and M7 were crowded in the channels). On the same clock
+tree, with the routed slice's views:
+
+.. code-block:: text
+
+                            tree nets as signal nets   as clock nets
+   overflow                 0                          0
+   M6 / M7 usage            10.93% / 0.14%             10.99% / 0.33%
+   setup (SS)               -2.6 ps                    -103.2 ps (bus_data[210] to slices 7 and 3)
+   hold (FF)                -91.2 ps                   -56.5 ps
+
+Hold repair at global route found 715 and 1,563 endpoints and inserted no
+hold buffer and 10 (RSZ-0064 on both), and the trade is not taken until the
+cause of that is known.
+
 Project checks on the routed netlists
 -------------------------------------
 
@@ -188,5 +205,7 @@ Not run or unchecked
   every result from committed files on an empty build folder, but stage by
   stage, with the top against the slice's clock-tree views.
 - The cause of the slice's slow routed nets.
-- A trial of the tree's nets as clock nets in the database, so that global
-  routing keeps them on the clock layers.
+- Why hold repair at the top's global route stops without inserting a
+  buffer (RSZ-0064). The trial with the tree nets as clock nets was judged at
+  global route only, against the routed slice's views where the main run had
+  the clock-tree views.
