@@ -206,9 +206,10 @@ Not run or unchecked
   stage, with the top against the slice's clock-tree views.
 - The cause of the slice's slow routed nets.
 - Why hold repair at the top's global route stops without inserting a
-  buffer (RSZ-0064). A probe session on the stage's own database, without the
-  flow's list of cells not to use, repaired all 525 remaining hold misses to
-  +10.0 ps with 137 buffers. That list bars the kit's ``*xp*`` cells, which
-  hold the delay cells, so freeing those for hold repair is the next trial. The trial with the tree nets as clock nets was judged at
+  buffer (RSZ-0064). Probe sessions on the stage's own database repaired all
+  525 remaining hold misses to +10.0 ps, with 439 BUFx2 under the flow's list
+  of cells not to use and with 398 HB4xp67 without it, so that list is not
+  the cause. What differs is that the stage repairs hold inside its
+  incremental global route, after setup repair; that is the next trial. The trial with the tree nets as clock nets was judged at
   global route only, against the routed slice's views where the main run had
   the clock-tree views.
