@@ -209,7 +209,10 @@ Not run or unchecked
   buffer (RSZ-0064). Probe sessions on the stage's own database repaired all
   525 remaining hold misses to +10.0 ps, with 439 BUFx2 under the flow's list
   of cells not to use and with 398 HB4xp67 without it, so that list is not
-  the cause. What differs is that the stage repairs hold inside its
-  incremental global route, after setup repair; that is the next trial. The trial with the tree nets as clock nets was judged at
+  the cause. A trial that moved the stage's hold repair into an incremental
+  round of its own, after setup repair had ended, inserted 8 buffers and left
+  -52.2 ps, as before. The probes ran without incremental global routing, so
+  the parasitics that incremental routing gives each new buffer are the next
+  suspect. The trial with the tree nets as clock nets was judged at
   global route only, against the routed slice's views where the main run had
   the clock-tree views.
