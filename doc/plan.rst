@@ -442,6 +442,45 @@ The setting nearest 26,000 placed cells is 16 channels, so ``DOT_CHANNELS`` is
 16 in ``rtl/cvo_pkg.sv``. The slot period is then 98 cycles and the result
 latency 17 cycles.
 
+The first estimate of about 220,000 placed cells for the block counted each
+slice near 26,000 and the top near 12,000. The routed levels hold far more,
+because placement adds cells that synthesis does not count. We now plan the
+block on the routed counts below (slice of run record "Fourth pass", top of
+run record "Fifth pass", fill and decap cells left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``cvo_slice``
+     - ``cvo_top``
+   * - Synthesized (scan netlist)
+     - 30,345
+     - 13,584
+   * - Logic after placement and repair
+     - 31,728
+     - 15,974
+   * - Hold buffers
+     - 5,112
+     - 4,541
+   * - Clock tree buffers and clock gates
+     - 756
+     - 575
+   * - Port buffers
+     - 351
+     - 664
+   * - Tap cells
+     - 2,651
+     - 17,553
+   * - Placed in all
+     - 40,598
+     - 39,307
+
+The block then holds 8 x 40,598 + 39,307, about 364,000 placed cells. The top
+is mostly tap cells, which fill the rows of its wide channels. Sign-off's size
+check reads the synthesized netlist and allows 1.5 times the specification's
+planned cells, 39,000 for a slice and 18,000 for the top.
+
 RTL freeze
 ----------
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 26000
 
 [[timing.clock]]
 name = "clk_core"
@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 35600

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 12000
 
 [timing]
 max_delay_ns = 1.0
@@ -76,3 +76,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_mpixel_per_s"
 min = 62
+
+[[goal]]
+figure = "die_area_um2"
+max = 349600
