@@ -69,6 +69,7 @@ module cvo_window_seq #(
 
   // PIXEL CONTEXT
   logic [5:0] column_start;
+  logic [2:0] store_start;  // row store of candidate row dy = -3
   logic [2:0] dx_low;
   logic [2:0] dx_high;
   logic [2:0] dy_low;
@@ -79,6 +80,7 @@ module cvo_window_seq #(
   always_ff @(posedge clk) begin
     if (go) begin
       column_start    <= pixel_column;
+      store_start     <= pixel_row[2:0] - 3'd3;
       dx_low          <= 3'd3 - 3'(pixel_left);
       dx_high         <= 3'd3 + 3'(pixel_right);
       dy_low          <= 3'd3 - 3'(pixel_above);
@@ -93,9 +95,7 @@ module cvo_window_seq #(
   logic       half;
   logic [2:0] dx;          // dx + 3
   logic [2:0] dy;          // dy + 3
-  logic [2:0] store;       // row store of the candidate row
   logic [5:0] index;
-  logic [5:0] address;
   logic       excluded;
   logic       final_candidate;
   logic       advance;
@@ -121,24 +121,33 @@ module cvo_window_seq #(
 
   always_ff @(posedge clk) begin
     if (go) begin
-      dx      <= 3'd0;
-      dy      <= 3'd0;
-      store   <= pixel_row[2:0] - 3'd3;
-      index   <= 6'd0;
-      address <= pixel_column;
+      dx    <= 3'd0;
+      dy    <= 3'd0;
+      index <= 6'd0;
     end else if (active && advance) begin
       index <= index + 6'd1;
       if (dx == 3'd6) begin
-        dx      <= 3'd0;
-        dy      <= dy + 3'd1;
-        store   <= store + 3'd1;
-        address <= column_start;
+        dx <= 3'd0;
+        dy <= dy + 3'd1;
       end else begin
-        dx      <= dx + 3'd1;
-        address <= address + 6'd1;
+        dx <= dx + 3'd1;
       end
     end
   end
+
+  // CLAMPED READ
+  // Every slot reads its SRAM, so that a pixel's last read is always its last
+  // candidate's. A candidate outside the frame reads the nearest position
+  // inside it, which never meets the row being filled, and its cost is masked.
+  logic [2:0] dx_read;
+  logic [2:0] dy_read;
+  logic [2:0] store;
+  logic [5:0] address;
+
+  assign dx_read = dx < dx_low ? dx_low : dx > dx_high ? dx_high : dx;
+  assign dy_read = dy < dy_low ? dy_low : dy > dy_high ? dy_high : dy;
+  assign store   = store_start + dy_read;
+  assign address = column_start + 6'(dx_read);
 
   // READ STAGE
   logic issue_valid;
@@ -154,7 +163,7 @@ module cvo_window_seq #(
       read_enable <= 8'd0;
       issue_valid <= 1'b0;
     end else begin
-      read_enable <= (active && !half && !excluded) ? 8'd1 << store : 8'd0;
+      read_enable <= (active && !half) ? 8'd1 << store : 8'd0;
       issue_valid <= active;
     end
   end
