@@ -497,6 +497,14 @@ Changes since the freeze:
   all-ones starts, because an internal reset register that started low by
   chance armed the checks while the logic around it was still random. Only
   assertions read the new registers; neither synthesized netlist holds them.
+- ``0c2d194``: every candidate slot reads its SRAM, and a candidate outside the
+  frame reads the nearest position inside it, with its cost masked as before.
+  Reason: the result latency is counted from the last candidate's SRAM read,
+  and bottom- and right-edge pixels, whose out-of-frame reads were skipped,
+  waited 19 to about 65 cycles after their last actual read against the limit
+  of 18. A clamped read never meets the row being filled, because every row
+  of the frame that the pixel's window covers is written before the slot
+  starts.
 
 Floorplan
 ---------
