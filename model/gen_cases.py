@@ -121,6 +121,7 @@ CASE_TABLE = {
     "errors_bad": (0, frames_of(4, 12, 8, [MOTION], 951)),
     "errors_clean": (0, frames_of(2, 12, 8, [MOTION, RANDOM], 961)),
     "latency": (0, frames_of(8, 8, 8, [MOTION], 701)),
+    "latency_wide": (4, [frame(70, 9, MOTION, 711, first=1, stripes=1)]),
 }
 
 

@@ -39,11 +39,20 @@ def main():
     def probe(k, macro, port):
         return f"dut.{part(slices[k])}.{part(macro)}.{port}"
 
-    lines = ["wire [7:0]  sram_enable [0:7];", "wire [7:0]  sram_write [0:7];", "wire [47:0] sram_address [0:7];", ""]
+    # Slot pulses and summaries at the slice pins
+    slice_text = open(args.slice_netlist).read()
+    for port in ("slot_go", "sum_valid"):
+        if not re.search(r"^\s*(input|output)\s+%s\s*;" % port, slice_text, re.M):
+            sys.exit(f"latency_probes: no scalar port {port} on {args.slice_master} in {args.slice_netlist}")
+
+    lines = ["wire [7:0]  sram_enable [0:7];", "wire [7:0]  sram_write [0:7];", "wire [47:0] sram_address [0:7];",
+             "wire [7:0]  slot_go;", "wire [7:0]  sum_valid;", ""]
     for k in range(8):
         for name, port in (("sram_enable", "ce_in"), ("sram_write", "we_in"), ("sram_address", "addr_in")):
             terms = ",\n    ".join(probe(k, macro, port) for macro in reversed(macros))
             lines.append(f"assign {name}[{k}] = {{\n    {terms}\n}};")
+        for port in ("slot_go", "sum_valid"):
+            lines.append(f"assign {port}[{k}] = dut.{part(slices[k])}.{port};")
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
 

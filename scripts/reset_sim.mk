@@ -97,13 +97,14 @@ four_state_fault: $(RESET_SIM_CELLS)
 	  echo "fault four_state_reset_cut: four_state failed as expected: $$line"
 
 # RESULT LATENCY
-# Always the top with eight slices. The first LATENCY_ROWS frame-0 rows of
-# every stripe of the case are sent.
-LATENCY_CASE   ?= tests/cases/latency.hex
-LATENCY_ROWS   ?= 1
+# Always the top with eight slices, on every frame-0 row of each case's
+# stripes. The 8 x 8 frames are one stripe each. The wide case sends stripe 1
+# of a 70 x 9 frame alone, whose right edge lies 12 columns into the stripe,
+# because stripe 0 would take some 50,000 cycles at the gate level. The
+# cases run side by side, one process each.
+LATENCY_CASES  ?= tests/cases/latency.hex tests/cases/latency_wide.hex
 LATENCY_LIMIT  ?= 18
 LATENCY_PROBES  = $(RESET_SIM_DIR)/latency_probes.svh
-LATENCY_ARGS    = +case=$(LATENCY_CASE) +rows=$(LATENCY_ROWS)
 
 .PHONY: latency
 latency: $(RESET_SIM_CELLS)
@@ -111,22 +112,41 @@ latency: $(RESET_SIM_CELLS)
 	@$(PYTHON) scripts/latency_probes.py $(RESET_SIM_TOP_NETLIST) $(RESET_SIM_SLICE_NETLIST) $(LATENCY_PROBES)
 	$(call reset_sim_build,latency,latency_tb,tb/cvo_tb_pkg.sv tb/latency_tb.sv,\
 	  $(RESET_SIM_TOP_NETLIST) $(RESET_SIM_SLICE_NETLIST))
-	$(call reset_sim_pass,latency,$(LATENCY_ARGS) +limit=$(LATENCY_LIMIT))
+	@for case in $(LATENCY_CASES); do \
+	  log=$(RESET_SIM_DIR)/latency_$$(basename $$case .hex).log; \
+	  rm -f $$log.status; \
+	  ( $(RESET_SIM_TIMEOUT) $(VVP) $(RESET_SIM_DIR)/latency.vvp +case=$$case +limit=$(LATENCY_LIMIT) > $$log 2>&1; \
+	    echo $$? > $$log.status ) & \
+	done; \
+	wait; \
+	failed=0; \
+	for case in $(LATENCY_CASES); do \
+	  log=$(RESET_SIM_DIR)/latency_$$(basename $$case .hex).log; \
+	  status=$$(cat $$log.status 2>/dev/null || echo none); \
+	  grep -E '^latency:|^FATAL' $$log | head -30; \
+	  if [ "$$status" != 0 ] || ! grep -q '^latency: PASS' $$log; then \
+	    echo "latency: $$case failed, exit status $$status, log $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
-# The bench of the latency run, with the limit one cycle below the figure
-# it measured, must fail on that limit.
+# The first case, with the limit one cycle below the figure it measured,
+# must fail on that limit.
+LATENCY_FAULT_CASE = $(firstword $(LATENCY_CASES))
+LATENCY_FAULT_FROM = $(RESET_SIM_DIR)/latency_$(basename $(notdir $(LATENCY_FAULT_CASE))).log
+
 .PHONY: latency_fault
 latency_fault: latency
 	@mkdir -p $(RESET_SIM_DIR)/faults
-	@figure=$$(sed -n 's/^latency: PASS .* largest \([0-9]*\) cycles .*/\1/p' $(RESET_SIM_DIR)/latency.log 2>/dev/null); \
+	@figure=$$(sed -n 's/^latency: PASS .* largest \([0-9]*\) cycles .*/\1/p' $(LATENCY_FAULT_FROM) 2>/dev/null); \
 	  if [ -z "$$figure" ] || [ ! -f $(RESET_SIM_DIR)/latency.vvp ]; then \
-	    echo "fault latency_limit: no figure from the latency run in $(RESET_SIM_DIR)"; exit 1; \
+	    echo "fault latency_limit: no figure from the latency run in $(LATENCY_FAULT_FROM)"; exit 1; \
 	  fi; \
 	  limit=$$((figure - 1)); \
 	  log=$(RESET_SIM_DIR)/faults/latency_limit.log; \
-	  $(RESET_SIM_TIMEOUT) $(VVP) $(RESET_SIM_DIR)/latency.vvp $(LATENCY_ARGS) +limit=$$limit > $$log 2>&1; \
+	  $(RESET_SIM_TIMEOUT) $(VVP) $(RESET_SIM_DIR)/latency.vvp +case=$(LATENCY_FAULT_CASE) +limit=$$limit > $$log 2>&1; \
 	  status=$$?; \
-	  line=$$(grep -m1 "cycles after its last candidate's read" $$log); \
+	  line=$$(grep -m1 "cycles after the pixel's last SRAM read" $$log); \
 	  if [ $$status -ne 1 ] || [ -z "$$line" ]; then \
 	    echo "fault latency_limit: latency exited $$status with limit $$limit, expected a failure on the limit"; exit 1; \
 	  fi; \

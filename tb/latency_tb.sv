@@ -6,19 +6,17 @@ module latency_tb;
 
   localparam int CASE_WORDS = 1 << 16;
   localparam int MAX_BEATS  = 1 << 14;
-  localparam int MAX_PIXELS = 8 * 58;
+  localparam int MAX_PIXELS = 58 * 64;
 
   // SETTINGS
   string case_file;
-  int    frame0_rows;       // frame-0 rows sent of every stripe
-  int    limit;             // cycles allowed from the last candidate's read to res_data
+  int    limit;             // cycles allowed from a pixel's last SRAM read to res_data
   int    cycle_limit;
 
   initial begin
     if (!$value$plusargs("case=%s", case_file)) case_file = "tests/cases/latency.hex";
-    if (!$value$plusargs("rows=%d", frame0_rows)) frame0_rows = 1;
     if (!$value$plusargs("limit=%d", limit)) limit = 18;
-    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 30000;
+    if (!$value$plusargs("cycles=%d", cycle_limit)) cycle_limit = 0;
   end
 
   // CLOCKS
@@ -109,9 +107,10 @@ module latency_tb;
     .test_mode    (1'b0)
   );
 
-  // SRAM PORTS
+  // PROBES
   // sram_enable, sram_write and sram_address of every slice, from the macro
-  // instances found in the netlist, in netlist order
+  // instances found in the netlist, in netlist order, and slot_go and
+  // sum_valid at every slice's pins
   `include "latency_probes.svh"
 
   // ERRORS
@@ -165,13 +164,13 @@ module latency_tb;
         margin = int'(case_mem[p + 5]);
       end
       if (int'(case_mem[p]) != width || int'(case_mem[p + 1]) != height || int'(case_mem[p + 4]) != ratio
-          || int'(case_mem[p + 5]) != margin || int'(case_mem[p + 8]) != height || int'(case_mem[p + 9]) != 0
-          || int'(case_mem[p + 10]) != stripe_count(width)) begin
-        $fatal(1, "latency: FAIL, case %s needs whole frames of one size and one threshold pair", case_file);
+          || int'(case_mem[p + 5]) != margin || int'(case_mem[p + 8]) != height
+          || int'(case_mem[p + 9]) + int'(case_mem[p + 10]) > stripe_count(width)) begin
+        $fatal(1, "latency: FAIL, case %s needs every row of frames of one size and one threshold pair", case_file);
       end
-      for (int s = 0; s < stripe_count(width); s++) begin
-        if (job_count == 8) $fatal(1, "latency: FAIL, case %s gives a slice two stripes", case_file);
-        job_slice[job_count]  = (s0 + job_count) % 8;
+      for (int s = int'(case_mem[p + 9]); s < int'(case_mem[p + 9]) + int'(case_mem[p + 10]); s++) begin
+        if (slice_job[(s0 + s) % 8] >= 0) $fatal(1, "latency: FAIL, case %s gives a slice two stripes", case_file);
+        job_slice[job_count]  = (s0 + s) % 8;
         job_frame[job_count]  = f;
         job_stripe[job_count] = s;
         pattern[job_count]    = int'(case_mem[p + 2]);
@@ -179,14 +178,14 @@ module latency_tb;
         slice_job[job_slice[job_count]] = job_count;
         job_count++;
       end
+      s0 = (s0 + stripe_count(width)) % 8;
       p += 11;
     end
-    if (frame0_rows < 1 || frame0_rows > height) $fatal(1, "latency: FAIL, +rows=%0d", frame0_rows);
     for (int k = 0; k < 8; k++) begin
       expected_base[k] = p + 1;
       expected_count[k] = 0;
       if (slice_job[k] >= 0) begin
-        expected_count[k] = frame0_rows * columns(job_stripe[slice_job[k]], 0);
+        expected_count[k] = height * columns(job_stripe[slice_job[k]], 0);
         if (expected_count[k] > MAX_PIXELS || height > 64) $fatal(1, "latency: FAIL, case too large");
         if (int'(case_mem[p]) < expected_count[k]) $fatal(1, "latency: FAIL, case %s is short", case_file);
       end
@@ -242,7 +241,7 @@ module latency_tb;
   task automatic plan_beats();
     int rows;
     for (int stream = 0; stream < 2; stream++) begin
-      rows = stream == 0 ? frame0_rows : (frame0_rows + 3 < height ? frame0_rows + 3 : height);
+      rows = height;
       beat_count[stream] = 0;
       for (int r = 0; r < rows; r++) begin
         for (int c = 0; c < 64; c++) begin
@@ -305,14 +304,6 @@ module latency_tb;
   int row_store [8][64];      // macro in netlist order that holds each frame-1 row
   int writes_seen [8];
 
-  function automatic int single(input logic [7:0] bits);
-    int found = -1;
-    for (int m = 0; m < 8; m++) begin
-      if (bits[m]) found = found < 0 ? m : 99;
-    end
-    return found;
-  endfunction
-
   task automatic note_write(input int k, input int m, input int address);
     int j;
     int row;
@@ -344,21 +335,31 @@ module latency_tb;
     end
   endtask
 
+  // PIXEL STARTS
+  // The n-th slot_go pulse of a slice starts its n-th pixel, and its n-th
+  // sum_valid pulse and result belong to that pixel.
+  int go_count [8];
+  int go_edge [8][MAX_PIXELS];
+  int results_seen [8];
+  int summary_count [8];
+  int summary_edge [8][MAX_PIXELS];
+
   // CANDIDATE READS
-  // A slice works on one pixel at a time and reads its candidates in scan
-  // order, dy outer and dx inner, skipping those outside the frame. The reads
-  // of a slice are matched one by one to that order, and each is checked for
-  // the store and address of its frame-1 row and column, so every read belongs
-  // to exactly one pixel and candidate. The read of candidate 48 (dx = dy = 3)
-  // starts the latency. A pixel whose candidate 48 lies outside the frame has
-  // no such read and is reported apart.
-  int pixel_now [8];                 // pixel and candidate the next read should be
-  int candidate_now [8];
+  // The next pulse may come on the edge before the last read of the previous
+  // pixel, and a read follows its own pulse by at least two edges, so a read
+  // is charged to the latest pixel whose pulse came two or more edges before
+  // it. A read must lie inside the frame and inside the pixel's window, and
+  // every candidate inside the frame must be among the pixel's reads. A pixel
+  // that reads in all 49 slots must read each candidate inside the frame in
+  // its own slot, in scan order (dy outer, dx inner). The reads of the other
+  // slots may go to any position inside the frame and the window.
+  localparam int READ_LEAD = 2;
+
+  int read_pixel [8];                        // pixel of the latest read, or -1
+  int read_count [8][MAX_PIXELS];
   int last_read_edge [8][MAX_PIXELS];
-  int last_read_index [8][MAX_PIXELS];
-  int final_read_edge [8][MAX_PIXELS];  // read of candidate 48, or -1
-  int read_step = -1;                   // cycles between two candidates of a pixel
-  int previous_read_edge [8];
+  int slot_mismatch [8][MAX_PIXELS];         // first slot that missed its candidate, or -1
+  logic [48:0] candidates_read [8][MAX_PIXELS];
   bit attribution_lost = 1'b0;
 
   function automatic int pixel_x(input int k, input int q);
@@ -369,107 +370,166 @@ module latency_tb;
     return q / columns(job_stripe[slice_job[k]], 0);
   endfunction
 
-  function automatic bit included(input int x, input int y, input int index);
-    int dx;
-    int dy;
-    dx = index % 7 - 3;
-    dy = index / 7 - 3;
-    return x + dx >= 0 && x + dx < width && y + dy >= 0 && y + dy < height;
-  endfunction
-
-  function automatic void skip_excluded(input int k);
-    int x;
-    int y;
-    while (pixel_now[k] < expected_count[k]) begin
-      x = pixel_x(k, pixel_now[k]);
-      y = pixel_y(k, pixel_now[k]);
-      while (candidate_now[k] < 49 && !included(x, y, candidate_now[k])) candidate_now[k]++;
-      if (candidate_now[k] < 49) return;
-      pixel_now[k]++;
-      candidate_now[k] = 0;
+  function automatic logic [48:0] frame_candidates(input int x, input int y);
+    logic [48:0] in_frame;
+    for (int index = 0; index < 49; index++) begin
+      in_frame[index] = x + index % 7 - 3 >= 0 && x + index % 7 - 3 < width
+                      && y + index / 7 - 3 >= 0 && y + index / 7 - 3 < height;
     end
+    return in_frame;
   endfunction
 
   task automatic note_read(input int k, input int m, input int address, input int read_edge);
+    int q;
     int x;
     int y;
-    int q;
-    int index;
     int row;
     int column;
-    skip_excluded(k);
-    q = pixel_now[k];
-    index = candidate_now[k];
-    if (q >= expected_count[k]) begin
-      fail($sformatf("slice %0d reads its SRAM after its last pixel", k));
+    int slot;
+    while (read_pixel[k] + 1 < go_count[k] && go_edge[k][read_pixel[k] + 1] + READ_LEAD <= read_edge) begin
+      read_pixel[k]++;
+    end
+    q = read_pixel[k];
+    if (q < 0) begin
+      fail($sformatf("slice %0d reads store %0d before its first slot_go", k, m));
       attribution_lost = 1'b1;
       return;
     end
+    if (results_seen[k] > q) fail($sformatf("slice %0d pixel %0d read after its result", k, q));
     x      = pixel_x(k, q);
     y      = pixel_y(k, q);
-    row    = y + index / 7 - 3;
-    column = x + index % 7 - 3;
-    if (row_store[k][row] != m || address != column - STRIPE_COLS * job_stripe[slice_job[k]] + 3) begin
-      fail($sformatf("slice %0d read store %0d address %0d, expected pixel (%0d, %0d) candidate %0d in store %0d address %0d",
-                     k, m, address, x, y, index, row_store[k][row],
-                     column - STRIPE_COLS * job_stripe[slice_job[k]] + 3));
+    column = address + STRIPE_COLS * job_stripe[slice_job[k]] - 3;
+    row    = -1;
+    for (int r = y - 3; r <= y + 3; r++) begin
+      if (r >= 0 && r < height && row_store[k][r] == m) row = r;
+    end
+    if (row < 0 || column < 0 || column >= width || column < x - 3 || column > x + 3) begin
+      fail($sformatf("slice %0d read store %0d address %0d outside the frame or the window of pixel (%0d, %0d)",
+                     k, m, address, x, y));
       attribution_lost = 1'b1;
+      return;
     end
-    if (index > 0 && last_read_index[k][q] == index - 1) begin
-      if (read_step < 0) read_step = read_edge - previous_read_edge[k];
-      else if (read_edge - previous_read_edge[k] != read_step) begin
-        fail($sformatf("slice %0d candidates of pixel %0d read %0d cycles apart, others %0d", k, q,
-                       read_edge - previous_read_edge[k], read_step));
-      end
+    slot = read_count[k][q];
+    if (slot < 49 && frame_candidates(x, y) >> slot & 1 && slot_mismatch[k][q] < 0
+        && (row != y + slot / 7 - 3 || column != x + slot % 7 - 3)) begin
+      slot_mismatch[k][q] = slot;
     end
-    previous_read_edge[k]   = read_edge;
-    last_read_edge[k][q]    = read_edge;
-    last_read_index[k][q]   = index;
-    if (index == 48) final_read_edge[k][q] = read_edge;
-    candidate_now[k]++;
-    skip_excluded(k);
+    candidates_read[k][q][(row - y + 3) * 7 + column - x + 3] = 1'b1;
+    read_count[k][q]++;
+    last_read_edge[k][q] = read_edge;
   endtask
 
   // SRAM STROBES
-  // Sampled in the middle of a cycle, so they belong to the next rising edge
+  // Sampled in the middle of a cycle, so they belong to the next rising edge.
+  // A slice may write one store and read another in the same cycle.
   always @(negedge clk_core) begin
-    int m;
+    int reads;
+    int writes;
     for (int k = 0; k < 8; k++) begin
-      m = rst_core_n ? single(sram_enable[k]) : -1;
-      if (rst_core_n && $isunknown(sram_enable[k])) begin
-        fail($sformatf("slice %0d SRAM enables unknown: %b", k, sram_enable[k]));
+      if (rst_core_n && ($isunknown(slot_go[k]) || $isunknown(sum_valid[k]))) begin
+        fail($sformatf("slice %0d slot_go %b sum_valid %b", k, slot_go[k], sum_valid[k]));
         attribution_lost = 1'b1;
-      end else if (m > 7) begin
-        fail($sformatf("slice %0d enables two SRAMs in one cycle: %b", k, sram_enable[k]));
+      end else if (rst_core_n && slot_go[k]) begin
+        if (go_count[k] >= expected_count[k]) begin
+          fail($sformatf("slice %0d slot_go beyond its %0d pixels", k, expected_count[k]));
+          attribution_lost = 1'b1;
+        end else begin
+          go_edge[k][go_count[k]] = edge_count + 1;
+          go_count[k]++;
+        end
+      end
+      if (rst_core_n && sum_valid[k] === 1'b1 && summary_count[k] < MAX_PIXELS) begin
+        summary_edge[k][summary_count[k]] = edge_count;
+        summary_count[k]++;
+      end
+
+      reads  = 0;
+      writes = 0;
+      for (int m = 0; m < 8; m++) begin
+        if (rst_core_n && sram_enable[k][m] !== 1'b0) begin
+          if ($isunknown(sram_enable[k][m]) || $isunknown(sram_write[k][m])
+              || $isunknown(sram_address[k][6 * m +: 6])) begin
+            fail($sformatf("slice %0d SRAM %0d enable %b write %b address %b", k, m, sram_enable[k][m],
+                           sram_write[k][m], sram_address[k][6 * m +: 6]));
+            attribution_lost = 1'b1;
+          end else if (sram_write[k][m]) begin
+            writes++;
+            note_write(k, m, int'(sram_address[k][6 * m +: 6]));
+          end else begin
+            reads++;
+            note_read(k, m, int'(sram_address[k][6 * m +: 6]), edge_count + 1);
+          end
+        end
+      end
+      if (reads > 1 || writes > 1) begin
+        fail($sformatf("slice %0d enables %0d reads and %0d writes in one cycle: %b", k, reads, writes,
+                       sram_enable[k]));
         attribution_lost = 1'b1;
-      end else if (m >= 0 && ($isunknown(sram_write[k][m]) || $isunknown(sram_address[k][6 * m +: 6]))) begin
-        fail($sformatf("slice %0d SRAM %0d enabled with write %b address %b", k, m, sram_write[k][m],
-                       sram_address[k][6 * m +: 6]));
-        attribution_lost = 1'b1;
-      end else if (m >= 0 && sram_write[k][m]) begin
-        note_write(k, m, int'(sram_address[k][6 * m +: 6]));
-      end else if (m >= 0) begin
-        note_read(k, m, int'(sram_address[k][6 * m +: 6]), edge_count + 1);
       end
     end
   end
 
+  // PIXEL CLASSES
+  // By the frame edges that cut the pixel's window. A window cut at the bottom
+  // or the right loses candidate 48, the last of the scan order.
+  localparam int CLASSES = 5;
+  localparam int INTERIOR = 0;
+  localparam int TOP_LEFT = 1;
+  localparam int BOTTOM = 2;
+  localparam int RIGHT = 3;
+  localparam int CORNER = 4;
+
+  function automatic int pixel_class(input int x, input int y);
+    bit horizontal;
+    bit vertical;
+    horizontal = x < 3 || x + 3 >= width;
+    vertical   = y < 3 || y + 3 >= height;
+    if (horizontal && vertical) return CORNER;
+    if (y + 3 >= height) return BOTTOM;
+    if (x + 3 >= width) return RIGHT;
+    if (horizontal || vertical) return TOP_LEFT;
+    return INTERIOR;
+  endfunction
+
+  function automatic string class_name(input int c);
+    case (c)
+      INTERIOR: return "interior";
+      TOP_LEFT: return "top or left edge";
+      BOTTOM:   return "bottom edge";
+      RIGHT:    return "right edge";
+      default:  return "corner";
+    endcase
+  endfunction
+
   // RESULTS
-  // The n-th result of a slice is its n-th pixel, and its data must match the case.
-  int results_seen [8];
+  // The n-th result of a slice is its n-th pixel, and its data must match the
+  // case. The latency of a result counts from its pixel's last SRAM read.
   int results_total = 0;
   int measured = 0;
+  int over_limit = 0;
   int largest = -1;
+  int largest_class = -1;
   int histogram [64];
-  int unread_count = 0;
-  int unread_smallest = 1 << 30;
-  int unread_largest = -1;
-  int schedule_largest = -1;
+  int class_count [CLASSES];
+  int class_smallest [CLASSES];
+  int class_largest [CLASSES];
+  string class_pixel [CLASSES];           // pixel of the largest figure
+  int class_summary [CLASSES];            // its summary, in cycles after the last read
+  int class_go_lead_low [CLASSES];        // last read after slot_go
+  int class_go_lead_high [CLASSES];
+  int class_reads_low [CLASSES];
+  int class_reads_high [CLASSES];
 
   always @(negedge clk_core) begin
     int k;
     int q;
+    int x;
+    int y;
+    int c;
     int latency;
+    int go_lead;
+    int summary;
+    logic [48:0] missed;
     logic [39:0] word;
     if (rst_core_n && res_valid === 1'b1) begin
       k = int'(res_slice);
@@ -485,24 +545,47 @@ module latency_tb;
           fail($sformatf("slice %0d result %0d is %h stripe %0d, expected %h stripe %0d", k, q, res_data,
                          res_stripe, word[31:0], word[36:32]));
         end
-        if (pixel_now[k] <= q) begin
-          fail($sformatf("slice %0d result %0d before the pixel's last read", k, q));
-        end else if (final_read_edge[k][q] >= 0) begin
-          latency = edge_count - final_read_edge[k][q];
+        x = pixel_x(k, q);
+        y = pixel_y(k, q);
+        missed = frame_candidates(x, y) & ~candidates_read[k][q];
+        if (q >= go_count[k] || read_count[k][q] == 0) begin
+          fail($sformatf("slice %0d result %0d before any read of its pixel", k, q));
+        end else if (missed != 0) begin
+          fail($sformatf("slice %0d pixel (%0d, %0d) gave its result without reading candidates %b", k, x, y,
+                         missed));
+        end else if (read_count[k][q] > 49) begin
+          fail($sformatf("slice %0d pixel (%0d, %0d) read %0d times", k, x, y, read_count[k][q]));
+        end else if (read_count[k][q] == 49 && slot_mismatch[k][q] >= 0) begin
+          fail($sformatf("slice %0d pixel (%0d, %0d) read slot %0d away from its candidate", k, x, y,
+                         slot_mismatch[k][q]));
+        end else begin
+          c       = pixel_class(x, y);
+          latency = edge_count - last_read_edge[k][q];
+          go_lead = last_read_edge[k][q] - go_edge[k][q];
+          summary = q < summary_count[k] ? summary_edge[k][q] - last_read_edge[k][q] : -1;
           measured++;
           histogram[latency < 63 ? latency : 63]++;
-          if (latency > largest) largest = latency;
-          if (latency > limit) begin
-            fail($sformatf("slice %0d result %0d at res_data %0d cycles after its last candidate's read", k, q,
-                           latency));
+          class_count[c]++;
+          if (latency < class_smallest[c]) class_smallest[c] = latency;
+          if (latency > class_largest[c]) begin
+            class_largest[c] = latency;
+            class_pixel[c]   = $sformatf("slice %0d stripe %0d pixel (%0d, %0d)", k, job_stripe[slice_job[k]], x, y);
+            class_summary[c] = summary;
           end
-        end else begin
-          latency = edge_count - last_read_edge[k][q];
-          unread_count++;
-          if (latency < unread_smallest) unread_smallest = latency;
-          if (latency > unread_largest) unread_largest = latency;
-          latency -= read_step * (48 - last_read_index[k][q]);
-          if (latency > schedule_largest) schedule_largest = latency;
+          if (go_lead < class_go_lead_low[c]) class_go_lead_low[c] = go_lead;
+          if (go_lead > class_go_lead_high[c]) class_go_lead_high[c] = go_lead;
+          if (read_count[k][q] < class_reads_low[c]) class_reads_low[c] = read_count[k][q];
+          if (read_count[k][q] > class_reads_high[c]) class_reads_high[c] = read_count[k][q];
+          if (latency > largest) begin
+            largest       = latency;
+            largest_class = c;
+          end
+
+          if (latency > limit) begin
+            over_limit++;
+            fail($sformatf("slice %0d stripe %0d pixel (%0d, %0d), %s, at res_data %0d cycles after the pixel's last SRAM read (summary %0d cycles after it)",
+                           k, job_stripe[slice_job[k]], x, y, class_name(c), latency, summary));
+          end
         end
       end
       results_seen[k]++;
@@ -520,19 +603,37 @@ module latency_tb;
   initial begin
     for (int k = 0; k < 8; k++) begin
       writes_seen[k]   = 0;
-      pixel_now[k]     = 0;
-      candidate_now[k] = 0;
+      go_count[k]      = 0;
+      summary_count[k] = 0;
+      read_pixel[k]    = -1;
       results_seen[k]  = 0;
       for (int r = 0; r < 64; r++) row_store[k][r] = -1;
       for (int q = 0; q < MAX_PIXELS; q++) begin
-        final_read_edge[k][q] = -1;
-        last_read_index[k][q] = -1;
+        read_count[k][q]      = 0;
+        slot_mismatch[k][q]   = -1;
+        candidates_read[k][q] = '0;
       end
     end
     for (int i = 0; i < 64; i++) histogram[i] = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      class_count[c]        = 0;
+      class_smallest[c]     = 1 << 30;
+      class_largest[c]      = -1;
+      class_pixel[c]        = "";
+      class_summary[c]      = -1;
+      class_go_lead_low[c]  = 1 << 30;
+      class_go_lead_high[c] = -1;
+      class_reads_low[c]    = 1 << 30;
+      class_reads_high[c]   = -1;
+    end
     #0.01;
     read_case();
     plan_beats();
+    if (cycle_limit == 0) begin
+      for (int k = 0; k < 8; k++) begin
+        if (200 * expected_count[k] + 5000 > cycle_limit) cycle_limit = 200 * expected_count[k] + 5000;
+      end
+    end
   end
 
   initial begin
@@ -568,22 +669,28 @@ module latency_tb;
       if (results_seen[k] > expected_count[k]) fail($sformatf("slice %0d gave %0d results, expected %0d", k,
                                                               results_seen[k], expected_count[k]));
     end
-    if (measured == 0 && errors < 10) fail("no result had its last candidate read");
+    for (int c = 0; c < CLASSES; c++) begin
+      if (class_count[c] == 0 && errors < 10) fail($sformatf("no result of a %s pixel", class_name(c)));
+    end
     line = "";
     for (int i = 0; i < 64; i++) begin
       if (histogram[i] != 0) line = {line, $sformatf(" %0d cycles: %0d", i, histogram[i])};
     end
-    $display("latency: %0d results, %0d from the read of candidate 48:%s", results_total, measured, line);
-    if (unread_count != 0) begin
-      $display("latency: %0d results whose candidate 48 lies outside the frame and is not read: %0d to %0d cycles from their last read, %0d from the slot of candidate 48 in the schedule",
-               unread_count, unread_smallest, unread_largest, schedule_largest);
+    $display("latency: %0d x %0d frames, %0d results, %0d measured:%s", width, height, results_total, measured, line);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (class_count[c] != 0) begin
+        $display("latency: %s, %0d results, %0d to %0d cycles, largest at %s (summary %0d cycles after the read), last read %0d to %0d cycles after slot_go, %0d to %0d reads",
+                 class_name(c), class_count[c], class_smallest[c], class_largest[c], class_pixel[c], class_summary[c],
+                 class_go_lead_low[c], class_go_lead_high[c], class_reads_low[c], class_reads_high[c]);
+      end
     end
     if (errors == 0 && !attribution_lost) begin
-      $display("latency: PASS cvo_top, largest %0d cycles from the last candidate's read to res_data over %0d results (limit %0d)",
-               largest, measured, limit);
+      $display("latency: PASS cvo_top %0d x %0d, largest %0d cycles from a pixel's last SRAM read to res_data, %s at %s, over %0d results (limit %0d)",
+               width, height, largest, class_name(largest_class), class_pixel[largest_class], measured, limit);
       $finish;
     end
-    $fatal(1, "latency: FAIL cvo_top, %0d errors, largest %0d cycles (limit %0d)", errors, largest, limit);
+    $fatal(1, "latency: FAIL cvo_top %0d x %0d, %0d errors, %0d over the limit, largest %0d cycles (limit %0d)",
+           width, height, errors, over_limit, largest, limit);
   endfunction
 
 endmodule
