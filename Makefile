@@ -149,6 +149,9 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include flow/physical.mk
+include scripts/rc_correlation.mk
+include scripts/clock_stages.mk
+include scripts/handoff.mk
 
 # PROJECT CHECKS
 # Checks that signoff does not make: flat timing and clock of the whole
@@ -159,13 +162,20 @@ include scripts/reset_sim.mk
 
 # CONTINUOUS INTEGRATION
 # Each signoff run gets its own folder, because a run empties its folder first.
-SIGNOFF_CI := signoff run -j 8
+# The RTL checks of both levels and the flow run side by side, at 4 threads
+# each, and each job's output is printed whole when it ends.
+SIGNOFF_CI := signoff run -j 4
 
-.PHONY: ci ci_function ci_flow
-ci: ci_function ci_flow
+.PHONY: ci ci_function ci_function_slice ci_function_top ci_flow
+ci:
+	$(MAKE) --no-print-directory -j 3 -O ci_function_slice ci_function_top ci_flow
 
-ci_function:
+ci_function: ci_function_slice ci_function_top
+
+ci_function_slice:
 	$(SIGNOFF_CI) signoff/cvo_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
+
+ci_function_top:
 	$(SIGNOFF_CI) signoff/cvo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 ci_flow:
@@ -232,15 +242,5 @@ check_faults:
 	$(MAKE) flat_timing_faults
 
 # PICTURES
-# The layout pictures committed with the README and the run records. The
-# top's cells show only at full width, so its placed west half is cropped.
-.PHONY: pictures
-pictures:
-	DESIGN_FILE=build/cvo_top/6_final.odb IMAGE_FILE=doc/images/cvo_top.png IMAGE_WIDTH=900 \
-	  $(OPENROAD) scripts/layout_picture.tcl
-	cp doc/images/cvo_top.png runs/images/cvo_top_final.png
-	DESIGN_FILE=build/cvo_slice/6_final.odb IMAGE_FILE=runs/images/cvo_slice_final.png IMAGE_WIDTH=500 \
-	  $(OPENROAD) scripts/layout_picture.tcl
-	DESIGN_FILE=build/cvo_top/4_place.odb IMAGE_FILE=build/cvo_top/reports/pictures_place.png IMAGE_WIDTH=3400 \
-	  $(OPENROAD) scripts/layout_picture.tcl
-	convert build/cvo_top/reports/pictures_place.png -crop 1500x1968+0+0 -resize 50% runs/images/cvo_top_place_west.png
+# The layout pictures committed with the README and the run records.
+include scripts/pictures.mk

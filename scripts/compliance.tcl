@@ -1,6 +1,24 @@
 set design $::env(DESIGN_FILE)
+
+# REPORT FILE
+# Every line printed below goes to the report too, so that a failed or
+# missing database leaves a report of its own instead of an older one.
+if {[info exists ::env(COMPLIANCE_REPORT)]} {
+  set report_file $::env(COMPLIANCE_REPORT)
+} else {
+  set report_file $::env(REPORT_DIR)/compliance_[file rootname [file tail $design]].txt
+}
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+
+proc note {line} {
+  puts $line
+  puts $::report $line
+}
+
 if {![file exists $design]} {
-  puts "compliance: no database $design"
+  note "compliance: no database $design"
+  close $report
   exit 2
 }
 read_db $design
@@ -63,7 +81,7 @@ foreach net [trunk_nets] {
     lassign $shape kind layer x0 y0 x1 y1
     set length [expr {max($x1 - $x0, $y1 - $y0)}]
     if {$kind eq "segment" && $layer ni $rules(trunk_layers) && $length > $stub} {
-      puts [format "trunk: %s on %s from (%.3f %.3f) to (%.3f %.3f)" [$net getName] $layer \
+      note [format "trunk: %s on %s from (%.3f %.3f) to (%.3f %.3f)" [$net getName] $layer \
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
       incr trunk_misses
@@ -140,7 +158,7 @@ foreach shape $m7_shapes {
   lassign $shape owner x0 y0 x1 y1
   if {[on_reserved_track $x0 $x1]} {
     if {$track_misses < 20} {
-      puts [format "M7: %s at (%.3f %.3f) to (%.3f %.3f)" $owner \
+      note [format "M7: %s at (%.3f %.3f) to (%.3f %.3f)" $owner \
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
     }
@@ -175,7 +193,7 @@ dict for {y cells} $rows {
     set right_gap [expr {$i < $count - 1 ? [lindex $cells $i+1 0] - $x1 : $site_width}]
     if {$left_gap < $site_width || $right_gap < $site_width} {
       if {$padding_misses < 20} {
-        puts [format "padding: %s (%s) at (%.3f %.3f)" [$inst getName] [[$inst getMaster] getName] \
+        note [format "padding: %s (%s) at (%.3f %.3f)" [$inst getName] [[$inst getMaster] getName] \
           [expr {$x0 / double($dbu)}] [expr {$y / double($dbu)}]]
       }
       incr padding_misses
@@ -184,10 +202,11 @@ dict for {y cells} $rows {
 }
 
 # SUMMARY
-puts "compliance of $design"
-puts "  trunk segments off [join $rules(trunk_layers) /]:   $trunk_misses"
-puts "  shapes on or beside reserved M7 tracks: $track_misses"
-puts "  padded instances without padding:       $padding_misses"
+note "compliance of $design"
+note "  trunk segments off [join $rules(trunk_layers) /]:   $trunk_misses"
+note "  shapes on or beside reserved M7 tracks: $track_misses"
+note "  padded instances without padding:       $padding_misses"
+close $report
 if {$trunk_misses + $track_misses + $padding_misses > 0} {
   exit 1
 }
