@@ -43,6 +43,9 @@ set_input_delay {*}$outside -min 0 $result_inputs
 set_output_delay {*}$outside -max 550 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
+# Core reset
+set_input_delay {*}$outside 0 [get_ports rst_core_n]
+
 # Scan ports
 # Chains 0 to 15 are the slices', 16 is the top's clk_core chain, and 17 the
 # top's clk_fabric chain, whose ports are timed against clk_fabric below.
@@ -68,6 +71,9 @@ set_input_delay {*}$outside -min 0 $ahb_inputs
 set_output_delay {*}$outside -max 900 $ahb_outputs
 set_output_delay {*}$outside -min 0 $ahb_outputs
 
+# Fabric reset
+set_input_delay {*}$outside 0 [get_ports rst_fabric_n]
+
 # The clk_fabric scan chain's ports
 set_input_delay {*}$outside -max [expr {0.3 * $fabric_period}] [get_ports {scan_in[17]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[17]}]
@@ -76,8 +82,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[17]}]
 
 # RESETS
 # Both reset pins are asynchronous and reach only the first stage of their
-# synchronizers. The bound keeps the pin-to-flop wire short, and the
-# synchronizer, not a hold check, decides the cycle that sees the edge.
+# synchronizers. Their input delay above makes that stage a timed endpoint,
+# the bound keeps the pin-to-flop wire short, and the synchronizer, not a
+# hold check, decides the cycle that sees the edge.
 set reset_pins [get_ports {rst_core_n rst_fabric_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

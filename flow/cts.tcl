@@ -142,12 +142,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-set held_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
-unset_case_analysis $held_ports
+source flow/modes.tcl
+lift_mode_constants
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-set_case_analysis 0 $held_ports
+restore_mode_constants
 
 # DETAILED PLACEMENT
 apply_padding

@@ -33,10 +33,10 @@ proc slew_violation_pins {file} {
 set margin $::env(ECO_SETUP_MARGIN_PS)
 set before_setup [sta::worst_slack -max -corner slow]
 set before_hold  [sta::worst_slack -min -corner fast]
-set held_ports   [get_ports [list $::env(SCAN_ENABLE) test_mode]]
-unset_case_analysis $held_ports
+source flow/modes.tcl
+lift_mode_constants
 set before_hold_shift [sta::worst_slack -min -corner fast]
-set_case_analysis 0 $held_ports
+restore_mode_constants
 set slew_pins    [slew_violation_pins $reports/eco_slew_before.txt]
 set before_slew  [llength $slew_pins]
 
@@ -125,7 +125,7 @@ set setup_swaps [dict size $swapped]
 # functional mode is taken back.
 set setup_cells [dict keys $swapped]
 set hold_cells {}
-unset_case_analysis $held_ports
+lift_mode_constants
 set hold_rounds 0
 while {$hold_rounds < 10} {
   set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 \
@@ -148,7 +148,7 @@ while {$hold_rounds < 10} {
     break
   }
 }
-set_case_analysis 0 $held_ports
+restore_mode_constants
 
 set restored 0
 foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
@@ -166,9 +166,9 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $mar
 
 set after_setup [sta::worst_slack -max -corner slow]
 set after_hold  [sta::worst_slack -min -corner fast]
-unset_case_analysis $held_ports
+lift_mode_constants
 set after_hold_shift [sta::worst_slack -min -corner fast]
-set_case_analysis 0 $held_ports
+restore_mode_constants
 set after_slew  [llength [slew_violation_pins $reports/eco_slew_after.txt]]
 
 set listing [open $reports/eco_swaps.txt w]

@@ -62,8 +62,8 @@ global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$cong
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set held_ports [get_ports [list $::env(SCAN_ENABLE) test_mode]]
-unset_case_analysis $held_ports
+source flow/modes.tcl
+lift_mode_constants
 global_route -start_incremental
 # Routed nets came out up to a third above the slew limit where global-route
 # estimates had met it (a buffer driving 129 loads; 95 um wires to SRAM data
@@ -97,7 +97,7 @@ if {$level eq "cvo_top"} {
   detailed_placement
   global_route -end_incremental {*}$congestion_args -congestion_report_file $reports/route_congestion_setup.rpt
 }
-set_case_analysis 0 $held_ports
+restore_mode_constants
 
 estimate_parasitics -global_routing
 set grt_setup [sta::worst_slack -max -corner slow]

@@ -82,6 +82,48 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# M7 LINE ENDS
+# pdngen trims an M7 line that leaves the grid at the far edge of the M8
+# strap holding its last via, so the cut sits 4 nm from the line end against
+# the deck's 11 nm (V7.M7.EN.1). Each such end is lengthened by 20 nm.
+if {$level eq "cvo_top"} {
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set m8_edges {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          dict set m8_edges [$box yMin] 1
+          dict set m8_edges [$box yMax] 1
+        }
+      }
+    }
+  }
+  set extension [expr {round(0.02 * $dbu)}]
+  set patches {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m7} {
+          continue
+        }
+        if {[dict exists $m8_edges [$box yMax]]} {
+          lappend patches [list $swire [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $extension}]]
+        }
+        if {[dict exists $m8_edges [$box yMin]]} {
+          lappend patches [list $swire [$box xMin] [expr {[$box yMin] - $extension}] [$box xMax] [$box yMin]]
+        }
+      }
+    }
+  }
+  foreach patch $patches {
+    lassign $patch swire x0 y0 x1 y1
+    odb::dbSBox_create $swire $m7 $x0 $y0 $x1 $y1 STRIPE
+  }
+  set lengthened [llength $patches]
+  puts "M7 line ends lengthened: $lengthened"
+}
+
 # CHECKS
 # The top has no supply pins, as the bumps feed it from above.
 foreach net {VDD VSS} {

@@ -39,12 +39,15 @@ IMAGE_WIDTH        = $(if $(filter cvo_top,$(LEVEL)),3400,1600)
 # CLOCK TREE
 # SLVT clock buffers keep the slice's share of the insertion budget. Hold is
 # repaired with the margin that flat timing loses against the slice alone.
+# The top lost 21 ps of hold from global route to the routed database in the
+# fifth pass, on estimates without the wire capacitance that they now carry,
+# so it repairs with twice the slice's margin.
 CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CLOCK_BUFFERS     := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 SRAM_CLOCK_BUFFER  := BUFx4_ASAP7_75t_SL
 SETUP_MARGIN_PS   := 10
-HOLD_MARGIN_PS    := 10
+HOLD_MARGIN_PS     = $(if $(filter cvo_top,$(LEVEL)),20,10)
 
 # ROUTING
 # Repair at global route keeps slew and capacitance this many percent under
@@ -180,7 +183,7 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/3_pdn.md5
 pdn: $(BUILD_DIR)/3_pdn.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl flow/power_drop.tcl $(SDC_FILE) \
+PLACE_INPUTS = $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/rules.tcl $(SET_RC_TCL) flow/scan_stitch.tcl flow/power_drop.tcl $(SDC_FILE) \
                $(filter %.lib,$(SLICE_VIEWS))
 PLACE_SETTINGS = density=$(PLACE_DENSITY) tie=$(TIEHI_CELL),$(TIELO_CELL) trunk=$(TRUNK_BUFFER),$(TRUNK_REPEATER_UM) dont_use=$(DONT_USE_CELLS) supply=$(SUPPLY_VOLTAGE)
 
@@ -189,7 +192,7 @@ $(BUILD_DIR)/4_place.md5: $(PLACE_INPUTS) FORCE
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.md5
 	$(call run_stage,4_place,flow/place.tcl)
-	$(call run_stage,4_place_picture,scripts/layout_picture.tcl,\
+	$(call run_stage,4_place_picture,scripts/picture_units.tcl,\
 	  DESIGN_FILE=$@ IMAGE_FILE=$(REPORT_DIR)/4_place.png)
 	@cat $(REPORT_DIR)/place_summary.txt
 
@@ -197,7 +200,7 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_place.md5
 place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
-CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
+CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
              $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl) \
              $(filter %.lib,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
@@ -213,7 +216,7 @@ cts: $(BUILD_DIR)/5_cts.odb
 
 # ROUTING
 # Global route with timing repair, then antennas, fill and detailed route.
-GROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/rules.tcl $(SDC_FILE) \
+GROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
                 $(filter %.lib,$(SLICE_VIEWS))
 GROUTE_SETTINGS = slew_margin=$(SLEW_MARGIN_PCT) adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
 
@@ -245,7 +248,7 @@ $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
 # Threshold-voltage swaps on extracted parasitics of the routed database, up
 # to this setup margin.
 ECO_SETUP_MARGIN_PS := 5
-ECO_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl $(SDC_FILE) \
+ECO_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl flow/modes.tcl $(SDC_FILE) \
              $(filter %.lib,$(SLICE_VIEWS))
 
 $(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
@@ -271,8 +274,9 @@ $(BUILD_DIR)/6_final.md5: $(FINAL_INPUTS) FORCE
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.md5
 	$(call run_stage,6_final,flow/final.tcl)
-	$(call run_stage,6_final_picture,scripts/layout_picture.tcl,\
-	  DESIGN_FILE=$@ IMAGE_FILE=$(REPORT_DIR)/6_final.png)
+	@$(PHYSICAL_ENV) DESIGN_FILE=$@ IMAGE_FILE=$(REPORT_DIR)/6_final.png IMAGE_VIEW=route QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit -threads 1 scripts/layout_picture.tcl > $(LOG_DIR)/6_final_picture.log 2>&1 \
+	  || { tail -30 $(LOG_DIR)/6_final_picture.log; exit 1; }
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(SLICE_GDS)
 	@echo "klayout gds: $(BUILD_NAME)"
@@ -292,7 +296,7 @@ gds: $(BUILD_DIR)/6_final.gds
 
 # ABSTRACT
 # The LEF and each corner's timing view come from sessions of their own.
-ABSTRACT_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SDC_FILE)
+ABSTRACT_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SET_RC_TCL) $(SDC_FILE)
 
 $(BUILD_DIR)/abstract.md5: $(ABSTRACT_INPUTS) FORCE
 	$(call write_stamp,$(ABSTRACT_INPUTS),source=$(ABSTRACT_SOURCE))

@@ -53,6 +53,24 @@ repair_tie_fanout -separation 1 [join $::env(TIEHI_CELL) /]
 # clocks get their trees, so buffer_ports passes them over.
 buffer_ports -inputs -outputs
 
+# A port net joins only its pin and its port buffer, so that hold and repair
+# buffers go behind the port buffer and the abstract's pin timing stays true.
+# A hold buffer on the slice's side of its port buffer was driven by the
+# top's net, which the slice's timing view does not carry.
+set port_nets 0
+foreach port [concat [all_inputs] [all_outputs]] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+    incr port_nets
+  }
+}
+puts "port nets held to their port buffers: $port_nets"
+
 # REPAIR
 # The resizer leaves nets under case analysis alone, so the SDC's constants on
 # the scan enable and test mode are lifted while it buffers them.

@@ -3,7 +3,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SET_RC_TCL   := $(PLATFORM_DIR)/setRC.tcl
+# The flow's wire estimates take the kit's values scaled to the extraction
+# (run record "Wire parasitics: flow estimates against extraction").
+SET_RC_TCL   := flow/wire_rc.tcl
 
 SRAM_MASTER := fakeram7_64x256
 SRAM_LEF    := $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef

@@ -43,8 +43,9 @@ proc mean_arrival {pins} {
 set slice_report [open $::env(SLICE_DIR)/reports/cts_summary.txt]
 set slice_text [read $slice_report]
 close $slice_report
-if {![regexp {flop insertion mean\s+([-0-9.]+) ps} $slice_text -> slice_insertion]} {
-  error "no insertion figure in $::env(SLICE_DIR)/reports/cts_summary.txt"
+if {![regexp {flop insertion mean\s+([-0-9.]+) ps} $slice_text -> slice_insertion]
+    || ![regexp {flop insertion max\s+([-0-9.]+) ps} $slice_text -> slice_insertion_max]} {
+  error "no insertion figures in $::env(SLICE_DIR)/reports/cts_summary.txt"
 }
 # Arrivals are read from the timer's graph, so each estimate is followed by a
 # full timing update.
@@ -57,6 +58,16 @@ if {[llength $slice_arrivals] != 8} {
   error "the clock reaches [llength $slice_arrivals] of the eight slice clock pins"
 }
 set slice_leaf [expr {[mean $slice_arrivals] + $slice_insertion}]
+set slice_latest [expr {[tcl::mathfunc::max {*}$slice_arrivals] + $slice_insertion_max}]
+
+# Latest slow-corner arrival over a list of clock pins
+proc latest_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals {*}[rise_arrival $pin]
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
 
 set delay_total 0
 foreach root $group_roots {
@@ -70,8 +81,12 @@ foreach root $group_roots {
   set delay_index 0
   set step 0.0
   while {1} {
+    # A group with gated and free branches stops before its latest register
+    # passes the slice's latest flop, which sets the insertion and skew of the
+    # whole block.
     set missing [expr {$slice_leaf - [mean_arrival $pins]}]
-    if {$missing < max($step / 2, 5.0) || $delay_index >= 40} {
+    set latest  [latest_arrival $pins]
+    if {$missing < max($step / 2, 5.0) || $latest + $step > $slice_latest || $delay_index >= 40} {
       break
     }
     insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_input \
@@ -83,8 +98,8 @@ foreach root $group_roots {
     set step [expr {$missing - ($slice_leaf - [mean_arrival $pins])}]
   }
   incr delay_total $delay_index
-  puts [format "top balance %s: %d registers, %d delay buffers, mean %.1f ps against the slice leaves' %.1f ps" \
-    $name [llength $pins] $delay_index [mean_arrival $pins] $slice_leaf]
+  puts [format "top balance %s: %d registers, %d delay buffers, mean %.1f ps against the slice leaves' %.1f ps, latest %.1f ps against %.1f ps" \
+    $name [llength $pins] $delay_index [mean_arrival $pins] $slice_leaf [latest_arrival $pins] $slice_latest]
 }
 puts "top balance: $delay_total delay buffers on [llength $group_roots] group roots"
 unset_propagated_clock [get_clocks clk_core]
