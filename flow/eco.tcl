@@ -75,7 +75,7 @@ proc path_instances {path_end} {
     if {[get_property $pin is_port]} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst ne "NULL" && ![$inst isBlock]} {
       lappend insts $inst
     }
@@ -108,7 +108,7 @@ while {$rounds < 20} {
 foreach pin $slew_pins {
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst ne "NULL" && ![$inst isBlock]} {
       swap_vt $inst SL
     }
@@ -148,6 +148,26 @@ while {$hold_rounds < 10} {
     break
   }
 }
+
+# A register-to-register hold miss that its path cells cannot cover, such as
+# a scan hop with no cell between the flops, slows its launching register.
+set hold_registers 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+                    -group_path_count 500 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {$inst eq "NULL" || $inst in $hold_cells || [$inst getName] in $setup_cells
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[swap_vt $inst R]} {
+    lappend hold_cells $inst
+    incr hold_registers
+  }
+}
 restore_mode_constants
 
 set restored 0
@@ -185,6 +205,7 @@ puts $summary [format "  slew misses                 %8d before, %8d after" $bef
 puts $summary [format "  hold, scan lifted (fast)    %8.1f ps before, %8.1f ps after" $before_hold_shift $after_hold_shift]
 puts $summary [format "  cells swapped to SLVT       %8d in %d rounds" $setup_swaps $rounds]
 puts $summary [format "  cells swapped to RVT        %8d in %d rounds, %d taken back" [llength $hold_cells] $hold_rounds $restored]
+puts $summary [format "  launching registers to RVT %8d" $hold_registers]
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 

@@ -241,8 +241,21 @@ ROUTE_FIX_INPUTS = $(BUILD_DIR)/6_2_route.odb flow/route_fix.tcl
 $(BUILD_DIR)/6_2_fix.md5: $(ROUTE_FIX_INPUTS) FORCE
 	$(call write_stamp,$(ROUTE_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(DROUTE_END_ITER))
 
+# Up to five attempts, each adding the net of the pin that stopped the last
 $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
-	$(call run_stage,6_2_fix,flow/route_fix.tcl)
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@rm -f $(REPORT_DIR)/route_fix_access.txt
+	@echo "openroad 6_2_fix: $(BUILD_NAME)"
+	@for attempt in 1 2 3 4 5; do \
+	  log=$(LOG_DIR)/6_2_fix.log; \
+	  $(PHYSICAL_ENV) $(OPENROAD) flow/route_fix.tcl > $$log 2>&1 && exit 0; \
+	  cp $$log $(LOG_DIR)/6_2_fix_attempt$$attempt.log; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
+	  if [ -z "$$pin" ]; then tail -30 $$log; exit 1; fi; \
+	  echo "route fix: $$pin has no access point, its net is routed again"; \
+	  echo "$$pin" >> $(REPORT_DIR)/route_fix_access.txt; \
+	done; \
+	echo "route fix: five attempts stopped on pins without access points"; exit 1
 
 # ECO
 # Threshold-voltage swaps on extracted parasitics of the routed database, up
@@ -318,6 +331,11 @@ CHECK_ENV = $(PHYSICAL_ENV) DESIGN_FILE=$(BUILD_DIR)/$(CHECK_STAGE).odb
 .PHONY: compliance
 compliance: $(BUILD_DIR)/$(CHECK_STAGE).odb
 	@$(CHECK_ENV) $(OPENROAD) scripts/compliance.tcl 2>&1 | grep -v '^OpenROAD\|^Features\|license' ; exit $${PIPESTATUS[0]}
+
+# Hold buffers of a level by the class of the loads behind them
+.PHONY: hold_buffers
+hold_buffers: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	@$(CHECK_ENV) $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | grep -v '^OpenROAD\|^Features\|license' ; exit $${PIPESTATUS[0]}
 
 .PHONY: check_floorplan
 check_floorplan:

@@ -209,3 +209,21 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 0 router violations, 0 markers in sign-off
      - 3,605 cells, 83.7% with slices
+   * - 11_sixth_pass
+     - cvo_slice
+     - routed (10 passes), route fix, ECO, GDS
+     - +105.6 (extracted)
+     - 0.0
+     - 0.0 ps (FF, extracted)
+     - 0
+     - 2 router violations (clock spacing)
+     - 5,258 cells, 33,617 core, 52.7%
+   * - 11_sixth_pass
+     - cvo_top
+     - routed (5 passes)
+     - -5.8 (global route)
+     - not read
+     - +14.0 ps (FF, global route)
+     - 0
+     - 153 router violations
+     - not read
