@@ -3,9 +3,11 @@ Sixth pass: clamped reads, scaled wire estimates, port nets held, shift-mode hol
 
 This pass rebuilt both levels from synthesis with the flow of commit
 ``25bf720`` and the fixes below, at 8 threads (the slice's ECO stage and views
-at 4). The slice reached GDS and SIGNOFF PASS, the first of either level. The top reached detailed routing;
-its route fix, ECO, GDS and sign-off were still running when this record was
-written, so no top figure below is from sign-off.
+at 4). The slice reached GDS and SIGNOFF PASS, the first of either level. The
+top reached GDS with 119 router violations left, and its sign-off had not
+finished when this record was last written.
+
+
 
 What changed
 ------------
@@ -171,6 +173,19 @@ Top
      -
      -
      - 17,662, 4,887, 3,765, 458, 153 markers in five passes
+   * - route fix
+     -
+     -
+     - 86 nets routed again, one retry after DRT-1231; 119 markers left
+       (53 shorts, 30 end-of-line keep-outs, 19 spacing)
+   * - ECO, extracted
+     - +8.5
+     - +1.8
+     - 2 cells to RVT; hold with the test constants lifted -2.0 to +1.8 ps
+   * - final
+     - +8.5
+     - +1.8
+     - 49,899 cells without fill, 84.1%, 407.6 mW
 
 The scaled wire makes the placement estimate of the top's 800 um channel nets
 far too slow (-472.2 ps, against -5.8 ps at global route on the layers'
@@ -190,12 +205,20 @@ to every reset flop against the functional 1,000 ps bound (-406.6 ps at
 whose period is 10 ns. The repair spent buffers on them in vain. The lift
 should drop that bound as well.
 
+On extracted parasitics the routed top meets setup (+8.5 ps) and hold
+(+1.8 ps at FF, with the scan and test constants lifted as well), against
++5.9 and -18.4 ps in the fifth pass, so the scaled estimates and the 20 ps
+margin carried hold through routing. The 8,444 hold buffers and the longer
+channel nets crowded the router, which left 119 markers after the route fix
+(9 in the fifth pass), so routing, ``drc`` and ``lvs`` cannot pass on this
+database.
+
 What was not run or not met
 ---------------------------
 
-- The top's route fix, ECO, GDS and sign-off, and therefore flat timing,
-  clock insertion and skew, compliance, scan shift, four-state and latency on
-  the routed netlists of this pass.
+- The top's full sign-off, including ``drc``, and the project's own checks on
+  the routed netlists of this pass (flat timing, clock insertion and skew,
+  compliance, scan shift, four-state and latency).
 - The clock architecture is that of the fifth pass. The proposed tree was
   reviewed and not built (design review, section "Clock architecture
   review").

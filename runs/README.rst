@@ -220,10 +220,10 @@ figures of the last recorded sign-off run of each level.
      - 5,258 cells, 33,617 core, 52.7%
    * - 11_sixth_pass
      - cvo_top
-     - routed (5 passes)
-     - -5.8 (global route)
-     - not read
-     - +14.0 ps (FF, global route)
+     - routed (5 passes), route fix, ECO, GDS
+     - +8.5 (extracted)
+     - 0.0
+     - +1.8 ps (FF, extracted)
      - 0
-     - 153 router violations
-     - not read
+     - 119 router violations after the route fix
+     - 4,847 cells, 84.1% with slices
