@@ -213,11 +213,33 @@ channel nets crowded the router, which left 119 markers after the route fix
 (9 in the fifth pass), so routing, ``drc`` and ``lvs`` cannot pass on this
 database.
 
+A partial sign-off of the routed top (``signoff run --only`` without
+``drc``, the RTL checks, ``gatesim``, ``equiv`` and ``record``, 12 threads)
+gave:
+
+.. code-block:: text
+
+   PASS  size, structure, placement, parasitics, electrical, corners, grid,
+         macros, constrained, exceptions, sdc, ir
+   OPEN  slack   29 of 30 items passed
+     fail setup/func/SS: -0.007283 ns, res_ready to u_output_queue.res_slice[1]$_DFFE_PP_/D;
+       2 of 9970 endpoints miss
+   FAIL  clocks  15 of 16 items passed
+     fail port_skew/func/SS/clk_core: 0.050818 ns (at most 0.05),
+       u_distributor.u_buffer0.count[0]$_SDFF_PN0_/CLK at 0.5984, mean 0.6492; 4 of 1117 port registers over
+   OPEN  lvs     6 of 7 items passed
+     fail shorts: 17 shorts, one of them VDD to VSS, from the router's violations
+
+Hold is met in both modes at every corner, for the first time at the top. The
+setup miss is two result-port paths at SS, and the port skew miss four
+feature-buffer registers clocked 50.8 ps before the mean against 50 ps. The
+``routing`` check had not finished when this record was written.
+
 What was not run or not met
 ---------------------------
 
-- The top's full sign-off, including ``drc``, and the project's own checks on
-  the routed netlists of this pass (flat timing, clock insertion and skew,
+- The top's full sign-off, including ``drc`` and ``routing``, and the
+  project's own checks on the routed netlists of this pass (flat timing, clock insertion and skew,
   compliance, scan shift, four-state and latency).
 - The clock architecture is that of the fifth pass. The proposed tree was
   reviewed and not built (design review, section "Clock architecture
