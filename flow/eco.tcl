@@ -83,6 +83,125 @@ proc path_instances {path_end} {
   return [lsort -unique $insts]
 }
 
+# PORT REGISTERS' CLOCK ARRIVAL
+# Sign-off holds the registers on port paths to within 50 ps of their mean
+# clock arrival at every corner. The top's sixth pass had four feature-buffer
+# registers 50.8 ps early at SS on one leaf buffer of the tree. A leaf buffer
+# whose port registers lie more than the guard before (after) the mean goes to
+# a slower (faster) threshold-voltage variant, one step a round; the buffer
+# keeps its outline and pins, so no wire changes.
+proc clock_rise_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return {}
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+# Clock pins of the registers on paths from a data input or to an output, as
+# pairs of the timer's pin and the database's
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+      lappend inputs $port
+    }
+  }
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                   [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set clock_pins [dict create]
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [$inst isBlock] || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set clock_pins [$cell find_pin CLK] [$inst findITerm CLK]
+  }
+  return $clock_pins
+}
+set port_guard $::env(ECO_PORT_SKEW_GUARD_PS)
+set port_clock_pins [expr {$port_guard eq "" ? {} : [port_register_clock_pins]}]
+if {$port_guard ne "" && [dict size $port_clock_pins] == 0} {
+  error "ECO: no registers found on port paths"
+}
+set port_leaf_swaps 0
+set port_skew_before {}
+set port_skew_after {}
+# Each clock's port registers count against their own mean
+set clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+    dict set clock_of [get_full_name $pin] [get_name $clock]
+  }
+}
+proc port_register_spread {} {
+  global port_clock_pins clock_of port_means
+  # The arrivals are read from the timer's graph, which a mode change or a
+  # swap leaves out of date until a search runs again.
+  sta::worst_slack -max -corner slow
+  set arrivals [dict create]
+  dict for {pin iterm} $port_clock_pins {
+    set name [get_full_name $pin]
+    set arrival [clock_rise_arrival $pin]
+    if {$arrival ne {} && [dict exists $clock_of $name]} {
+      dict set arrivals [dict get $clock_of $name] $iterm $arrival
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    error "ECO: the clock reaches none of the [dict size $port_clock_pins] port registers"
+  }
+  set port_means [dict create]
+  set spread {}
+  dict for {clock by_iterm} $arrivals {
+    set values [dict values $by_iterm]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    dict set port_means $clock $mean
+    lappend spread [format "%s %d registers, mean %.1f ps, %.1f ps early to %.1f ps late" $clock [llength $values] \
+                      $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+  }
+  return [list [join $spread "; "] $arrivals]
+}
+if {[dict size $port_clock_pins] > 0} {
+  lassign [port_register_spread] port_skew_before arrivals
+}
+for {set round 0} {$round < 3 && [dict size $port_clock_pins] > 0} {incr round} {
+  set leaves [dict create]
+  dict for {clock by_iterm} $arrivals {
+    set mean [dict get $port_means $clock]
+    dict for {iterm arrival} $by_iterm {
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      if {$arrival < $mean - $port_guard} {
+        dict lappend leaves $driver slower
+      } elseif {$arrival > $mean + $port_guard} {
+        dict lappend leaves $driver faster
+      }
+    }
+  }
+  # A leaf with registers on both sides of the window is left alone
+  set changed 0
+  dict for {driver ways} $leaves {
+    set ways [lsort -unique $ways]
+    if {[llength $ways] != 1} {
+      continue
+    }
+    set current [regsub {^.*_ASAP7_75t_} [[$driver getMaster] getName] {}]
+    set next [dict get {slower {SL L L R R {}} faster {R L L SL SL {}}} $ways]
+    set vt [dict get $next $current]
+    if {$vt ne {} && [swap_vt $driver $vt]} {
+      incr changed
+      incr port_leaf_swaps
+    }
+  }
+  lassign [port_register_spread] port_skew_after arrivals
+  if {$changed == 0} {
+    break
+  }
+}
+set port_register_count [dict size $port_clock_pins]
+
 # Every cell on each path below the margin, worst paths first, until the
 # paths meet it or have no cell left to swap
 set rounds 0
@@ -112,6 +231,108 @@ foreach pin $slew_pins {
     if {$inst ne "NULL" && ![$inst isBlock]} {
       swap_vt $inst SL
     }
+  }
+}
+
+# USEFUL SKEW AT THE CAPTURE REGISTER
+# A setup miss whose path cells are all at SLVT already can still be closed
+# by a later clock at its capture register. The top's sixth pass missed by
+# 7.3 ps at sign-off on the result-ready port into the output queue, whose
+# capture registers sat 41 ps before the port registers' mean. The capture
+# register's leaf clock buffer goes to a slower threshold-voltage variant,
+# and the swap is taken back unless every register on that leaf keeps its
+# setup margin on the paths it launches, its hold (scan lifted) on the paths
+# it captures, and, for a port register, its place within the guard of the
+# mean clock arrival.
+proc leaf_registers {driver} {
+  set cells {}
+  foreach iterm [[[$driver getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend cells [get_cells [[$iterm getInst] getName]]
+    }
+  }
+  return $cells
+}
+proc leaf_keeps_timing {driver margin} {
+  global port_clock_pins clock_of port_means port_guard
+  set cells [leaf_registers $driver]
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  set launched [find_timing_paths -path_delay max -corner slow -from $cells -group_path_count 1]
+  if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $margin} {
+    return 0
+  }
+  lift_mode_constants
+  set captured [find_timing_paths -path_delay min -corner fast -to $cells -group_path_count 1]
+  set hold_ok [expr {[llength $captured] == 0 || [get_property [lindex $captured 0] slack] >= 0}]
+  restore_mode_constants
+  if {!$hold_ok} {
+    return 0
+  }
+  if {$port_guard ne ""} {
+    sta::worst_slack -max -corner slow
+    dict for {pin iterm} $port_clock_pins {
+      if {[[$iterm getNet] getFirstOutput] eq "NULL"
+          || [[[[$iterm getNet] getFirstOutput] getInst] getName] ne [$driver getName]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {![dict exists $clock_of $name]} {
+        continue
+      }
+      set mean [dict get $port_means [dict get $clock_of $name]]
+      if {[clock_rise_arrival $pin] > $mean + $port_guard} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set skew_swaps 0
+set skew_taken_back 0
+for {set skew_round 0} {$skew_round < 3} {incr skew_round} {
+  set leaves {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+                      -group_path_count 50 -endpoint_path_count 1] {
+    set end [get_property $path_end endpoint]
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {$inst eq "NULL" || [$inst isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock_net getFirstOutput] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && $driver ni $leaves} {
+      lappend leaves $driver
+    }
+  }
+  set changed 0
+  foreach driver $leaves {
+    set old [[$driver getMaster] getName]
+    set current [regsub {^.*_ASAP7_75t_} $old {}]
+    set vt [dict get {SL L L R R {}} $current]
+    if {$vt eq {} || ![swap_vt $driver $vt]} {
+      continue
+    }
+    if {[leaf_keeps_timing $driver $margin]} {
+      incr skew_swaps
+      incr changed
+    } else {
+      replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$old] 0]
+      if {[dict get $swapped [$driver getName]] eq $old} {
+        dict unset swapped [$driver getName]
+      }
+      incr skew_taken_back
+    }
+  }
+  if {$changed == 0} {
+    break
   }
 }
 
@@ -206,6 +427,12 @@ puts $summary [format "  hold, scan lifted (fast)    %8.1f ps before, %8.1f ps a
 puts $summary [format "  cells swapped to SLVT       %8d in %d rounds" $setup_swaps $rounds]
 puts $summary [format "  cells swapped to RVT        %8d in %d rounds, %d taken back" [llength $hold_cells] $hold_rounds $restored]
 puts $summary [format "  launching registers to RVT %8d" $hold_registers]
+if {$port_register_count > 0} {
+  puts $summary "  port registers' clock arrival (slow), before: $port_skew_before"
+  puts $summary "  port registers' clock arrival (slow), after:  $port_skew_after"
+  puts $summary [format "  leaf clock buffers swapped  %8d (guard %s ps)" $port_leaf_swaps $port_guard]
+}
+puts $summary [format "  capture leaf buffers slowed %8d for setup, %d taken back" $skew_swaps $skew_taken_back]
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 

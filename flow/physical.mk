@@ -129,6 +129,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
                ECO_SETUP_MARGIN_PS='$(ECO_SETUP_MARGIN_PS)' \
+               ECO_PORT_SKEW_GUARD_PS='$(ECO_PORT_SKEW_GUARD_PS)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
 
 # A failed stage shows the end of its log.
@@ -260,12 +261,17 @@ $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
 # ECO
 # Threshold-voltage swaps on extracted parasitics of the routed database, up
 # to this setup margin.
-ECO_SETUP_MARGIN_PS := 5
+# The top's sixth pass met its margin of 5 ps on the flow's extraction and
+# missed setup by 7.3 ps at sign-off's slow corner, so the top's margin is 25.
+ECO_SETUP_MARGIN_PS = $(if $(filter cvo_top,$(LEVEL)),25,5)
+# Port registers' clock arrival: guard against sign-off's 50 ps window about
+# the mean, at the top only; the slice met the window by a wide margin.
+ECO_PORT_SKEW_GUARD_PS = $(if $(filter cvo_top,$(LEVEL)),44,)
 ECO_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl flow/modes.tcl $(SDC_FILE) \
              $(filter %.lib,$(SLICE_VIEWS))
 
 $(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
-	$(call write_stamp,$(ECO_INPUTS),margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES))
+	$(call write_stamp,$(ECO_INPUTS),margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS)))
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.md5
 	$(call run_stage,6_3_eco,flow/eco.tcl)
