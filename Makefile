@@ -214,10 +214,13 @@ signoff: signoff_build
 	$(MAKE) --no-print-directory -k signoff_checks CHECK_STAGE=6_final ABSTRACT_SOURCE=6_final || status=1; \
 	exit $$status
 
+# The build's thread count is pinned, so that the run repeats exactly (the
+# slice's late stages are pinned at 4 in flow/physical.mk).
+SIGNOFF_THREADS := 8
 signoff_build:
-	$(MAKE) gds LEVEL=cvo_slice
-	$(MAKE) abstract LEVEL=cvo_slice ABSTRACT_SOURCE=6_final
-	$(MAKE) gds LEVEL=cvo_top ABSTRACT_SOURCE=6_final
+	$(MAKE) gds LEVEL=cvo_slice THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) abstract LEVEL=cvo_slice ABSTRACT_SOURCE=6_final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) gds LEVEL=cvo_top ABSTRACT_SOURCE=6_final THREADS=$(SIGNOFF_THREADS)
 
 signoff_checks: $(OWN_CHECKS)
 

@@ -66,6 +66,10 @@ ROUTE_CONGESTION_ITERATIONS = $(if $(filter cvo_top,$(LEVEL)),10,50)
 # passes. The top's first two passes took 13 and 14 minutes at 8 threads
 # and left 5,080 violations, so it takes five.
 DROUTE_END_ITER = $(if $(filter cvo_top,$(LEVEL)),4,9)
+# The route fix's passes. Its later passes work only where markers remain,
+# at two or three minutes each on the top; five passes left the top's
+# crowded window at 216 markers.
+ROUTE_FIX_END_ITER = $(if $(filter cvo_top,$(LEVEL)),40,9)
 FILL_CELLS          := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL
@@ -125,6 +129,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                ROUTE_ALLOW_CONGESTION='$(ROUTE_ALLOW_CONGESTION)' \
                ROUTE_CONGESTION_ITERATIONS='$(ROUTE_CONGESTION_ITERATIONS)' \
                DROUTE_END_ITER='$(DROUTE_END_ITER)' \
+               ROUTE_FIX_END_ITER='$(ROUTE_FIX_END_ITER)' \
                SLEW_MARGIN_PCT='$(SLEW_MARGIN_PCT)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
@@ -132,11 +137,18 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                ECO_PORT_SKEW_GUARD_PS='$(ECO_PORT_SKEW_GUARD_PS)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
 
+# The slice's route fix, ECO, final stage and views run at 4 threads whatever
+# THREADS says: its signed-off database of the sixth pass was made so, and its
+# ECO gives another database at 8 threads. Each count is fixed, so a run
+# repeats exactly.
+LATE_THREADS  = $(if $(filter cvo_slice,$(LEVEL)),4,$(THREADS))
+LATE_OPENROAD = openroad -no_init -exit -threads $(LATE_THREADS)
+
 # A failed stage shows the end of its log.
 define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "openroad $(1): $(BUILD_NAME)"
-	@$(PHYSICAL_ENV) $(3) $(OPENROAD) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	@$(PHYSICAL_ENV) $(3) $(or $(4),$(OPENROAD)) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
 endef
 
@@ -240,7 +252,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/6_2_route.md5
 ROUTE_FIX_INPUTS = $(BUILD_DIR)/6_2_route.odb flow/route_fix.tcl
 
 $(BUILD_DIR)/6_2_fix.md5: $(ROUTE_FIX_INPUTS) FORCE
-	$(call write_stamp,$(ROUTE_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(DROUTE_END_ITER))
+	$(call write_stamp,$(ROUTE_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(ROUTE_FIX_END_ITER))
 
 # Up to five attempts, each adding the net of the pin that stopped the last
 $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
@@ -249,7 +261,7 @@ $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
 	@echo "openroad 6_2_fix: $(BUILD_NAME)"
 	@for attempt in 1 2 3 4 5; do \
 	  log=$(LOG_DIR)/6_2_fix.log; \
-	  $(PHYSICAL_ENV) $(OPENROAD) flow/route_fix.tcl > $$log 2>&1 && exit 0; \
+	  $(PHYSICAL_ENV) $(LATE_OPENROAD) flow/route_fix.tcl > $$log 2>&1 && exit 0; \
 	  cp $$log $(LOG_DIR)/6_2_fix_attempt$$attempt.log; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
 	  if [ -z "$$pin" ]; then tail -30 $$log; exit 1; fi; \
@@ -274,7 +286,7 @@ $(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
 	$(call write_stamp,$(ECO_INPUTS),margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS)))
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.md5
-	$(call run_stage,6_3_eco,flow/eco.tcl)
+	$(call run_stage,6_3_eco,flow/eco.tcl,,$(LATE_OPENROAD))
 
 .PHONY: groute route route_fix eco
 groute: $(BUILD_DIR)/6_1_groute.odb
@@ -292,7 +304,7 @@ $(BUILD_DIR)/6_final.md5: $(FINAL_INPUTS) FORCE
 	$(call write_stamp,$(FINAL_INPUTS),rcx=$(RCX_RULES))
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.md5
-	$(call run_stage,6_final,flow/final.tcl)
+	$(call run_stage,6_final,flow/final.tcl,,$(LATE_OPENROAD))
 	@$(PHYSICAL_ENV) DESIGN_FILE=$@ IMAGE_FILE=$(REPORT_DIR)/6_final.png IMAGE_VIEW=route QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit -threads 1 scripts/layout_picture.tcl > $(LOG_DIR)/6_final_picture.log 2>&1 \
 	  || { tail -30 $(LOG_DIR)/6_final_picture.log; exit 1; }
@@ -321,10 +333,10 @@ $(BUILD_DIR)/abstract.md5: $(ABSTRACT_INPUTS) FORCE
 	$(call write_stamp,$(ABSTRACT_INPUTS),source=$(ABSTRACT_SOURCE))
 
 $(BUILD_DIR)/cvo_slice.lef: $(BUILD_DIR)/abstract.md5
-	$(call run_stage,5_abstract_lef,flow/abstract.tcl,VIEW_CORNER=lef)
+	$(call run_stage,5_abstract_lef,flow/abstract.tcl,VIEW_CORNER=lef,$(LATE_OPENROAD))
 
 $(BUILD_DIR)/cvo_slice_%.lib: $(BUILD_DIR)/abstract.md5
-	$(call run_stage,5_abstract_$*,flow/abstract.tcl,VIEW_CORNER=$*)
+	$(call run_stage,5_abstract_$*,flow/abstract.tcl,VIEW_CORNER=$*,$(LATE_OPENROAD))
 
 .PHONY: abstract
 abstract: $(BUILD_DIR)/cvo_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/cvo_slice_$(corner).lib)

@@ -262,7 +262,7 @@ foreach box $guide_boxes {
 puts "route fix: [llength $nets] nets routed again, $window_guides of them with a window guide"
 if {[llength $nets] > 0} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $reports/route_fix_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  detailed_route -output_drc $reports/route_fix_drc.rpt -droute_end_iter $::env(ROUTE_FIX_END_ITER) -verbose 1
 } else {
   file copy -force $reports/route_drc.rpt $reports/route_fix_drc.rpt
 }
