@@ -192,9 +192,14 @@ ci_flow:
 
 # SIGN-OFF
 # Both levels to GDS, the slice's views from its routed database, then signoff
-# at both levels and the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
-SIGNOFF_RUN := signoff run -j 8
+# at both levels and the project's own checks, the three side by side: the
+# top's signoff at 8 jobs, the slice's at 4, and the checks, which run one
+# after another at one or two threads each. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_JOBS_cvo_slice := 4
+SIGNOFF_JOBS_cvo_top   := 8
+# For example SIGNOFF_FLAGS=--record, which writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS  := check_floorplan \
                compliance@cvo_slice compliance@cvo_top \
                vt_share@cvo_slice vt_share@cvo_top \
@@ -202,17 +207,19 @@ OWN_CHECKS  := check_floorplan \
                four_state@cvo_slice four_state@cvo_top \
                latency flat_timing clock_skew
 
-.PHONY: signoff signoff_build signoff_checks
+.PHONY: signoff signoff_build signoff_checks signoff_own_checks signoff@cvo_slice signoff@cvo_top
 # The checks' sub-makes bring each level up to date first, so they take the
 # build's abstract source. With the default, the first run rewrote the
 # slice's views from its clock-tree database and began the top again.
 signoff: signoff_build
-	@status=0; \
-	for level in cvo_slice cvo_top; do \
-	  $(SIGNOFF_RUN) signoff/$$level.toml --out build/signoff/$$level || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -k signoff_checks CHECK_STAGE=6_final ABSTRACT_SOURCE=6_final || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 3 -O signoff@cvo_slice signoff@cvo_top signoff_own_checks
+
+signoff@cvo_slice signoff@cvo_top:
+	signoff run -j $(SIGNOFF_JOBS_$(lastword $(subst @, ,$@))) $(SIGNOFF_FLAGS) signoff/$(lastword $(subst @, ,$@)).toml \
+	  --out build/signoff/$(lastword $(subst @, ,$@))
+
+signoff_own_checks:
+	$(MAKE) --no-print-directory -k signoff_checks CHECK_STAGE=6_final ABSTRACT_SOURCE=6_final
 
 # The build's thread count is pinned, so that the run repeats exactly (the
 # slice's late stages are pinned at 4 in flow/physical.mk).

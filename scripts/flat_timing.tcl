@@ -117,8 +117,52 @@ foreach master $no_timing {
 
 # CONSTRAINTS
 # The SDC places its port delays at the mean clock arrival of the built tree.
+# Sign-off of the top reads each slice as a block, whose registers are left
+# out of that mean, so the top's port budgets hang on the mean of its own
+# registers. Here the slices' registers are in the netlist: on the sixth pass
+# their mean made the reference 22.6 ps earlier at the fast corner, which
+# moved every port budget. The copy of the SDC read here keeps registers
+# inside the slices out of the mean, so the budgets are those of sign-off.
 set clock_tree_built 1
-read_sdc $sdc_file
+set sdc_stream [open $sdc_file]
+set sdc_text [read $sdc_stream]
+close $sdc_stream
+set sdc_hook {source /opt/signoff/sdc.tcl}
+set hooks [regexp -all -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text]
+judge "SDC lines that source the arrival procedures" $hooks [expr {$hooks == 1}]
+if {$hooks != 1} {
+  finish
+}
+set top_only {
+rename ::clock_arrival::latencies ::clock_arrival::latencies_with_slices
+proc ::clock_arrival::latencies {{skip {}}} {
+  set kept {}
+  dict for {clock pins} [::clock_arrival::latencies_with_slices $skip] {
+    set left_out 0
+    dict for {pin corners} $pins {
+      if {[regexp {^u_slice[0-7]/} [sta::get_full_name $pin]]} {
+        incr left_out
+      } else {
+        dict set kept $clock $pin $corners
+      }
+    }
+    dict set ::flat_left_out $clock $left_out
+  }
+  return $kept
+}
+}
+set flat_left_out {}
+set flat_sdc $report_dir/[file tail $sdc_file]
+set flat_stream [open $flat_sdc w]
+puts -nonewline $flat_stream [regsub -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text "$sdc_hook\n$top_only"]
+close $flat_stream
+read_sdc $flat_sdc
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  lassign [split $key ,] clock label
+  show [format "  port budgets of %-10s at %s" $clock $label]
+}
+judge "slice registers left out of the mean arrival" [join [dict values $flat_left_out] /] \
+  [expr {[dict exists $flat_left_out clk_core] && [dict get $flat_left_out clk_core] > 0}]
 set_propagated_clock [all_clocks]
 
 # With scan_en held at 1 the clock gate's only rising arc is disabled, which
