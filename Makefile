@@ -221,13 +221,15 @@ signoff@cvo_slice signoff@cvo_top:
 signoff_own_checks:
 	$(MAKE) --no-print-directory -k signoff_checks CHECK_STAGE=6_final ABSTRACT_SOURCE=6_final
 
-# The build's thread count is pinned, so that the run repeats exactly (the
-# slice's late stages are pinned at 4 in flow/physical.mk).
-SIGNOFF_THREADS := 8
+# Each level's thread count is pinned, so that the run repeats exactly (the
+# slice's late stages are pinned at 4 in flow/physical.mk). The top runs
+# alone but for the slice's checks, so it takes 12.
+SIGNOFF_THREADS_cvo_slice := 8
+SIGNOFF_THREADS_cvo_top   := 12
 signoff_build:
-	$(MAKE) gds LEVEL=cvo_slice THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) abstract LEVEL=cvo_slice ABSTRACT_SOURCE=6_final THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) gds LEVEL=cvo_top ABSTRACT_SOURCE=6_final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) gds LEVEL=cvo_slice THREADS=$(SIGNOFF_THREADS_cvo_slice)
+	$(MAKE) abstract LEVEL=cvo_slice ABSTRACT_SOURCE=6_final THREADS=$(SIGNOFF_THREADS_cvo_slice)
+	$(MAKE) gds LEVEL=cvo_top ABSTRACT_SOURCE=6_final THREADS=$(SIGNOFF_THREADS_cvo_top)
 
 signoff_checks: $(OWN_CHECKS)
 
