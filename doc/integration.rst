@@ -15,7 +15,8 @@ Delivered views
 ``make handoff`` collects each level into a folder of its own, with a
 ``MANIFEST`` that lists every file's MD5 and size, the commit of the checkout
 and whether its tree held changes, the sign-off verdict of that level and the
-compliance counts.
+compliance counts. It runs after ``make signoff``, whose layouts and
+extraction it takes; it builds no layout.
 
 .. list-table::
    :header-rows: 1
@@ -27,28 +28,52 @@ compliance counts.
      - routed layout
      - routed layout, with the slice's layout merged in
    * - ``netlist/``
-     - routed netlist and its SPEF, synthesized netlist
-     - routed netlist and its SPEF, synthesized netlist
+     - routed netlist without supply pins and the flow's SPEF, the same
+       netlist with ``VDD`` and ``VSS`` on every cell (``cvo_slice_pg.v``),
+       synthesized netlist
+     - the same for the top (``cvo_top_pg.v``)
+   * - ``parasitics/``
+     - sign-off's extraction, one SPEF for each of SS, TT and FF; the kit
+       has one set of extraction rules, so the three are the same file
+     - the same for the top
    * - ``abstract/``
-     - LEF, Liberty at the slow, typical and fast corners
-     - not delivered (see below)
+     - LEF, Liberty at the slow, typical and fast corners (written by the
+       flow from the routed slice)
+     - LEF (every layer the top uses blocked over the outline, but the
+       reserved M7 tracks left open), Liberty at the slow, typical and fast
+       corners from sign-off's extraction of each, one session a corner
    * - ``constraints/``
-     - functional and shift SDC
-     - functional and shift SDC
+     - functional and shift SDC as written, and each mode's SDC resolved at
+       SS and FF (``cvo_slice.MODE.CORNER.sdc``)
+     - the same for the top
+   * - ``timing/``
+     - worst setup and hold slack from the handed-off files alone, beside
+       sign-off's (``summary.txt``), and the sessions' logs
+     - the same for the top
    * - ``reports/``
      - compliance report, sign-off report and its summary, open items
      - compliance report, sign-off report and its summary, open items
 
+The project's SDC places each port budget at the mean clock arrival of the
+built tree through a procedure of the sign-off tool. The resolved SDC holds
+the outcome: every port delay names its reference register
+(``-reference_pin``), so the parent reads it without that procedure. Its
+reference is the register nearest the mean at that corner, so take the SDC
+of the corner being timed.
+
+In shift mode, OpenSTA passes no rising edge through an ASAP7 clock gate
+whose ``SE`` is held at 1, so with ``scan_en`` held at the port every gated
+register goes untimed. The hand-off timing moves that constant to the scan
+flops' ``SE`` pins after reading the resolved shift SDC; a parent that times
+shift mode in OpenSTA must do the same.
+
 The ``signoff`` column of the manifest reads ``judged`` for a file whose
 SHA-256 equals the one in that level's sign-off report, ``changed`` when it
-differs and ``-`` for a file that sign-off does not read. The target fails
-when a file is missing, when the sign-off report is absent, when a file
-differs from the one sign-off judged, or when the slice's views were not
-written from its routed database.
-
-The flow writes abstract views of ``cvo_slice`` only, so there is no LEF and
-no timing model of ``cvo_top``. The parent works from the top's GDS, routed
-netlist and SPEF until such views exist.
+differs and ``-`` for a file that sign-off does not read or that the
+hand-off wrote. The target fails when a file is missing, when the sign-off
+report is absent, when a file differs from the one sign-off judged, when the
+slice's views were not written from its routed database, or when any
+session of the views or of the timing fails.
 
 Note that the kit's GDS of the SRAM (``fakeram7_64x256``) is empty. Its cell
 stays empty in both layouts, so an SRAM layout must be merged in before any

@@ -165,15 +165,10 @@ judge "slice registers left out of the mean arrival" [join [dict values $flat_le
   [expr {[dict exists $flat_left_out clk_core] && [dict get $flat_left_out clk_core] > 0}]
 set_propagated_clock [all_clocks]
 
-# With scan_en held at 1 the clock gate's only rising arc is disabled, which
-# would leave every gated register untimed in shift mode. The constant moves
-# from the port to the scan flops' SE pins, so the gates pass the edge and the
-# flops still take their scan inputs.
+source scripts/shift_scan_enable.tcl
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  show "  shift: scan_en held at 1 on the scan flops' SE pins, not at the port"
+  set scan_flop_count [hold_scan_enable_at_flops]
+  show "  shift: scan_en held at 1 on the $scan_flop_count scan flops' SE pins, not at the port"
 }
 set gate_scan_pins [lmap pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
   -filter "lib_pin_name == SE"] {get_full_name $pin}]
