@@ -227,3 +227,21 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 119 router violations after the route fix
      - 4,847 cells, 84.1% with slices
+   * - 12_seventh_pass
+     - cvo_slice
+     - make signoff from a clean clone: GDS, views, sign-off
+     - +105.6 (sign-off)
+     - 0.0
+     - +0.04 ps (FF, sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - the sixth pass's slice, bit for bit
+   * - 12_seventh_pass
+     - cvo_top
+     - make signoff from a clean clone: not finished when recorded
+     - see the record
+     - 
+     - 
+     - 
+     - 
+     - 
