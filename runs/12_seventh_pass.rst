@@ -205,6 +205,19 @@ hand-off reads more than sign-off were not traced. The top's views and
 timing in ``make handoff`` have not run on a routed top; its LEF step ran
 on the top's grid database (M7 blocked but for the 2,466 reserved tracks).
 
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` in a fresh clone of commit ``cbe06f7`` with an empty ``HOME``
+ran ``make ci`` and exited 0 after 1,062 s (17.7 minutes, against the 20
+aimed at and about 30 before the RTL checks of both levels ran side by
+side), while the top's detailed routing took 12 threads beside it. Its RTL
+checks read, for the slice, design 14 of 14, bench 13 of 13, coverage 3 of 3
+and mutants 2 of 2; for the top, design 14 of 14, bench 14 of 14, coverage 3
+of 3 and mutants 2 of 2 (742 s, the longest); the early checks on the placed
+slice and the synthesized top passed, and each planted fault of the
+floorplan, compliance and SLVT checks failed as expected.
+
 Pictures
 --------
 
