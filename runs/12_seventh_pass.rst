@@ -205,6 +205,41 @@ hand-off reads more than sign-off were not traced. The top's views and
 timing in ``make handoff`` have not run on a routed top; its LEF step ran
 on the top's grid database (M7 blocked but for the 2,466 reserved tracks).
 
+Top
+~~~
+
+The top's stages at 12 threads, on the rebuilt slice's views. Through
+global route every figure equals the sixth pass's, though that pass ran at
+8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (clock time on this machine)
+     - Setup (ps, SS)
+     - Hold (ps, FF)
+     - Notes
+   * - synthesis, floorplan, grid (21:06 to 21:13)
+     -
+     -
+     - 13,584 cells synthesized
+   * - placement (23 minutes)
+     - -472.2
+     - not timed
+     - 3,944.3 um2 of cells, 83.8%
+   * - clock tree (26 minutes)
+     - -398.7
+     - -102.8
+     - flop insertion 732.0 to 893.2 ps, 4,994 hold buffers
+   * - global route (53 minutes, 46 of them in repair)
+     - -5.8
+     - +14.0
+     - 3,450 more hold buffers, 49,907 instances
+   * - detailed route
+     -
+     -
+     - first pass 17,662 markers in 17.5 minutes (the sixth pass's count)
+
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,3 +269,25 @@ stand, since its database is the same.
 
 .. image:: images/cvo_top_place_hotspot.png
    :width: 450
+
+What was not run or not met
+---------------------------
+
+- The top's build of this pass had not reached GDS when this record was
+  last written (see "Top" above), so the top's sign-off, ``make handoff``
+  of the top, and the own checks on the routed top (flat timing, clock
+  insertion and skew, compliance, scan shift, four-state, SLVT share and
+  latency) did not run on it. Their last figures are the sixth pass's, in
+  the first section.
+- ``make flat_timing`` with the slices' registers left out of the mean
+  arrival has not run, so its new judged lines (the SDC's one line that
+  sources the arrival procedures, and the count of slice registers left
+  out) have not been seen to fail on a bad input either.
+- The route fix's 40-pass setting reached no markers once, on the sixth
+  pass's routing at 8 threads; the top of this pass routes at 12 threads,
+  whose passes differ.
+- The clock architecture, the trunk stub at ``clk_trunk_column2`` and the
+  placement density over ``u_decision``'s multipliers are unchanged.
+- The hold repair's lift of the test mode still times the reset pins'
+  bypass paths against the functional 1,000 ps bound at the top (the global
+  route stage repaired ``u_output_queue.res_valid`` from -242.2 ps again).
