@@ -238,7 +238,9 @@ global route every figure equals the sixth pass's, though that pass ran at
    * - detailed route
      -
      -
-     - first pass 17,662 markers in 17.5 minutes (the sixth pass's count)
+     - 17,662, 4,887, 3,765 and 458 markers after the first four passes
+       (17 to 20 minutes each for the first three), the sixth pass's counts;
+       the fifth pass was running when this record was last written
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

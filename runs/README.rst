@@ -238,10 +238,11 @@ figures of the last recorded sign-off run of each level.
      - the sixth pass's slice, bit for bit
    * - 12_seventh_pass
      - cvo_top
-     - make signoff from a clean clone: not finished when recorded
-     - see the record
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff from a clean clone: detailed routing, not finished when
+       recorded
+     - -5.8 (global route)
+     - not read
+     - +14.0 ps (FF, global route)
+     - 0
+     - 458 markers after four passes
+     - 49,907 instances, the sixth pass's
