@@ -238,9 +238,17 @@ global route every figure equals the sixth pass's, though that pass ran at
    * - detailed route
      -
      -
-     - 17,662, 4,887, 3,765 and 458 markers after the first four passes
-       (17 to 20 minutes each for the first three), the sixth pass's counts;
-       the fifth pass was running when this record was last written
+     - 17,662, 4,887, 3,765, 458 and 153 markers in five passes (17 to 20
+       minutes each for the first three), the sixth pass's counts
+   * - route fix
+     -
+     -
+     - first attempt stopped on a pin without an access point
+       (``gen_channel[7].u_channel.summary_second[11]``, DRT-1231); the
+       retry routed 474 nets again, 932 window guides, and its passes read
+       1,717, 544, 308 and 239 markers; it was still running when this
+       record was last written (the spread two-site trial of the first
+       section had started its further passes from 216)
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~

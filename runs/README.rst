@@ -238,11 +238,11 @@ figures of the last recorded sign-off run of each level.
      - the sixth pass's slice, bit for bit
    * - 12_seventh_pass
      - cvo_top
-     - make signoff from a clean clone: detailed routing, not finished when
+     - make signoff from a clean clone: route fix, not finished when
        recorded
      - -5.8 (global route)
      - not read
      - +14.0 ps (FF, global route)
      - 0
-     - 458 markers after four passes
+     - 153 after five passes; 239 in the route fix's fourth pass
      - 49,907 instances, the sixth pass's
