@@ -246,9 +246,9 @@ global route every figure equals the sixth pass's, though that pass ran at
      - first attempt stopped on a pin without an access point
        (``gen_channel[7].u_channel.summary_second[11]``, DRT-1231); the
        retry routed 474 nets again, 932 window guides, and its passes read
-       1,717, 544, 308 and 239 markers; it was still running when this
-       record was last written (the spread two-site trial of the first
-       section had started its further passes from 216)
+       1,717, 544, 308, 239, 216, 202, 157, 111, 61, 1, 1 and 0 markers:
+       none after its twelfth pass; the ECO, final stage and GDS had not
+       run when this record was last written
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -293,9 +293,10 @@ What was not run or not met
   arrival has not run, so its new judged lines (the SDC's one line that
   sources the arrival procedures, and the count of slice registers left
   out) have not been seen to fail on a bad input either.
-- The route fix's 40-pass setting reached no markers once, on the sixth
-  pass's routing at 8 threads; the top of this pass routes at 12 threads,
-  whose passes differ.
+- The route fix's 40-pass setting reached no markers on the sixth pass's
+  routing (the trial at 8 threads) and again in this pass's route fix at 12
+  threads; whether sign-off's ``routing``, ``drc`` and ``lvs`` agree has not
+  been read.
 - The clock architecture, the trunk stub at ``clk_trunk_column2`` and the
   placement density over ``u_decision``'s multipliers are unchanged.
 - The hold repair's lift of the test mode still times the reset pins'

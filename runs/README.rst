@@ -244,5 +244,5 @@ figures of the last recorded sign-off run of each level.
      - not read
      - +14.0 ps (FF, global route)
      - 0
-     - 153 after five passes; 239 in the route fix's fourth pass
+     - 153 after five passes; 0 after the route fix's twelfth pass
      - 49,907 instances, the sixth pass's
