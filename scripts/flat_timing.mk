@@ -28,7 +28,7 @@ CLOCK_SKEW_LIMIT_PS      := 100
 define flat_session
 mkdir -p $(5); rm -f $(5)/summary.txt; \
 FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_CHECKS='$(3)' FLAT_SIDES='$(4)' FLAT_REPORT_DIR=$(5) \
-FLAT_SDC=constraints/cvo_top.$(2).sdc FLAT_LIBS='$(FLAT_LIBS_$(1))' \
+FLAT_SDC=$${flat_sdc:-constraints/cvo_top.$(2).sdc} FLAT_LIBS='$(FLAT_LIBS_$(1))' \
 SRAM_LIB='$(SRAM_LIB)' SRAM_MASTER='$(SRAM_MASTER)' \
 FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_SLICE_NETLIST='$(FLAT_SLICE_NETLIST)' \
 FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' FLAT_SLICE_SPEF="$(6)" FLAT_WITHOUT_SPEF='$(FLAT_WITHOUT_SPEF)' \
@@ -65,9 +65,10 @@ clock_skew:
 	exit $$status
 
 # FAULTS
-# Each script writes a spoiled copy of the slice SPEF. The slow functional
-# session on that copy must then exit with status 1 and print the line that
-# the .expect file names.
+# Each script writes a spoiled copy of the slice SPEF, or of the top's
+# functional SDC where its name starts with flat_timing_sdc. The slow
+# functional session on that copy must then exit with status 1 and print the
+# line that the .expect file names.
 FLAT_FAULT_DIR := $(FLAT_DIR)/faults
 FLAT_FAULTS    := $(basename $(notdir $(wildcard tests/faults/flat_timing*.py)))
 
@@ -78,10 +79,14 @@ flat_timing_faults:
 	@mkdir -p $(FLAT_FAULT_DIR)
 	@for fault in $(FLAT_FAULTS); do \
 	  read -r check expect < tests/faults/$$fault.expect || exit 1; \
-	  $(PYTHON) tests/faults/$$fault.py $(FLAT_SLICE_SPEF) $(FLAT_FAULT_DIR)/$$fault.spef \
-	    || { echo "fault $$fault: could not be made"; exit 1; }; \
+	  case $$fault in \
+	    flat_timing_sdc*) flat_sdc=$(FLAT_FAULT_DIR)/$$fault.sdc; slice_spef=$(FLAT_SLICE_SPEF); \
+	      $(PYTHON) tests/faults/$$fault.py constraints/cvo_top.func.sdc $$flat_sdc;; \
+	    *) flat_sdc=; slice_spef=$(FLAT_FAULT_DIR)/$$fault.spef; \
+	      $(PYTHON) tests/faults/$$fault.py $(FLAT_SLICE_SPEF) $$slice_spef;; \
+	  esac || { echo "fault $$fault: could not be made"; exit 1; }; \
 	  status=0; \
-	  { $(call flat_session,slow,func,timing clock_skew,max min,$(FLAT_FAULT_DIR)/$$fault,$(FLAT_FAULT_DIR)/$$fault.spef); } \
+	  { $(call flat_session,slow,func,timing clock_skew,max min,$(FLAT_FAULT_DIR)/$$fault,$$slice_spef); } \
 	    > $(FLAT_FAULT_DIR)/$$fault.check.log; \
 	  if [ $$status -ne 1 ] || ! grep -q 'exit status 1,' $(FLAT_FAULT_DIR)/$$fault.check.log; then \
 	    echo "fault $$fault: $$check did not exit with status 1"; exit 1; \
