@@ -412,7 +412,17 @@ pin to the quadrant buffers. Each SRAM's clock pin has a buffer of its own, driv
 from the nearest quadrant buffer, so the SRAMs see the edge about 100 ps before
 the registers. That pays for their 50 ps of input hold, which would otherwise
 need hold buffers on some 1,400 SRAM input pins, and gives the read path more
-time. The top's own registers hang on a local tree that starts at the trunk's
+time.
+
+A trunk buffer's pins lie on M1 to M3 inside the cell, so every trunk net
+leaves the trunk layers at each buffer pin: a stack of vias, and where the
+trunk wire's track does not lie straight above the pin's access point, a
+short jog on a layer between. The compliance count of trunk segments off
+their layers (requirements, "Manufacturability rules") therefore lets vias
+and wire pieces below the trunk layers stand up to 1.0 um long, a few tracks
+of jog; a longer piece counts as a segment off its layers. The script does
+not check that such a piece ends at a buffer pin. The allowance is
+``rules(trunk_stub_um)`` in ``flow/rules.tcl``. The top's own registers hang on a local tree that starts at the trunk's
 centre buffer, with a chain of delay buffers ahead of it that balances its mean
 arrival to the slice leaves.
 

@@ -115,75 +115,6 @@ foreach master $no_timing {
   show "    $master"
 }
 
-# CONSTRAINTS
-# The SDC places its port delays at the mean clock arrival of the built tree.
-# Sign-off of the top reads each slice as a block, whose registers are left
-# out of that mean, so the top's port budgets hang on the mean of its own
-# registers. Here the slices' registers are in the netlist: on the sixth pass
-# their mean made the reference 22.6 ps earlier at the fast corner, which
-# moved every port budget. The copy of the SDC read here keeps registers
-# inside the slices out of the mean, so the budgets are those of sign-off.
-set clock_tree_built 1
-set sdc_stream [open $sdc_file]
-set sdc_text [read $sdc_stream]
-close $sdc_stream
-set sdc_hook {source /opt/signoff/sdc.tcl}
-set hooks [regexp -all -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text]
-judge "SDC lines that source the arrival procedures" $hooks [expr {$hooks == 1}]
-if {$hooks != 1} {
-  finish
-}
-set top_only {
-rename ::clock_arrival::latencies ::clock_arrival::latencies_with_slices
-proc ::clock_arrival::latencies {{skip {}}} {
-  set kept {}
-  dict for {clock pins} [::clock_arrival::latencies_with_slices $skip] {
-    set left_out 0
-    dict for {pin corners} $pins {
-      if {[regexp {^u_slice[0-7]/} [sta::get_full_name $pin]]} {
-        incr left_out
-      } else {
-        dict set kept $clock $pin $corners
-      }
-    }
-    dict set ::flat_left_out $clock $left_out
-  }
-  return $kept
-}
-}
-set flat_left_out {}
-set flat_sdc $report_dir/[file tail $sdc_file]
-set flat_stream [open $flat_sdc w]
-puts -nonewline $flat_stream [regsub -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text "$sdc_hook\n$top_only"]
-close $flat_stream
-read_sdc $flat_sdc
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  lassign [split $key ,] clock label
-  show [format "  port budgets of %-10s at %s" $clock $label]
-}
-judge "slice registers left out of the mean arrival" [join [dict values $flat_left_out] /] \
-  [expr {[dict exists $flat_left_out clk_core] && [dict get $flat_left_out clk_core] > 0}]
-set_propagated_clock [all_clocks]
-
-source scripts/shift_scan_enable.tcl
-if {$mode eq "shift"} {
-  set scan_flop_count [hold_scan_enable_at_flops]
-  show "  shift: scan_en held at 1 on the $scan_flop_count scan flops' SE pins, not at the port"
-}
-set gate_scan_pins [lmap pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
-  -filter "lib_pin_name == SE"] {get_full_name $pin}]
-
-# Sign-off derates: 5% on every cell and net, and 10% on the SRAM, whose
-# only Liberty view is the typical one.
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -late 1.05 -net_delay
-set sram_cells [get_cells -hierarchical -filter "ref_name == $sram" *]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
-show "  derates 0.95/1.05 on cells and nets, 0.90/1.10 on [llength $sram_cells] $sram"
-
 # PARASITICS
 proc spef_size {path} {
   set stream [open $path]
@@ -283,6 +214,79 @@ if {$with_spef} {
 } else {
   show "  NO PARASITICS: development run on netlists alone, wires not modelled"
 }
+
+# CONSTRAINTS
+# The SDC places its port delays at the mean clock arrival of the built tree,
+# which its procedures measure when it is read: so it is read after the
+# parasitics, as sign-off reads it. Read before them, on the seventh pass, the
+# mean left out every wire and put the slow func budgets on a register 12.1 ps
+# later than sign-off's reference.
+# Sign-off of the top reads each slice as a block, whose registers are left
+# out of that mean, so the top's port budgets hang on the mean of its own
+# registers. Here the slices' registers are in the netlist: on the sixth pass
+# their mean made the reference 22.6 ps earlier at the fast corner, which
+# moved every port budget. The copy of the SDC read here keeps registers
+# inside the slices out of the mean, so the budgets are those of sign-off.
+set clock_tree_built 1
+set sdc_stream [open $sdc_file]
+set sdc_text [read $sdc_stream]
+close $sdc_stream
+set sdc_hook {source /opt/signoff/sdc.tcl}
+set hooks [regexp -all -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text]
+judge "SDC lines that source the arrival procedures" $hooks [expr {$hooks == 1}]
+if {$hooks != 1} {
+  finish
+}
+set top_only {
+rename ::clock_arrival::latencies ::clock_arrival::latencies_with_slices
+proc ::clock_arrival::latencies {{skip {}}} {
+  set kept {}
+  dict for {clock pins} [::clock_arrival::latencies_with_slices $skip] {
+    set left_out 0
+    dict for {pin corners} $pins {
+      if {[regexp {^u_slice[0-7]/} [sta::get_full_name $pin]]} {
+        incr left_out
+      } else {
+        dict set kept $clock $pin $corners
+      }
+    }
+    dict set ::flat_left_out $clock $left_out
+  }
+  return $kept
+}
+}
+set flat_left_out {}
+set flat_sdc $report_dir/[file tail $sdc_file]
+set flat_stream [open $flat_sdc w]
+puts -nonewline $flat_stream [regsub -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text "$sdc_hook\n$top_only"]
+close $flat_stream
+read_sdc $flat_sdc
+foreach {key pin} [array get ::clock_arrival::chosen] {
+  lassign [split $key ,] clock label
+  show [format "  port budgets of %-10s at %s" $clock $label]
+}
+judge "slice registers left out of the mean arrival" [join [dict values $flat_left_out] /] \
+  [expr {[dict exists $flat_left_out clk_core] && [dict get $flat_left_out clk_core] > 0}]
+set_propagated_clock [all_clocks]
+
+source scripts/shift_scan_enable.tcl
+if {$mode eq "shift"} {
+  set scan_flop_count [hold_scan_enable_at_flops]
+  show "  shift: scan_en held at 1 on the $scan_flop_count scan flops' SE pins, not at the port"
+}
+set gate_scan_pins [lmap pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
+  -filter "lib_pin_name == SE"] {get_full_name $pin}]
+
+# Sign-off derates: 5% on every cell and net, and 10% on the SRAM, whose
+# only Liberty view is the typical one.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+set sram_cells [get_cells -hierarchical -filter "ref_name == $sram" *]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+show "  derates 0.95/1.05 on cells and nets, 0.90/1.10 on [llength $sram_cells] $sram"
 
 # CONSTRAINT COVERAGE
 sta::worst_slack -max
