@@ -422,7 +422,9 @@ their layers (requirements, "Manufacturability rules") therefore lets vias
 and wire pieces below the trunk layers stand up to 1.0 um long, a few tracks
 of jog; a longer piece counts as a segment off its layers. The script does
 not check that such a piece ends at a buffer pin. The allowance is
-``rules(trunk_stub_um)`` in ``flow/rules.tcl``. The top's own registers hang on a local tree that starts at the trunk's
+``rules(trunk_stub_um)`` in ``flow/rules.tcl``. After the route fix, the top's
+trunk-stub stage (``flow/trunk_fix.tcl``) blocks each longer jog on its own
+track and routes that trunk net again, so that the jog moves to M7. The top's own registers hang on a local tree that starts at the trunk's
 centre buffer, with a chain of delay buffers ahead of it that balances its mean
 arrival to the slice leaves.
 

@@ -9,7 +9,8 @@ set reports   $build_dir/reports
 # changes. A trial that inserted buffers and routed the touched nets again
 # left the router with 712,860 markers a quarter of the way through its first
 # pass on the routed slice, so cells are not added here.
-read_db $build_dir/6_2_fix.odb
+# ECO_SOURCE is the route fix's database, or at the top the trunk-stub stage's.
+read_db $build_dir/$::env(ECO_SOURCE).odb
 
 set block [ord::get_db_block]
 
@@ -442,7 +443,7 @@ puts [exec cat $reports/eco_summary.txt]
 # written database. The swaps are therefore applied to a fresh copy of the
 # routed database, which never saw the extraction.
 set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $build_dir/6_2_fix.odb
+odb::read_db $routed_db $build_dir/$::env(ECO_SOURCE).odb
 set routed_block [[$routed_db getChip] getBlock]
 dict for {name old} $swapped {
   set inst [$routed_block findInst $name]

@@ -270,6 +270,20 @@ $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
 	done; \
 	echo "route fix: five attempts stopped on pins without access points"; exit 1
 
+# TRUNK STUBS (top)
+# A trunk jog below the trunk layers longer than the allowed stub is blocked
+# on its track and the trunk net routed again (flow/trunk_fix.tcl). The
+# slice's trunk has none, and its ECO reads the route fix's database.
+TRUNK_FIX_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/trunk_fix.tcl flow/wire_shapes.tcl flow/rules.tcl
+
+$(BUILD_DIR)/6_2_trunk.md5: $(TRUNK_FIX_INPUTS) FORCE
+	$(call write_stamp,$(TRUNK_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(ROUTE_FIX_END_ITER))
+
+$(BUILD_DIR)/6_2_trunk.odb: $(BUILD_DIR)/6_2_trunk.md5
+	$(call run_stage,6_2_trunk,flow/trunk_fix.tcl,,$(LATE_OPENROAD))
+
+ECO_SOURCE = $(if $(filter cvo_top,$(LEVEL)),6_2_trunk,6_2_fix)
+
 # ECO
 # Threshold-voltage swaps on extracted parasitics of the routed database, up
 # to this setup margin.
@@ -279,19 +293,20 @@ ECO_SETUP_MARGIN_PS = $(if $(filter cvo_top,$(LEVEL)),25,5)
 # Port registers' clock arrival: guard against sign-off's 50 ps window about
 # the mean, at the top only; the slice met the window by a wide margin.
 ECO_PORT_SKEW_GUARD_PS = $(if $(filter cvo_top,$(LEVEL)),44,)
-ECO_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl flow/modes.tcl $(SDC_FILE) \
+ECO_INPUTS = $(BUILD_DIR)/$(ECO_SOURCE).odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl flow/modes.tcl $(SDC_FILE) \
              $(filter %.lib,$(SLICE_VIEWS))
 
 $(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
-	$(call write_stamp,$(ECO_INPUTS),margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS)))
+	$(call write_stamp,$(ECO_INPUTS),source=$(ECO_SOURCE) margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS)))
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.md5
-	$(call run_stage,6_3_eco,flow/eco.tcl,,$(LATE_OPENROAD))
+	$(call run_stage,6_3_eco,flow/eco.tcl,ECO_SOURCE=$(ECO_SOURCE),$(LATE_OPENROAD))
 
-.PHONY: groute route route_fix eco
+.PHONY: groute route route_fix trunk_fix eco
 groute: $(BUILD_DIR)/6_1_groute.odb
 route: $(BUILD_DIR)/6_2_route.odb
 route_fix: $(BUILD_DIR)/6_2_fix.odb
+trunk_fix: $(BUILD_DIR)/6_2_trunk.odb
 eco: $(BUILD_DIR)/6_3_eco.odb
 
 # FINAL DATABASE, NETLIST, PARASITICS AND GDS

@@ -2,6 +2,8 @@ set view       $::env(CLOCK_VIEW)
 set report_dir $::env(CLOCK_REPORT_DIR)
 set sram       $::env(SRAM_MASTER)
 set with_db    [expr {$view ne "flat"}]
+# foreach_wire_shape, shared with the compliance script
+source flow/wire_shapes.tcl
 
 file mkdir $report_dir
 set report [open $report_dir/stages.txt w]
@@ -300,26 +302,19 @@ proc segment_lengths {net} {
   if {$wire eq "NULL"} {
     fail "net [$net getName] has no routed wire"
   }
-  set iterator [odb::dbWirePathItr]
-  set path     [odb::dbWirePath]
-  set element  [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $element]} {
-      set shape [$element cget -shape]
-      if {![$shape isSegment]} {
-        dict incr lengths vias
-        continue
-      }
-      set dx [expr {[$shape xMax] - [$shape xMin]}]
-      set dy [expr {[$shape yMax] - [$shape yMin]}]
-      set length [expr {(max($dx, $dy) - min($dx, $dy)) / double($::dbu)}]
-      set layer [[$shape getTechLayer] getName]
-      if {![dict exists $lengths $layer]} {
-        dict set lengths $layer 0.0
-      }
-      dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+  foreach_wire_shape shape $wire {
+    if {![$shape isSegment]} {
+      dict incr lengths vias
+      continue
     }
+    set dx [expr {[$shape xMax] - [$shape xMin]}]
+    set dy [expr {[$shape yMax] - [$shape yMin]}]
+    set length [expr {(max($dx, $dy) - min($dx, $dy)) / double($::dbu)}]
+    set layer [[$shape getTechLayer] getName]
+    if {![dict exists $lengths $layer]} {
+      dict set lengths $layer 0.0
+    }
+    dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
   }
   return $lengths
 }

@@ -28,65 +28,17 @@ set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 source flow/rules.tcl
 
-# Every layer shape of a wire, with its layer name: segments as they are and
-# vias as their metal boxes.
-proc wire_shapes {wire} {
-  set shapes {}
-  set iterator [odb::dbWirePathItr]
-  set path     [odb::dbWirePath]
-  set element  [odb::dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $element]} {
-      set shape [$element cget -shape]
-      if {[$shape isSegment]} {
-        lappend shapes [list segment [[$shape getTechLayer] getName] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      } else {
-        # The via's boxes are placed by the offset between its own outline
-        # and the shape's.
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set boxes [$via getBoxes]
-        set via_x [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-        set via_y [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-        set dx [expr {[$shape xMin] - $via_x}]
-        set dy [expr {[$shape yMin] - $via_y}]
-        foreach box $boxes {
-          set layer [$box getTechLayer]
-          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-            lappend shapes [list via [$layer getName] \
-              [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-          }
-        }
-      }
-    }
-  }
-  return $shapes
-}
+source flow/wire_shapes.tcl
 
 # TRUNK SEGMENTS OFF THEIR LAYERS
-# Vias and short stubs down to a buffer pin are allowed.
-set stub [expr {round($rules(trunk_stub_um) * $dbu)}]
+# Vias and short stubs down to a buffer pin are allowed (trunk_stubs).
 set trunk_misses 0
-foreach net [trunk_nets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [wire_shapes $wire] {
-    lassign $shape kind layer x0 y0 x1 y1
-    set length [expr {max($x1 - $x0, $y1 - $y0)}]
-    if {$kind eq "segment" && $layer ni $rules(trunk_layers) && $length > $stub} {
-      note [format "trunk: %s on %s from (%.3f %.3f) to (%.3f %.3f)" [$net getName] $layer \
-        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
-        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-      incr trunk_misses
-    }
-  }
+foreach stub [trunk_stubs] {
+  lassign $stub net layer x0 y0 x1 y1
+  note [format "trunk: %s on %s from (%.3f %.3f) to (%.3f %.3f)" [$net getName] $layer \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  incr trunk_misses
 }
 
 # SHAPES ON RESERVED M7 TRACKS
