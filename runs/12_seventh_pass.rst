@@ -247,8 +247,22 @@ global route every figure equals the sixth pass's, though that pass ran at
        (``gen_channel[7].u_channel.summary_second[11]``, DRT-1231); the
        retry routed 474 nets again, 932 window guides, and its passes read
        1,717, 544, 308, 239, 216, 202, 157, 111, 61, 1, 1 and 0 markers:
-       none after its twelfth pass; the ECO, final stage and GDS had not
-       run when this record was last written
+       none after its twelfth pass (00:02 to 01:25)
+   * - ECO (4 minutes)
+     - +9.1 to +21.2
+     - +1.8
+     - 11 cells to SLVT and 2 to RVT; clk_core port registers' arrival
+       56.0 ps early to 52.1 ps late about their mean before, 39.9 ps early
+       to 52.0 ps late after (3 leaf buffers swapped)
+   * - final and GDS (01:29 to 01:41)
+     - +21.2
+     - +1.8
+     - 49,899 cells without fill, 84.1%, 407.6 mW at the flow's corner;
+       drop 1.12% (VDD) and 1.66% (VSS) at cells
+
+The ECO's and the final stage's setup of +21.2 ps was read with the SDC
+loaded before the extracted parasitics; see "Timing read before the
+parasitics" below for why sign-off read +3.9 ps.
 
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -280,25 +294,167 @@ stand, since its database is the same.
 .. image:: images/cvo_top_place_hotspot.png
    :width: 450
 
+Sign-off in make signoff
+------------------------
+
+The session that ran the build ended during its sign-off step, which stopped
+every run. ``make signoff SIGNOFF_FLAGS=--record`` was then run again in the
+same clone, pulled to commit ``5d3937f`` (no stage input differs from
+``1c2d96e``): it found every stage of both levels up to date by its content
+stamps and ran the sign-off step alone, both levels' ``signoff run`` and the
+own checks side by side (02:03 to 04:00).
+
+The slice passed again, 27 checks, with the figures of the hand-run above
+(setup +105.6 ps, hold +0.04 ps). Its run record (lines as printed):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 310 s
+   PASS  slack        36 of 36 items passed, 1480 s
+   PASS  routing      6 of 6 items passed, 1953 s
+   PASS  clocks       10 of 10 items passed, 2488 s
+   PASS  drc          3 of 3 items passed, 3622 s
+   SIGNOFF PASS cvo_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The top passed every check that it measures, and failed only on the rows
+that ``signoff/pending`` still held for it from the sixth pass (``drc``,
+``slack``, ``routing``, ``lvs``, ``clocks``, ``levels``, ``record``): for
+each, sign-off printed that nothing fails under the row and that it must be
+removed.
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed, 378 s
+           fail pending/*: nothing fails under the pending row cvo_top:slack: remove the row
+   FAIL  clocks       16 of 17 items passed, 1111 s
+           fail pending/*: nothing fails under the pending row cvo_top:clocks: remove the row
+   FAIL  lvs          7 of 8 items passed, 1724 s
+           fail pending/*: nothing fails under the pending row cvo_top:lvs: remove the row
+   FAIL  routing      6 of 7 items passed, 1971 s
+           fail pending/*: nothing fails under the pending row cvo_top:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 6978 s
+           fail pending/*: nothing fails under the pending row cvo_top:drc: remove the row
+           note: the deck ran on 696 of the die's 3476 windows; --seed draws others
+   figures: bench_mpixel_per_s=78.1 synth_cells=13576 die_area_um2=3.4612e+05
+     core_area_um2=3.4081e+05 cell_area_um2=4335.1 wire_length_um=4.9771e+05 power_mw=335.03
+     period_ns=1 setup_slack_ns=0.003858 hold_slack_ns=0.00583 timed_endpoints=20128 ...
+   SIGNOFF FAIL cvo_top (not signed off): 22 passed; failed: routing, drc, lvs, slack,
+     clocks, levels, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+So the top's sixth-pass misses are gone: the route fix's 40 passes left no
+router violations, so no LVS shorts; sign-off's drc judged no marker in the
+696 windows that its deck ran (the fifth pass's 442 were V7.M7.EN.1 at the
+grid's M7 to M8 vias, whose line ends the sixth pass lengthened); the ECO's
+port-register step met port skew; and setup is met by 3.9 ps (the
+``res_ready`` paths into ``u_output_queue``) and hold by 5.8 ps at FF.
+The stale rows were removed (commit ``39f4321``) and the top's sign-off is
+run again on the same databases; see "Second sign-off of the top" below.
+``lock`` is not applicable in the clone; run in the working folder,
+``signoff run --only lock`` passed at both levels (2 of 2 items each).
+
+The project's own checks of this run
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check_floorplan`` (slice)
+     - all pass (52.7% utilization, 8 SRAMs, pins, scan chains, layers)
+   * - ``compliance``
+     - slice 0, 0, 0; top **1**, 0, 0: ``clk_trunk_east_net23458`` on M5
+       from (490.272 218.372) to (490.296 219.576) um, a 1.2 um jog at
+       ``clk_trunk_column2``'s input pin
+   * - ``vt_share``
+     - slice SLVT 2.4%, top 7.6% (2,454 of 32,346 cells), limit 25%
+   * - ``scan_shift``
+     - slice 2 chains (2,272 and 2,271); top 18 chains, 40,155 of 40,155
+       scan flops
+   * - ``four_state``
+     - pass at both levels
+   * - ``latency``
+     - 17 cycles for every pixel class (interior, four edges, corners) at
+       8 x 8 (512 results) and 70 x 9 (108 results), limit 18
+   * - ``flat_timing``
+     - **SS func setup -10.3 ps** at 4 endpoints (``res_ready`` into
+       ``u_output_queue``), TNS -23.7 ps; SS func hold +20.5 ps; SS shift
+       +452.4 / +16.1 ps; FF func and FF shift hold 0.0 ps
+   * - ``clock_skew``
+     - **insertion 750.5 ps** against 600; **skew 204.9 ps** over 39,994
+       sinks and **132.1 ps** over the flops against 100 (top flops 618.4
+       to 750.5 ps, slice flops 637.4 to 721.4 ps, SRAM clock pins 545.7 to
+       664.5 ps)
+
+Timing read before the parasitics
+---------------------------------
+
+The flat setup miss and sign-off's +3.9 ps lie on the same path with the
+same data delay (313.5 ps from ``res_ready`` to the register) and capture
+clock within 2.1 ps; they differ in the register that carries the port's
+budget: flat timing hung it on ``u_distributor.west_data[152]`` at 703.3 ps,
+sign-off on ``u_distributor.bus_data[213]`` at 691.2 ps. The SDC's
+procedures pick the register nearest the mean clock arrival when the SDC is
+read, and ``scripts/flat_timing.tcl`` read the SDC before the SPEF, so the
+mean left out every wire. Read after the parasitics (commit ``39f4321``) on
+the same netlists, flat timing picked ``bus_data[213]``, as sign-off did:
+
+.. code-block:: text
+
+   flat timing slow func:  setup +3.0 ps, hold +20.5 ps   PASS
+   flat timing slow shift: setup +452.4 ps, hold +9.5 ps  PASS
+
+The flow's own extracted timing (``flow/extracted_timing.tcl``, read by the
+ECO and final stages) had the same order. On the top's final database, with
+the SDC read first it reads +21.2 ps of setup and +1.8 ps of hold, with the
+SPEF read first +4.6 ps and +5.8 ps, against sign-off's +3.9 and +5.8 ps.
+That is the shape of class 1's estimate gap on the port paths: the ECO's
+25 ps setup margin at the top was set after the sixth pass met its margin on
+the flow's figures and missed sign-off by 7.3 ps. The flow now reads the SDC
+after the parasitics (commit ``f682506``); rerun on the slice's route-fix
+database, its ECO wrote the same database bit for bit.
+
+Trunk stub
+----------
+
+At ``clk_trunk_column2`` three trunk nets meet in one routing row: the
+centre buffer's net to ``clk_trunk_east`` passes over the column buffer, the
+column buffer drives its own slices, and the east buffer's net comes back to
+the column buffer's input. The pin's global-routing row (0.57 um) holds two
+of them on M6 at double spacing, so global routing put the east net's M6
+run one row lower (y 218.31 to 218.88 um, the pin at 219.56 um), and the
+detailed router made the 1.18 um jog on M5, outside its M5 guide, where at
+``clk_trunk_east`` it had made the same kind of jog on M7.
+
+A trunk-stub stage (``flow/trunk_fix.tcl``, after the route fix, at the top)
+blocks each jog that compliance counts on its own track, removes the trunk
+net's wire and lets the router route it again with every other wire kept;
+the blockages are removed before the database is written. Tried on this
+pass's route-fix database at 4 threads: one round, the east net routed
+again, the jog now on M7 at x 489.68 um (218.384 to 219.472 um) with 44 nm
+left on M5; the router's two passes took 57 minutes (its first pass covers
+the whole die) and ended with no markers; compliance on that database: 0,
+0, 0. It is the first attempt at the row ``trunk_layers``; the pass that
+builds it in ``make`` is the eighth (run record "Eighth pass").
+
 What was not run or not met
 ---------------------------
 
-- The top's build of this pass had not reached GDS when this record was
-  last written (see "Top" above), so the top's sign-off, ``make handoff``
-  of the top, and the own checks on the routed top (flat timing, clock
-  insertion and skew, compliance, scan shift, four-state, SLVT share and
-  latency) did not run on it. Their last figures are the sixth pass's, in
-  the first section.
-- ``make flat_timing`` with the slices' registers left out of the mean
-  arrival has not run, so its new judged lines (the SDC's one line that
-  sources the arrival procedures, and the count of slice registers left
-  out) have not been seen to fail on a bad input either.
-- The route fix's 40-pass setting reached no markers on the sixth pass's
-  routing (the trial at 8 threads) and again in this pass's route fix at 12
-  threads; whether sign-off's ``routing``, ``drc`` and ``lvs`` agree has not
-  been read.
-- The clock architecture, the trunk stub at ``clk_trunk_column2`` and the
-  placement density over ``u_decision``'s multipliers are unchanged.
+- The top's sign-off with the stale rows removed (below) and ``make
+  handoff`` of the top ran after this record's first version; see the
+  sections that follow when present.
+- ``flat_timing`` and ``clock_skew`` fail, and ``compliance`` fails at the
+  top, so this ``make signoff`` exits with an error although both levels'
+  sign-off passes its measured checks. The flat FF sessions have not run
+  with the SDC read after the parasitics.
+- The new judged line of flat timing, slice registers left out of the mean
+  arrival, has not been seen to fail on a bad input; the other new one (one
+  line that sources the arrival procedures) failed as expected on a copy of
+  the top's SDC without that line (``tests/faults/flat_timing_sdc_hook``,
+  commit ``bbe9345``).
+- The clock architecture and the placement density over ``u_decision``'s
+  multipliers are unchanged.
 - The hold repair's lift of the test mode still times the reset pins'
-  bypass paths against the functional 1,000 ps bound at the top (the global
-  route stage repaired ``u_output_queue.res_valid`` from -242.2 ps again).
+  bypass paths against the functional 1,000 ps bound at the top.
+- The 13.6 ps of shift setup at SS that the slice's hand-off reads more than
+  sign-off were not traced.
