@@ -403,6 +403,20 @@ the same netlists, flat timing picked ``bus_data[213]``, as sign-off did:
 
    flat timing slow func:  setup +3.0 ps, hold +20.5 ps   PASS
    flat timing slow shift: setup +452.4 ps, hold +9.5 ps  PASS
+   flat timing fast func:  hold 0.0 ps                    PASS
+   flat timing fast shift: hold -4.5 ps, TNS -9.0 ps, 3 endpoints  FAIL
+
+The FF shift session, which had passed at 0.0 ps with the SDC read first,
+now misses hold at ``rst_core_n`` into ``u_core_reset_sync.stage1`` (-4.5
+ps) and at ``feat0_data[194]`` into two of ``u_distributor``'s buffer
+registers (-2.4 and -2.1 ps). There flat timing hangs the clk_core budgets
+on ``u_distributor.cfg_height[5]`` (419.2 ps), and the top's sign-off on
+``u_result_merge.free_credits[3]``, which sign-off timed at +5.8 ps of hold
+at worst. Why the two pick different registers at FF shift, when they agree
+at SS func, was not traced: the flat netlist loads the trunk with the
+slices' own clock nets in place of their views' pin capacitance, and the
+shift session holds ``scan_en`` at the flops' ``SE`` pins after the SDC is
+read.
 
 The flow's own extracted timing (``flow/extracted_timing.tcl``, read by the
 ECO and final stages) had the same order. On the top's final database, with
@@ -445,8 +459,9 @@ What was not run or not met
   sections that follow when present.
 - ``flat_timing`` and ``clock_skew`` fail, and ``compliance`` fails at the
   top, so this ``make signoff`` exits with an error although both levels'
-  sign-off passes its measured checks. The flat FF sessions have not run
-  with the SDC read after the parasitics.
+  sign-off passes its measured checks. With the SDC read after the
+  parasitics, flat timing meets SS func and misses FF shift hold by 4.5 ps
+  (above).
 - The new judged line of flat timing, slice registers left out of the mean
   arrival, has not been seen to fail on a bad input; the other new one (one
   line that sources the arrival procedures) failed as expected on a copy of
