@@ -162,7 +162,7 @@ HANDOFF_ODB=$(HANDOFF_BUILD)/$(1)/$(HANDOFF_STAGE).odb HANDOFF_NETLIST_OUT=$$out
   openroad -no_init -exit -threads 1 scripts/handoff_netlist.tcl > $$out/timing/netlist_pg.log 2>&1 \
   || { echo "handoff $(1): the netlist with supply pins failed, see $$out/timing/netlist_pg.log"; status=1; }; \
 $(if $(filter cvo_top,$(1)),$(handoff_top_views)) \
-: > $$out/timing/summary.txt; \
+: > $$out/timing/summary.txt; : > $$out/timing/ports.txt; \
 for corner in SS FF; do \
   case $$corner in SS) libs="$(HANDOFF_LIBS_SS)"; view=$(HANDOFF_VIEW_SS);; FF) libs="$(HANDOFF_LIBS_FF)"; view=$(HANDOFF_VIEW_FF);; esac; \
   $(if $(filter cvo_top,$(1)),libs="$$libs $(HANDOFF_BUILD)/cvo_slice/cvo_slice_$$view.lib";) \
@@ -178,12 +178,14 @@ for corner in SS FF; do \
     line=$$(grep '^handoff timing ' $$out/timing/time_$${mode}_$$corner.log); \
     if [ -z "$$line" ]; then echo "handoff $(1): no result line in $$out/timing/time_$${mode}_$$corner.log"; status=1; continue; fi; \
     echo "$$line" | tee -a $$out/timing/summary.txt; \
+    grep '^handoff ports ' $$out/timing/time_$${mode}_$$corner.log >> $$out/timing/ports.txt \
+      || { echo "handoff $(1): no port-group lines in $$out/timing/time_$${mode}_$$corner.log"; status=1; }; \
     $(PYTHON) scripts/handoff_slack.py $(HANDOFF_BUILD)/signoff/$(1)/report.json $(1) $$mode $$corner | tee -a $$out/timing/summary.txt; \
     [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
   done; \
 done; \
 { echo; echo "written by make handoff from the files above and sign-off's extraction:"; \
-  for file in $$(cd $$out && ls parasitics/*.spef netlist/$(1)_pg.v constraints/$(1).*.??.sdc $(if $(filter cvo_top,$(1)),abstract/*) timing/summary.txt 2>/dev/null); do \
+  for file in $$(cd $$out && ls parasitics/*.spef netlist/$(1)_pg.v constraints/$(1).*.??.sdc $(if $(filter cvo_top,$(1)),abstract/*) timing/summary.txt timing/ports.txt 2>/dev/null); do \
     printf '%-32s  %10s  %-7s  %s\n' "$$(md5sum < $$out/$$file | cut -c1-32)" "$$(stat -c %s $$out/$$file)" - $$file; \
   done; } >> $$out/MANIFEST;
 endef

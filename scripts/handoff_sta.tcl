@@ -62,4 +62,33 @@ set hold  [sta::worst_slack_cmd min]
 # Seconds to ps
 puts [format "handoff timing %s %s %s: setup %.1f ps, hold %.1f ps" \
   $level $corner $mode [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+
+# Worst slack of each port group (the name up to its first underscore), over
+# the paths from its inputs and to its outputs, for the integrator's budgets.
+# A group without a timed path prints "none".
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set groups {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} continue
+  dict lappend groups [lindex [split [regsub {\[.*} $name {}] _] 0] $port
+}
+foreach group [lsort [dict keys $groups]] {
+  set ports [dict get $groups $group]
+  set line [format "handoff ports %s %s %s %-6s" $level $corner $mode $group]
+  foreach {kind label} {max setup min hold} {
+    set worst {}
+    foreach port $ports {
+      set flag [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      foreach path_end [find_timing_paths $flag $port -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+        set slack [$path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    append line [expr {$worst eq "" ? " $label none" : [format " %s %.1f ps" $label [expr {$worst * 1e12}]]}]
+  }
+  puts "$line ([llength $ports] ports)"
+}
 exit 0
