@@ -64,6 +64,15 @@ clock_skew:
 	$(call flat_session,slow,func,clock_skew,,$(FLAT_DIR)/clock_skew,$(FLAT_SLICE_SPEF)); \
 	exit $$status
 
+# The same figures at the fast corner, for the integrator's balance, judged
+# against the same limits. The sign-off checks run the slow corner's
+# (clock_skew) and not this one.
+.PHONY: clock_skew_fast
+clock_skew_fast:
+	@status=0; \
+	$(call flat_session,fast,func,clock_skew,,$(FLAT_DIR)/clock_skew_fast,$(FLAT_SLICE_SPEF)); \
+	exit $$status
+
 # FAULTS
 # Each script writes a spoiled copy of the slice SPEF, or of the top's
 # functional SDC where its name starts with flat_timing_sdc. The slow
