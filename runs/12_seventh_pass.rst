@@ -451,12 +451,41 @@ the whole die) and ended with no markers; compliance on that database: 0,
 0, 0. It is the first attempt at the row ``trunk_layers``; the pass that
 builds it in ``make`` is the eighth (run record "Eighth pass").
 
+Second sign-off of the top
+--------------------------
+
+With the stale rows removed (commit ``39f4321``, which changes no stage
+input), ``signoff run -j 8 --record signoff/cvo_top.toml --out
+build/signoff/cvo_top`` ran again in the same clone on the same databases
+(04:12 to 06:28, beside the eighth pass's build and sign-off; drc alone 2
+hours 21 minutes). Every check passed:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 334 s
+   PASS  clocks       16 of 16 items passed, 844 s
+   PASS  lvs          7 of 7 items passed, 1434 s
+   PASS  routing      6 of 6 items passed, 1823 s
+   PASS  mutants      2 of 2 items passed, 1864 s
+   PASS  drc          3 of 3 items passed, 8485 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_mpixel_per_s=78.1 synth_cells=13576 die_area_um2=3.4612e+05
+     core_area_um2=3.4081e+05 cell_area_um2=4335.1 wire_length_um=4.9771e+05 power_mw=335.03
+     period_ns=1 setup_slack_ns=0.003858 hold_slack_ns=0.00583 timed_endpoints=20128
+     exceptions=22 excepted_endpoints=604 max_delays_ns=1
+   SIGNOFF PASS cvo_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+So the seventh pass is signed off at both levels: ``cvo_slice`` in the
+``make signoff`` run (27 checks) and ``cvo_top`` in this second run (28
+checks). ``runs/signoff.csv`` holds both levels' rows from these two runs.
+The pass is not closed: the own checks ``compliance`` (top),
+``clock_skew`` and ``flat_timing`` fail (above), so ``make signoff`` itself
+exits with an error.
+
 What was not run or not met
 ---------------------------
 
-- The top's sign-off with the stale rows removed (below) and ``make
-  handoff`` of the top ran after this record's first version; see the
-  sections that follow when present.
 - ``flat_timing`` and ``clock_skew`` fail, and ``compliance`` fails at the
   top, so this ``make signoff`` exits with an error although both levels'
   sign-off passes its measured checks. With the SDC read after the

@@ -238,11 +238,20 @@ figures of the last recorded sign-off run of each level.
      - the sixth pass's slice, bit for bit
    * - 12_seventh_pass
      - cvo_top
-     - make signoff from a clean clone: route fix, not finished when
-       recorded
-     - -5.8 (global route)
-     - not read
-     - +14.0 ps (FF, global route)
+     - make signoff from a clean clone: GDS, sign-off
+     - +3.9 (sign-off)
+     - 0.0
+     - +5.8 ps (FF, sign-off)
      - 0
-     - 153 after five passes; 0 after the route fix's twelfth pass
-     - 49,907 instances, the sixth pass's
+     - 0 router markers; sign-off's drc judged none
+     - 49,899 cells without fill, 84.1%
+   * - 13_eighth_pass
+     - cvo_top
+     - the seventh pass's routing, trunk-stub stage, ECO and final stage
+       with timing read after the parasitics; sign-off
+     - +5.0 (flow, extracted)
+     - 0.0
+     - +5.5 ps (FF, flow, extracted)
+     - 0
+     - 0 router markers after the trunk-stub stage
+     - 49,899 cells without fill, 84.1%

@@ -12,3 +12,17 @@ cvo_slice,setup_slack_ns,0.105644
 cvo_slice,synth_cells,30319
 cvo_slice,timed_endpoints,22616
 cvo_slice,wire_length_um,459881
+cvo_top,bench_mpixel_per_s,78.1
+cvo_top,cell_area_um2,4335.09
+cvo_top,core_area_um2,340815
+cvo_top,die_area_um2,346119
+cvo_top,excepted_endpoints,604
+cvo_top,exceptions,22
+cvo_top,hold_slack_ns,0.00583
+cvo_top,max_delays_ns,1
+cvo_top,period_ns,1
+cvo_top,power_mw,335.029
+cvo_top,setup_slack_ns,0.003858
+cvo_top,synth_cells,13576
+cvo_top,timed_endpoints,20128
+cvo_top,wire_length_um,497709
