@@ -153,8 +153,41 @@ The two clocks are asynchronous. ``clk_core`` climbs the west strip on M7 and
 reaches the slices through an H-tree in the central channel, and
 ``clk_fabric`` drives only a local tree in the west strip. The plan gives the
 trunk's route and the insertion and skew budgets (MENDIP-CVO plan, section
-"Clocking"). The top's tree starts at its clock pins, and its measured
-insertion is an open item (below).
+"Clocking"). The top's tree starts at its clock pins. Its measured
+``clk_core`` arrival over the hierarchy (flat netlists of the seventh pass
+with sign-off's extraction, ``make clock_skew`` and ``make
+clock_skew_fast``; run record "Seventh pass") is the following; the
+insertion and skew over their budgets are open items (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS, 0.63 V, 100 C
+     - FF, 0.77 V, 0 C
+   * - the top's flops (3,586)
+     - 618.4 to 750.5 ps
+     - 446.2 to 524.8 ps
+   * - the slices' flops (8 x 4,543)
+     - 637.4 to 721.4 ps
+     - 453.5 to 529.7 ps
+   * - the SRAM clock pins (8 x 8)
+     - 545.7 to 664.5 ps
+     - 395.7 to 495.4 ps
+   * - insertion, latest sink
+     - 750.5 ps
+     - 529.7 ps
+   * - skew, all 39,994 sinks
+     - 204.9 ps
+     - 134.0 ps
+   * - skew, 39,930 flops
+     - 132.1 ps
+     - 83.5 ps
+
+The SRAM clock pins are clocked early on purpose (MENDIP-CVO plan, section
+"Clocking"). The port budgets hang on the mean arrival at the top's own
+registers, which sign-off measures from the built tree; the feeder and the
+warp engine balance against that mean, not against the latest sink.
 
 Supply grid
 -----------
@@ -287,32 +320,25 @@ Open items
 ----------
 
 The open items of both levels stand in ``signoff/pending``, which the hand-off
-copies into each level's ``reports/``. At the time of writing they are these.
+copies into each level's ``reports/``. At the time of writing, both levels
+pass sign-off (seventh pass) and no sign-off row is open; the project's own
+rows are these.
 
 .. list-table::
    :header-rows: 1
 
    * - Key
      - Subject
-   * - ``cvo_slice:electrical``
-     - slew on seven pins at SS and one capacitance miss at FF
-   * - ``cvo_top:drc``
-     - V7.M7.EN.1 markers at the supply grid's M7 to M8 vias along the
-       central channel
-   * - ``cvo_top:slack``
-     - hold misses at every corner in both modes
-   * - ``cvo_top:levels``, ``cvo_top:record``
-     - no passing whole run of the slice, and no run-table row for the top
    * - ``clock_insertion``
-     - ``clk_core`` insertion and skew over their budgets
+     - ``clk_core`` insertion (750.5 ps at SS against 600 ps) and skew
+       (204.9 ps over all sinks, 132.1 ps over the flops, against 100 ps)
    * - ``trunk_layers``
-     - two short trunk pieces off M6 and M7 on the top
+     - one 1.2 um trunk jog on M5 in the seventh pass; the eighth pass's
+       trunk-stub stage removes it
    * - ``flat_timing``
-     - setup and hold misses on the flat netlists with SPEF
+     - FF shift hold -4.5 ps at three port endpoints on the flat netlists
    * - ``make_signoff``
-     - no clean ``make signoff`` run yet
-   * - ``locked_cells``, ``latency_edge_pixels``
-     - cell-count limit and result latency at the frame edges
+     - ``make signoff`` exits with an error while the own checks above fail
 
 Rebuilding
 ----------
