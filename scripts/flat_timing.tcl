@@ -256,9 +256,15 @@ proc ::clock_arrival::latencies {{skip {}}} {
 }
 }
 set flat_left_out {}
+set flat_text [regsub -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text "$sdc_hook\n$top_only"]
+source scripts/shift_scan_enable.tcl
+if {$mode eq "shift"} {
+  lassign [scan_enable_at_flops_before_sdc $flat_text] flat_text scan_flop_count
+  show "  shift: scan_en held at 1 on the $scan_flop_count scan flops' SE pins, not at the port, before the SDC is read"
+}
 set flat_sdc $report_dir/[file tail $sdc_file]
 set flat_stream [open $flat_sdc w]
-puts -nonewline $flat_stream [regsub -line "^[string map {. \\.} $sdc_hook]\\s*\$" $sdc_text "$sdc_hook\n$top_only"]
+puts -nonewline $flat_stream $flat_text
 close $flat_stream
 read_sdc $flat_sdc
 foreach {key pin} [array get ::clock_arrival::chosen] {
@@ -269,11 +275,6 @@ judge "slice registers left out of the mean arrival" [join [dict values $flat_le
   [expr {[dict exists $flat_left_out clk_core] && [dict get $flat_left_out clk_core] > 0}]
 set_propagated_clock [all_clocks]
 
-source scripts/shift_scan_enable.tcl
-if {$mode eq "shift"} {
-  set scan_flop_count [hold_scan_enable_at_flops]
-  show "  shift: scan_en held at 1 on the $scan_flop_count scan flops' SE pins, not at the port"
-}
 set gate_scan_pins [lmap pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] \
   -filter "lib_pin_name == SE"] {get_full_name $pin}]
 

@@ -3,7 +3,9 @@
 #   HANDOFF_STEP=sdc   reads the project's SDC of the mode with the built
 #                      tree's clock arrivals and writes it resolved (port
 #                      delays on a named reference pin), as the integrator
-#                      reads it without the project's scripts.
+#                      reads it without the project's scripts. In shift,
+#                      scan_en is held at the scan flops while the SDC is
+#                      read (scripts/shift_scan_enable.tcl).
 #   HANDOFF_STEP=time  times the level from the handed-off files alone
 #                      (netlist, SPEF, resolved SDC, Liberty) and prints the
 #                      worst setup and hold slack in one line.
@@ -45,8 +47,27 @@ if {$unapplied} {
 
 if {$step eq "sdc"} {
   set clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  if {$mode eq "shift"} {
+    # The clock gates pass the edge while the arrival procedures measure
+    # the tree; the port's constant is set again before the SDC is written.
+    source scripts/shift_scan_enable.tcl
+    set stream [open $sdc]
+    lassign [scan_enable_at_flops_before_sdc [read $stream]] text scan_flop_count
+    close $stream
+    set read_file [file rootname $::env(HANDOFF_SDC_OUT)].gates.sdc
+    set stream [open $read_file w]
+    puts -nonewline $stream $text
+    close $stream
+    read_sdc $read_file
+    file delete $read_file
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 [get_ports scan_en]
+    puts "shift: the arrival procedures ran with scan_en held at the $scan_flop_count scan flops' SE pins"
+  } else {
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+  }
   write_sdc -no_timestamp $::env(HANDOFF_SDC_OUT)
   puts "handoff sdc $level $mode: $::env(HANDOFF_SDC_OUT)"
   exit 0
