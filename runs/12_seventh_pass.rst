@@ -483,6 +483,63 @@ The pass is not closed: the own checks ``compliance`` (top),
 ``clock_skew`` and ``flat_timing`` fail (above), so ``make signoff`` itself
 exits with an error.
 
+Hand-off of the top
+-------------------
+
+``make handoff LEVEL=cvo_top`` in the same clone after the second sign-off
+(commit ``39f4321``; the tree differed from it only in ``runs/signoff.csv``,
+which ``--record`` rewrites) built every view: the GDS that sign-off judged,
+the netlists, sign-off's SPEF at SS, TT and FF, the resolved SDC of each mode
+and corner, the compliance report, the LEF (M7 blocked but for the 2,466
+reserved tracks, in 2,467 rectangles) and Liberty at slow, typical and fast.
+Its OpenSTA timing of the handed-off files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Hand-off setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - SS func
+     - 2.8 / 29.9
+     - 3.9 / 29.9
+   * - SS shift
+     - 452.4 / 9.0
+     - 452.4 / 29.9
+   * - FF func
+     - 145.8 / 5.8
+     - 147.4 / 5.8
+   * - FF shift
+     - 705.7 / **-5.2**
+     - 705.7 / 5.8
+
+The shift sessions disagreed with sign-off on hold. Their resolved SDC hung
+the clk_core budgets on ``u_frame_tracker.rows_in_unit[12]`` (419.4 ps at FF),
+sign-off on ``u_result_merge.free_credits[3]``: the SDC was read with
+``scan_en`` held at its port, and OpenSTA then passes no rising edge through
+the clock gates, so the arrival procedures took the mean of the free
+registers alone. The worst path was the one that flat timing missed
+(``rst_core_n`` into ``u_core_reset_sync.stage1``). The hand-off and flat
+checks now hold ``scan_en`` at the scan flops' ``SE`` pins before the SDC is
+read (commit ``ab47b04``). Rerun by hand on these handed-off files, the FF
+shift session read setup +705.7 ps and hold **+5.8 ps**, equal to sign-off,
+and the port groups' worst hold at FF shift was feat0 +8.2, feat1 +15.5,
+res +36.8, ahb +19.6 and rst +6.1 ps. The same step given the functional
+SDC, which holds no ``scan_en`` at its port, stopped with "shift SDC: 0 lines
+hold scan_en at the port, expected 1", as meant. ``make handoff`` of the top
+has not been run whole since, and the SS shift and func sessions were not
+rerun. The 1.1 to 1.6 ps of SS func and FF func setup that the hand-off reads
+below sign-off were not traced.
+
+Continuous integration after these changes
+------------------------------------------
+
+``.ci/run`` in a fresh clone of commit ``dd7154f`` with an empty ``HOME``,
+beside both sign-off runs, ran ``make ci`` in 22.2 minutes; its log holds no
+error line and ends with the early check of the synthesized top, and every
+planted fault failed as expected. Its exit status was not captured (it ran
+under ``time`` in a background shell).
+
 What was not run or not met
 ---------------------------
 
