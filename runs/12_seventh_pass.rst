@@ -528,7 +528,19 @@ res +36.8, ahb +19.6 and rst +6.1 ps. The same step given the functional
 SDC, which holds no ``scan_en`` at its port, stopped with "shift SDC: 0 lines
 hold scan_en at the port, expected 1", as meant. ``make handoff`` of the top
 has not been run whole since, and the SS shift and func sessions were not
-rerun. The 1.1 to 1.6 ps of SS func and FF func setup that the hand-off reads
+rerun. ``make flat_timing`` with both changes on this pass's routed
+netlists passed all four sessions:
+
+.. code-block:: text
+
+   flat timing slow func:  setup +3.0 ps, hold +20.5 ps    PASS
+   flat timing slow shift: setup +452.4 ps, hold +20.5 ps  PASS
+   flat timing fast func:  hold 0.0 ps                     PASS
+   flat timing fast shift: hold 0.0 ps                     PASS
+
+The FF hold of 0.0 ps in both modes is the slice's own scan path
+``u_ingress.g_queue[3].entry_data[245]`` to ``u_window_seq.dot_pixel[235]``
+(sign-off of the slice: +0.04 ps). The 1.1 to 1.6 ps of SS func and FF func setup that the hand-off reads
 below sign-off were not traced.
 
 Continuous integration after these changes
