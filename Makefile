@@ -192,11 +192,13 @@ ci_flow:
 
 # SIGN-OFF
 # Both levels to GDS, the slice's views from its routed database, then signoff
-# at both levels and the project's own checks, the three side by side: the
-# top's signoff at 8 jobs, the slice's at 4, and the checks, which run one
-# after another at one or two threads each. Every step runs, and the target
-# fails at the end if any of them failed.
-SIGNOFF_JOBS_cvo_slice := 4
+# of the slice and after it the top's, at 8 jobs each, beside the project's
+# own checks, which run one after another at one or two threads each. The
+# top's run waits for the slice's: its check levels looks, when the run
+# starts, for a passing run of the slice on the slice's GDS, and in the
+# eighth pass the two side by side failed it for want of one. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS_cvo_slice := 8
 SIGNOFF_JOBS_cvo_top   := 8
 # For example SIGNOFF_FLAGS=--record, which writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -207,12 +209,18 @@ OWN_CHECKS  := check_floorplan \
                four_state@cvo_slice four_state@cvo_top \
                latency flat_timing clock_skew
 
-.PHONY: signoff signoff_build signoff_checks signoff_own_checks signoff@cvo_slice signoff@cvo_top
+.PHONY: signoff signoff_build signoff_levels signoff_checks signoff_own_checks signoff@cvo_slice signoff@cvo_top
 # The checks' sub-makes bring each level up to date first, so they take the
 # build's abstract source. With the default, the first run rewrote the
 # slice's views from its clock-tree database and began the top again.
 signoff: signoff_build
-	$(MAKE) --no-print-directory -k -j 3 -O signoff@cvo_slice signoff@cvo_top signoff_own_checks
+	$(MAKE) --no-print-directory -k -j 2 -O signoff_levels signoff_own_checks
+
+signoff_levels:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff@cvo_slice || status=1; \
+	$(MAKE) --no-print-directory signoff@cvo_top || status=1; \
+	exit $$status
 
 signoff@cvo_slice signoff@cvo_top:
 	signoff run -j $(SIGNOFF_JOBS_$(lastword $(subst @, ,$@))) $(SIGNOFF_FLAGS) signoff/$(lastword $(subst @, ,$@)).toml \
