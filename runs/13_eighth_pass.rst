@@ -52,6 +52,65 @@ paths (``res_ready`` into ``u_output_queue``) already run on SLVT cells.
 Sign-off and own checks
 -----------------------
 
-``make signoff SIGNOFF_FLAGS=--record`` from 05:22, both levels and the own
-checks side by side, while the seventh pass's second top sign-off still ran
-beside it. Results follow when it ends.
+``make signoff SIGNOFF_FLAGS=--record`` from 05:22 to 07:48, both levels and
+the own checks side by side, beside the seventh pass's second top sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS cvo_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        30 of 30 items passed, 468 s
+   PASS  clocks       16 of 16 items passed, 1647 s
+   PASS  lvs          7 of 7 items passed, 2360 s
+   PASS  routing      6 of 6 items passed, 3050 s
+   PASS  drc          3 of 3 items passed, 8599 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail cvo_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... setup_slack_ns=0.004212 hold_slack_ns=0.005542 timed_endpoints=20128 ...
+   SIGNOFF FAIL cvo_top (not signed off): 27 passed; failed: levels; not applicable: lock,
+     frozen, antenna, rebuilt, faults, record
+
+The top passed every other check (setup +4.2 ps, hold +5.5 ps). ``levels``
+failed because the top's run began while the slice's run on the slice's
+rebuilt GDS was still going, and no earlier run had judged that file (the
+copied build left the seventh pass's sign-off folders out). Run alone after
+the slice's had passed, ``signoff run signoff/cvo_top.toml --only levels``
+passed (1 of 1 items). ``make signoff`` now runs the top's sign-off after the
+slice's (commit ``585b8ca``); the top of this pass has not had a whole
+passing run. ``runs/signoff.csv`` keeps the seventh pass's rows, which come
+from passing runs of both levels.
+
+The own checks in this run (the scripts of commit ``f682506``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``compliance``
+     - slice 0, 0, 0; top **0**, 0, 0 (the trunk-stub stage's jog on M7)
+   * - ``vt_share``
+     - slice 2.4%, top 7.7% (2,494 of 32,346 cells)
+   * - ``scan_shift``, ``four_state``, ``check_floorplan``
+     - pass
+   * - ``flat_timing``
+     - SS func +3.3 / +20.5 ps, SS shift and FF func pass, FF shift hold
+       -4.5 ps at 3 endpoints: that run's script still read the shift SDC
+       with ``scan_en`` at its port. With the present script (commit
+       ``ab47b04``) on this pass's netlists, by hand: all four sessions
+       pass (SS func setup +3.3 ps, hold +20.5 ps; SS shift hold +20.5 ps;
+       FF func and FF shift hold 0.0 ps)
+   * - ``clock_skew``
+     - insertion **750.6 ps**, skew **204.7 ps** over all sinks and
+       **132.2 ps** over the flops, not met
+   * - ``latency``
+     - 17 cycles at both frame sizes for every pixel class, limit 18
+
+Release run
+-----------
+
+A fresh clone of commit ``585b8ca`` in a folder beside the working folder
+(so that sign-off compares the lock), with an empty ``build/`` linked to the
+cache, began ``make signoff SIGNOFF_FLAGS=--record`` at 08:10 as the release
+run; the first try at ``56ce33a`` was stopped an hour in, after the levels
+race above was found. Its build, sign-off, ``make handoff`` and ``signoff run
+--release`` had not ended when this record was written.

@@ -248,10 +248,10 @@ figures of the last recorded sign-off run of each level.
    * - 13_eighth_pass
      - cvo_top
      - the seventh pass's routing, trunk-stub stage, ECO and final stage
-       with timing read after the parasitics; sign-off
-     - +5.0 (flow, extracted)
+       with timing read after the parasitics; sign-off (all but levels)
+     - +4.2 (sign-off)
      - 0.0
-     - +5.5 ps (FF, flow, extracted)
+     - +5.5 ps (FF, sign-off)
      - 0
      - 0 router markers after the trunk-stub stage
      - 49,899 cells without fill, 84.1%
