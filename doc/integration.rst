@@ -336,7 +336,8 @@ rows are these.
      - one 1.2 um trunk jog on M5 in the seventh pass; the eighth pass's
        trunk-stub stage removes it
    * - ``flat_timing``
-     - FF shift hold -4.5 ps at three port endpoints on the flat netlists
+     - met by the present check on the seventh and eighth passes' netlists;
+       listed until it passes inside a ``make signoff`` run
    * - ``make_signoff``
      - ``make signoff`` exits with an error while the own checks above fail
 
