@@ -203,6 +203,178 @@ for {set round 0} {$round < 3 && [dict size $port_clock_pins] > 0} {incr round} 
 }
 set port_register_count [dict size $port_clock_pins]
 
+# TOP REGISTERS IN THE SLICE FLOPS' WINDOW
+# Skew counts the flops of both levels together. A slice's flops see the edge
+# within the insertion range of its clock_window.txt after the slice pin, so
+# every top register is held inside that range over all eight slices. A tree
+# buffer above registers that come too early goes to a slower variant, and a
+# buffer or clock gate above late ones to a faster variant, nearest the
+# registers first. A swap is kept only if no register below it leaves the
+# window and the paths to and from them keep their setup margin and hold.
+set window_guard [expr {$level eq "cvo_top" ? $::env(ECO_WINDOW_GUARD_PS) : ""}]
+set window_swaps 0
+set window_taken_back 0
+set window_before {}
+set window_after {}
+source flow/clock_tree.tcl
+proc tree_registers {inst} {
+  return [lmap pair [clock_tree_registers [[$inst getFirstOutput] getNet]] {lindex $pair 0}]
+}
+proc clock_input {inst} {
+  set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  return $iterm
+}
+proc register_arrival {inst} {
+  return [clock_rise_arrival [get_pins [$inst getName]/CLK]]
+}
+# The worst setup and hold slack in functional mode on paths into and out of
+# a set of registers. Shift-mode hold is left to the hold step below, since
+# each change of the mode constants times the whole block again.
+proc register_slacks {insts} {
+  set cells [lmap inst $insts {get_cells [$inst getName]}]
+  set setup {}
+  set hold {}
+  foreach direction {-from -to} {
+    set ends [find_timing_paths -path_delay max -corner slow $direction $cells -group_path_count 1]
+    if {[llength $ends] > 0} {
+      lappend setup [get_property [lindex $ends 0] slack]
+    }
+    set ends [find_timing_paths -path_delay min -corner fast $direction $cells -group_path_count 1]
+    if {[llength $ends] > 0} {
+      lappend hold [get_property [lindex $ends 0] slack]
+    }
+  }
+  return [list [expr {[llength $setup] ? [tcl::mathfunc::min {*}$setup] : 1e9}] \
+               [expr {[llength $hold] ? [tcl::mathfunc::min {*}$hold] : 1e9}]]
+}
+if {$window_guard ne ""} {
+  set window_file $::env(SLICE_DIR)/clock_window.txt
+  set file [open $window_file]
+  set text [read $file]
+  close $file
+  if {![regexp {flop insertion min\s+([-0-9.]+) ps} $text -> slice_min]
+      || ![regexp {flop insertion max\s+([-0-9.]+) ps} $text -> slice_max]} {
+    error "ECO: no flop insertion in $window_file"
+  }
+  sta::worst_slack -max -corner slow
+  set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
+  set pin_arrivals [concat {*}[lmap pin $slice_pins {clock_rise_arrival $pin}]]
+  if {[llength $pin_arrivals] != 8} {
+    error "ECO: the clock reaches [llength $pin_arrivals] of the eight slice clock pins"
+  }
+  set window_low  [expr {[tcl::mathfunc::min {*}$pin_arrivals] + $slice_min + $window_guard}]
+  set window_high [expr {[tcl::mathfunc::max {*}$pin_arrivals] + $slice_max - $window_guard}]
+  set top_registers {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && ![$inst isBlock] && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend top_registers $inst
+    }
+  }
+  proc window_spread {} {
+    global top_registers window_low window_high
+    sta::worst_slack -max -corner slow
+    set arrivals [lmap inst $top_registers {register_arrival $inst}]
+    set outside 0
+    foreach arrival $arrivals {
+      if {$arrival < $window_low || $arrival > $window_high} {
+        incr outside
+      }
+    }
+    return [format "%d registers from %.1f to %.1f ps, window %.1f to %.1f ps, %d outside" \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      $window_low $window_high $outside]
+  }
+  set window_before [window_spread]
+  puts "ECO window before: $window_before"
+
+  # A buffer's next variant is one step slower (SL, L, R) or faster; a clock
+  # gate is only made faster, as it is at RVT.
+  set slower {SL L L R R {}}
+  set faster {R L L SL SL {}}
+  # Each round swaps every candidate at once, times the block once, and takes
+  # back the swaps that broke the window or the paths of their registers.
+  for {set round 0} {$round < 8} {incr round} {
+    sta::worst_slack -max -corner slow
+    set moves [dict create]
+    foreach inst $top_registers {
+      set arrival [register_arrival $inst]
+      if {$arrival < $window_low} {
+        set way slower
+      } elseif {$arrival > $window_high} {
+        set way faster
+      } else {
+        continue
+      }
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      for {set up 0} {$up < 8 && $driver ne "NULL"} {incr up} {
+        set candidate [$driver getInst]
+        set master [[$candidate getMaster] getName]
+        set current [regsub {^.*_ASAP7_75t_} $master {}]
+        set usable [expr {[regexp {^BUF} $master] || ($way eq "faster" && [string match ICG* $master])}]
+        if {$usable && [dict get [set $way] $current] ne {}} {
+          dict lappend moves $candidate $way
+          break
+        }
+        if {![regexp {^(BUF|ICG)} $master]} {
+          break
+        }
+        set driver [[[clock_input $candidate] getNet] getFirstOutput]
+      }
+    }
+    set trials {}
+    dict for {candidate ways} $moves {
+      set ways [lsort -unique $ways]
+      if {[llength $ways] != 1} {
+        continue
+      }
+      set below [tree_registers $candidate]
+      lappend trials [list $candidate $ways [[$candidate getMaster] getName] $below {*}[register_slacks $below]]
+    }
+    set applied {}
+    foreach trial $trials {
+      lassign $trial candidate way old
+      if {[swap_vt $candidate [dict get [set $way] [regsub {^.*_ASAP7_75t_} $old {}]]]} {
+        lappend applied $trial
+      }
+    }
+    if {[llength $applied] == 0} {
+      break
+    }
+    sta::worst_slack -max -corner slow
+    set failed {}
+    foreach trial $applied {
+      lassign $trial candidate way old below setup_before hold_before
+      set arrivals [lmap inst $below {register_arrival $inst}]
+      lassign [register_slacks $below] setup_after hold_after
+      if {($way eq "faster" && [tcl::mathfunc::min {*}$arrivals] < $window_low - 0.5)
+          || ($way eq "slower" && [tcl::mathfunc::max {*}$arrivals] > $window_high + 0.5)
+          || $setup_after < min($margin, $setup_before)
+          || $hold_after < min(0.0, $hold_before)} {
+        lappend failed $trial
+      }
+    }
+    foreach trial $failed {
+      lassign $trial candidate way old
+      replace_cell [get_cells [$candidate getName]] [lindex [get_lib_cells */$old] 0]
+      if {[dict get $swapped [$candidate getName]] eq $old} {
+        dict unset swapped [$candidate getName]
+      }
+    }
+    incr window_swaps [expr {[llength $applied] - [llength $failed]}]
+    incr window_taken_back [llength $failed]
+    puts [format "ECO window round %d: %d swaps, %d taken back" $round [llength $applied] [llength $failed]]
+    if {[llength $applied] == [llength $failed]} {
+      break
+    }
+  }
+  set window_after [window_spread]
+  puts "ECO window after: $window_after"
+  if {$port_register_count > 0} {
+    lassign [port_register_spread] port_skew_after arrivals
+  }
+}
+
 # Every cell on each path below the margin, worst paths first, until the
 # paths meet it or have no cell left to swap
 set rounds 0
@@ -255,7 +427,7 @@ proc leaf_registers {driver} {
   return $cells
 }
 proc leaf_keeps_timing {driver margin} {
-  global port_clock_pins clock_of port_means port_guard
+  global port_clock_pins clock_of port_means port_guard window_guard window_high
   set cells [leaf_registers $driver]
   if {[llength $cells] == 0} {
     return 0
@@ -270,6 +442,14 @@ proc leaf_keeps_timing {driver margin} {
   restore_mode_constants
   if {!$hold_ok} {
     return 0
+  }
+  if {$window_guard ne ""} {
+    sta::worst_slack -max -corner slow
+    foreach cell $cells {
+      if {[clock_rise_arrival [get_pins [get_full_name $cell]/CLK]] > $window_high + 0.5} {
+        return 0
+      }
+    }
   }
   if {$port_guard ne ""} {
     sta::worst_slack -max -corner slow
@@ -434,6 +614,11 @@ if {$port_register_count > 0} {
   puts $summary [format "  leaf clock buffers swapped  %8d (guard %s ps)" $port_leaf_swaps $port_guard]
 }
 puts $summary [format "  capture leaf buffers slowed %8d for setup, %d taken back" $skew_swaps $skew_taken_back]
+if {$window_guard ne ""} {
+  puts $summary "  top registers' clock arrival (slow), before: $window_before"
+  puts $summary "  top registers' clock arrival (slow), after:  $window_after"
+  puts $summary [format "  tree cells swapped          %8d for the window, %d taken back" $window_swaps $window_taken_back]
+}
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 

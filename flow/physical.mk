@@ -135,6 +135,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                RCX_RULES='$(RCX_RULES)' \
                ECO_SETUP_MARGIN_PS='$(ECO_SETUP_MARGIN_PS)' \
                ECO_PORT_SKEW_GUARD_PS='$(ECO_PORT_SKEW_GUARD_PS)' \
+               ECO_WINDOW_GUARD_PS='$(ECO_WINDOW_GUARD_PS)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
 
 # The slice's route fix, ECO, final stage and views run at 4 threads whatever
@@ -154,7 +155,7 @@ endef
 
 # SLICE VIEWS FOR THE TOP
 ifeq ($(LEVEL),cvo_top)
-SLICE_VIEWS := $(SLICE_BUILD_DIR)/cvo_slice.lef $(SLICE_BUILD_DIR)/cvo_slice_slow.lib
+SLICE_VIEWS := $(SLICE_BUILD_DIR)/cvo_slice.lef $(SLICE_BUILD_DIR)/cvo_slice_slow.lib $(SLICE_BUILD_DIR)/clock_window.txt
 
 # One grouped target, so the slice is brought up to date once a run.
 # SLICE_VIEWS_AS_BUILT=1 takes the views as they stand, so that the top can
@@ -214,7 +215,7 @@ place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl) \
+             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/clock_tree.tcl) \
              $(filter %.lib,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
 
@@ -293,11 +294,14 @@ ECO_SETUP_MARGIN_PS = $(if $(filter cvo_top,$(LEVEL)),25,5)
 # Port registers' clock arrival: guard against sign-off's 50 ps window about
 # the mean, at the top only; the slice met the window by a wide margin.
 ECO_PORT_SKEW_GUARD_PS = $(if $(filter cvo_top,$(LEVEL)),44,)
-ECO_INPUTS = $(BUILD_DIR)/$(ECO_SOURCE).odb flow/eco.tcl flow/extracted_timing.tcl flow/corners.tcl flow/modes.tcl $(SDC_FILE) \
-             $(filter %.lib,$(SLICE_VIEWS))
+# Top registers inside the slice flops' clock window, at the top only, this far
+# within its ends.
+ECO_WINDOW_GUARD_PS = 3
+ECO_INPUTS = $(BUILD_DIR)/$(ECO_SOURCE).odb flow/eco.tcl flow/clock_tree.tcl flow/extracted_timing.tcl flow/corners.tcl flow/modes.tcl $(SDC_FILE) \
+             $(filter %.lib %.txt,$(SLICE_VIEWS))
 
 $(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
-	$(call write_stamp,$(ECO_INPUTS),source=$(ECO_SOURCE) margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS)))
+	$(call write_stamp,$(ECO_INPUTS),source=$(ECO_SOURCE) margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS))$(if $(filter cvo_top,$(LEVEL)), window_guard=$(ECO_WINDOW_GUARD_PS)))
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.md5
 	$(call run_stage,6_3_eco,flow/eco.tcl,ECO_SOURCE=$(ECO_SOURCE),$(LATE_OPENROAD))
@@ -353,8 +357,20 @@ $(BUILD_DIR)/cvo_slice.lef: $(BUILD_DIR)/abstract.md5
 $(BUILD_DIR)/cvo_slice_%.lib: $(BUILD_DIR)/abstract.md5
 	$(call run_stage,5_abstract_$*,flow/abstract.tcl,VIEW_CORNER=$*,$(LATE_OPENROAD))
 
+# CLOCK WINDOW
+# The slice flops' insertion from the clock pin, which the top's ECO adds to
+# the arrival at each slice pin.
+CLOCK_WINDOW_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/clock_window.tcl $(SET_RC_TCL) $(SDC_FILE)
+
+$(BUILD_DIR)/clock_window.md5: $(CLOCK_WINDOW_INPUTS) FORCE
+	$(call write_stamp,$(CLOCK_WINDOW_INPUTS),source=$(ABSTRACT_SOURCE) driver=$(TRUNK_BUFFER))
+
+$(BUILD_DIR)/clock_window.txt: $(BUILD_DIR)/clock_window.md5
+	$(call run_stage,5_clock_window,flow/clock_window.tcl,,$(LATE_OPENROAD))
+
 .PHONY: abstract
-abstract: $(BUILD_DIR)/cvo_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/cvo_slice_$(corner).lib)
+abstract: $(BUILD_DIR)/cvo_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/cvo_slice_$(corner).lib) \
+          $(BUILD_DIR)/clock_window.txt
 
 # CHECKS
 # The checks read the placed database unless CHECK_STAGE names a later one.

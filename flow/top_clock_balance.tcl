@@ -1,28 +1,9 @@
-# Registers below a group root, behind buffers and clock gates
+# Register clock pins below a group root, behind buffers and clock gates
+source flow/clock_tree.tcl
 proc group_registers {root} {
-  set pins {}
-  set nets [list [[$root getFirstOutput] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      } elseif {[string match ICG* $master]} {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend nets [[$inst findITerm GCLK] getNet]
-        }
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
-        lappend nets [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  return $pins
+  return [lmap pair [clock_tree_registers [[$root getFirstOutput] getNet]] {
+    get_pins [[lindex $pair 0] getName]/CLK
+  }]
 }
 
 # Mean slow-corner arrival over a list of clock pins

@@ -430,6 +430,27 @@ if {"clock_skew" in $checks} {
   judge "clk_core insertion, limit $limit_insertion ps" [ps $insertion] [expr {$insertion <= $limit_insertion}]
   judge "clk_core skew, all [llength $times] sinks, limit $limit_skew ps" [ps $skew] [expr {$skew <= $limit_skew}]
   judge "clk_core skew, [llength $flop_times] flops, limit $limit_skew ps" [ps $flop_skew] [expr {$flop_skew <= $limit_skew}]
+
+  # SRAM early tap
+  # The SRAM clock pins are an offset group of their own, shown against the
+  # flop mean of their slice; the skew above counts them all the same.
+  set leads {}
+  foreach level $slices {
+    set level_flops [lmap entry $arrivals {
+      if {[lindex $entry 2] ne $level || [lindex $entry 1] ne "flop"} continue
+      lindex $entry 0
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$level_flops] / double([llength $level_flops])}]
+    foreach entry $arrivals {
+      if {[lindex $entry 2] eq $level && [lindex $entry 1] eq "sram"} {
+        lappend leads [expr {$mean - [lindex $entry 0]}]
+      }
+    }
+  }
+  if {[llength $leads]} {
+    show [format "  SRAM early tap, %d sinks ahead of their slice's flop mean by %.1f to %.1f ps" \
+      [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  }
 }
 
 finish
