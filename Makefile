@@ -104,6 +104,11 @@ vt_share:
 	DESIGN_FILE='$(VT_SHARE_FILE)' SLVT_MAX_PERCENT=$(SLVT_MAX_PERCENT) \
 	  $(OPENROAD) -log $(LOG_DIR)/vt_share.log scripts/vt_share.tcl
 
+# Placed cells by kind, on the final database
+.PHONY: cell_classes
+cell_classes:
+	@DESIGN_FILE='$(BUILD_DIR)/6_final.odb' $(OPENROAD) -no_splash scripts/cell_classes.tcl 2>&1 | sed -n '/^cell classes/,$$p'
+
 # LINT
 # Verilator needs a model of the clock-gate cell, so a small one is written
 # into the build folder.
@@ -151,6 +156,7 @@ clean:
 include flow/physical.mk
 include scripts/rc_correlation.mk
 include scripts/clock_stages.mk
+include scripts/trunk_trial.mk
 include scripts/handoff.mk
 
 # PROJECT CHECKS

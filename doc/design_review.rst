@@ -98,8 +98,8 @@ it. Bench runs are those of the testbench's test plan, section "Runs".
      - Ready outputs fall before the logic enters reset, and credits start at
        zero until each slice returns them. The second review's case S2 changed
        how ready falls.
-     - Bench run ``resets`` (reset in mid-traffic with valid and ready high).
-       The four-state reset simulation is not written yet.
+     - Bench run ``resets`` (reset in mid-traffic with valid and ready high),
+       and ``make four_state`` at both levels (run record "Eighth pass").
    * - R10
      - A missing ``last`` flag hangs the block, because the slice writes past the
        row and waits for a row that has passed.
@@ -111,9 +111,12 @@ it. Bench runs are those of the testbench's test plan, section "Runs".
      - Clock insertion does not close with 250 ps in each part: the 830 um
        trunk alone takes 345 to 385 ps with derates.
      - serious
-     - Budget 400 ps to the slice pin and 200 ps inside, a wide M6 trunk, and a
-       trial trunk at the first top placement.
-     - Trial trunk report of the first top placement in runs/.
+     - Budget 400 ps to the slice pin and 200 ps inside, a trunk on M6 and M7
+       with double spacing at the minimum width (twice the width is not a
+       legal width there), and a trial trunk at the first top placement.
+     - Trial trunk report of the first top placement in runs/. Not closed:
+       478 ps to the slice pins on the routed block (run record "clk_core
+       insertion and skew by stage"), open item ``clock_insertion``.
    * - R12
      - M7 power straps of 0.2 um are not a legal width, and legal wide straps
        spoil both reserved tracks beside them while the count of shapes on
@@ -184,6 +187,13 @@ Adding up the proposal's stages gives about 613 ps of insertion, and skew over
 every sink of 105 to 135 ps, so the verdict was not to build it as written.
 The block is still built with the tree of the plan's section "Clocking". No
 finding below is covered yet; each names the check that will show its fix.
+
+The cases quote the fifth pass, which the reader had. On the eighth pass the
+block reads 750.6 ps of insertion and 204.7 ps of skew over 39,994 sinks
+(132.2 ps over the flops), a slice holds 4,543 flops, flat setup at SS passes
+(+3.3 ps) and the top's hold at FF passes at sign-off (+5.5 ps), so the
+figures of C9 and C10 for today's tree no longer hold, while their findings
+on the proposal do.
 
 .. list-table::
    :header-rows: 1

@@ -189,6 +189,39 @@ The SRAM clock pins are clocked early on purpose (MENDIP-CVO plan, section
 registers, which sign-off measures from the built tree; the feeder and the
 warp engine balance against that mean, not against the latest sink.
 
+Scan
+----
+
+Each slice holds two chains and the top two more, one for each clock, and
+all 18 shift at 100 MHz with ``scan_en`` high. ``test_mode`` passes both
+reset pins past their synchronizers, and with ``scan_en`` it keeps the SRAMs
+disabled, so a shift leaves their contents alone. The chains were flushed
+end to end on the routed netlists of the eighth pass (``make scan_shift``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 15
+     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``
+     - ``clk_core``
+     - 2,272 and 2,271 in each slice, slice ``n`` on chains ``2n`` and ``2n+1``
+   * - 16
+     - ``scan_in[16]``, ``scan_out[16]``
+     - ``clk_core``
+     - 3,586 (top)
+   * - 17
+     - ``scan_in[17]``, ``scan_out[17]``
+     - ``clk_fabric``
+     - 225 (top)
+
+The longest chain takes 3,586 shift cycles, 35.9 us at 100 MHz. The shift
+constraints are ``constraints/cvo_top.shift.sdc``, and sign-off times the
+shift mode at both corners on the whole layout.
+
 Supply grid
 -----------
 

@@ -386,6 +386,42 @@ last beat, sets the slice's sticky bit in ``SNAP_STATUS``. The block goes on wit
 the expected count, but its results for that stripe are not defined. Only a core
 reset clears the bit and returns the block to a known state.
 
+Test
+----
+
+Every register of the block is on one of 18 scan chains, which shift at
+100 MHz on both clocks. All four test ports are held low in normal operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_in``
+     - in
+     - 18
+     - Chain inputs. Chains 0 to 15 run through the slices, two a slice in
+       slice order, of 2,272 and 2,271 flops. Chain 16 holds the top's 3,586
+       ``clk_core`` flops and chain 17 its 225 ``clk_fabric`` flops.
+   * - ``scan_out``
+     - out
+     - 18
+     - Chain outputs, in the same order. The scan flops have an inverting
+       output, so a chain may return its data inverted.
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift. It selects the scan input of every flop and opens every clock
+       gate.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test. It passes both reset pins straight to the logic past their
+       synchronizers, and with ``scan_en`` it holds the SRAMs' write and read
+       enables off.
+
 Resets in detail
 ----------------
 

@@ -312,8 +312,9 @@ from a stream whose head beat's slice holds a credit for that stream. When both
 can go, the stream that did not go last time goes. A blocked frame-1 beat
 therefore never blocks frame 0. The bus carries 263 bits (data, frame, stripe,
 last) and a valid bit for each slice, and is registered in the west strip and
-again in the middle of the central channel. The slices need about 0.34 beats a
-cycle together, a third of the bus.
+again in the middle of the central channel. At 32 channels the slices need
+about 0.34 beats a cycle together, a third of the bus, and at the built 16
+channels about half that.
 
 Slot timer, output queue and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,26 +408,41 @@ pin to a slice has the same length, about 830 um.
 
 The insertion budget is 400 ps from the pin to each slice's clock pin and 200 ps
 inside the slice, against 600 ps, and skew is split as 60 ps at the top and 40 ps
-in a slice, against 100 ps. Inside a slice the trunk runs on M5 and M6 from the
-pin to the quadrant buffers. Each SRAM's clock pin has a buffer of its own, driven
-from the nearest quadrant buffer, so the SRAMs see the edge about 100 ps before
-the registers. That pays for their 50 ps of input hold, which would otherwise
-need hold buffers on some 1,400 SRAM input pins, and gives the read path more
-time.
+in a slice, against 100 ps. The routed block misses both budgets: 478 ps to the
+slice pins and up to 266 ps inside a slice, with 71.5 ps of skew in each slice
+(run record "clk_core insertion and skew by stage"), and the open item
+``clock_insertion`` gives the latest figures. Inside a slice the trunk runs on
+M5 and M6 from the pin to the quadrant buffers. Each SRAM's clock pin has a
+buffer of its own, driven from the nearest quadrant buffer, so the SRAMs see the
+edge before the registers. That pays for their 50 ps of input hold, which would
+otherwise need hold buffers on many of the 2,112 SRAM input pins of a slice,
+and gives the read path more time. On the routed slice of the eighth pass the
+SRAM clock pins arrive 105 to 209 ps after the slice pin and the flops 197 to
+265 ps after it (``build/cvo_slice/clock_window.txt``), so the SRAMs lead the
+flops' mean by 26 to 129 ps.
 
 A trunk buffer's pins lie on M1 to M3 inside the cell, so every trunk net
 leaves the trunk layers at each buffer pin: a stack of vias, and where the
 trunk wire's track does not lie straight above the pin's access point, a
 short jog on a layer between. The compliance count of trunk segments off
-their layers (requirements, "Manufacturability rules") therefore lets vias
-and wire pieces below the trunk layers stand up to 1.0 um long, a few tracks
-of jog; a longer piece counts as a segment off its layers. The script does
-not check that such a piece ends at a buffer pin. The allowance is
-``rules(trunk_stub_um)`` in ``flow/rules.tcl``. After the route fix, the top's
-trunk-stub stage (``flow/trunk_fix.tcl``) blocks each longer jog on its own
-track and routes that trunk net again, so that the jog moves to M7. The top's own registers hang on a local tree that starts at the trunk's
-centre buffer, with a chain of delay buffers ahead of it that balances its mean
-arrival to the slice leaves.
+their layers (requirements, "Manufacturability rules") counts wire pieces
+only, never vias, and lets a piece below the trunk layers stand up to 1.0 um
+long, a few tracks of jog. A longer piece counts as a segment off its layers.
+The script does not check that such a piece ends at a buffer pin. The
+allowance is ``rules(trunk_stub_um)`` in ``flow/rules.tcl``. After the route
+fix, the top's trunk-stub stage (``flow/trunk_fix.tcl``) blocks each longer jog
+on its own track and routes that trunk net again, in up to four rounds. In the
+eighth pass one round moved the only such jog to M7.
+
+The top's own registers are split by position into groups on either side of
+each trunk column buffer. A group's clock gates hang on a root of their own,
+and registers more than 50 um north or south of the channel form groups whose
+root is fed by a buffer in the channel. Every group root is fed from its
+column buffer's net. A chain of delay buffers ahead of each root brings the
+group's mean arrival to that of the slice flops at the clock-tree stage, and
+stops before the group's latest register would pass the slice's latest flop.
+After routing, the ECO moves port registers and setup-critical capture
+registers by threshold-voltage swaps of their leaf buffers (``flow/eco.tcl``).
 
 ``clk_fabric`` clocks only the AHB slave and the fabric side of the crossings, in
 the west strip, on a local tree.
@@ -457,8 +473,10 @@ latency 17 cycles.
 The first estimate of about 220,000 placed cells for the block counted each
 slice near 26,000 and the top near 12,000. The routed levels hold far more,
 because placement adds cells that synthesis does not count. We now plan the
-block on the routed counts below (slice of run record "Fourth pass", top of
-run record "Fifth pass", fill and decap cells left out):
+block on the routed counts below, from ``make cell_classes`` on the final
+databases of the eighth pass (run record "Eighth pass"), fill and decap cells
+left out. The logic row holds every placement, repair and scan buffer besides
+the synthesized cells.
 
 .. list-table::
    :header-rows: 1
@@ -467,29 +485,30 @@ run record "Fifth pass", fill and decap cells left out):
      - ``cvo_slice``
      - ``cvo_top``
    * - Synthesized (scan netlist)
-     - 30,345
+     - 30,319
      - 13,584
    * - Logic after placement and repair
-     - 31,728
-     - 15,974
+     - 34,051
+     - 21,742
    * - Hold buffers
-     - 5,112
-     - 4,541
+     - 3,845
+     - 9,432
    * - Clock tree buffers and clock gates
-     - 756
-     - 575
+     - 846
+     - 564
    * - Port buffers
      - 351
-     - 664
+     - 608
    * - Tap cells
      - 2,651
      - 17,553
    * - Placed in all
-     - 40,598
-     - 39,307
+     - 41,744
+     - 49,899
 
-The block then holds 8 x 40,598 + 39,307, about 364,000 placed cells. The top
-is mostly tap cells, which fill the rows of its wide channels. Sign-off's size
+The block then holds 8 x 41,744 + 49,899, about 384,000 placed cells. A third
+of the top's cells are taps, which fill the rows of its wide channels, and
+most of the rest are hold buffers and repair buffers on the long channel nets. Sign-off's size
 check reads the synthesized netlist and allows 1.5 times the specification's
 planned cells, 39,000 for a slice and 18,000 for the top.
 
@@ -529,8 +548,9 @@ and SRAMs over the slice core, and from the 1.8 to 1 die:
 - eight SRAMs of 33.25 x 46.8 um give 12,449 um2
 - (5,011 + 12,449) / 0.52 = 33,577 um2 of core
 - the top adds a 36.48 um west strip, a 30 um east strip and three 10.56 um
-  channels across, and 5.4 um edges and a 20.25 um central channel up the die,
-  so a slice core of 168.48 x 199.53 um gives the die its 1.8 to 1
+  channels across, and edges of 5.40 um (south) and 5.13 um (north) and a
+  20.25 um central channel up the die, so a slice core of 168.48 x 199.53 um
+  gives the die its 1.8 to 1
 
 The slice is then 172.80 x 203.85 um with its 2.16 um margin. Four SRAMs a
 column, a row height (0.27 um) apart, stand on the south edge of the core,
@@ -547,8 +567,9 @@ The die is 789.36 x 438.48 um (346,118 um2), 1.80 to 1, with four slice columns
 at a 183.36 um pitch and two rows.
 
 The top's feature and AHB pins lie on the west edge and its result pins on the
-east edge, 0.8 um apart on M4 and M6, so that the west edge's 624 pins spread
-over most of its height instead of crowding the central channel's mouth. The
+east edge, 0.8 um apart on M4 and M6, so that the west edge's 616 feature and
+AHB pins spread over most of its height instead of crowding the central
+channel's mouth. The
 scan ports of each slice sit at that mouth on the side nearer to the slice, and
 the clocks, resets and test controls at the south-west corner.
 

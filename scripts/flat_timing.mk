@@ -105,3 +105,11 @@ flat_timing_faults:
 	  fi; \
 	  echo "fault $$fault: $$check failed as expected: $$(grep -E "$$expect" $(FLAT_FAULT_DIR)/$$fault.check.log | head -1 | sed 's/^ *//')"; \
 	done
+
+# The top's registers by group root and clock gate, from the last clock_skew
+.PHONY: clock_groups
+clock_groups:
+	@CLOCK_GROUPS_DB=build/cvo_top/$(FLAT_STAGE).odb CLOCK_GROUPS_SINKS=$(FLAT_DIR)/clock_skew/clock_sinks.txt \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/clock_groups.tcl 2>&1 | sed -n '/^clock groups/,$$p' \
+	  | tee $(FLAT_DIR)/clock_skew/clock_groups.txt
+	@grep -q "top flops below the group roots" $(FLAT_DIR)/clock_skew/clock_groups.txt
