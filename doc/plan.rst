@@ -443,6 +443,10 @@ group's mean arrival to that of the slice flops at the clock-tree stage, and
 stops before the group's latest register would pass the slice's latest flop.
 After routing, the ECO moves port registers and setup-critical capture
 registers by threshold-voltage swaps of their leaf buffers (``flow/eco.tcl``).
+It also holds every top register inside the window in which the slice flops
+see the edge, which the slice writes as ``clock_window.txt``: tree buffers
+above early registers go to a slower variant, and buffers and clock gates
+above late ones to a faster one, so that no wire changes.
 
 ``clk_fabric`` clocks only the AHB slave and the fabric side of the crossings, in
 the west strip, on a local tree.

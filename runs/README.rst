@@ -255,3 +255,14 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 0 router markers after the trunk-stub stage
      - 49,899 cells without fill, 84.1%
+   * - 14_clock_trials
+     - cvo_top
+     - trunk with one buffer a branch at placement and the clock-tree stage
+       (not routed); ECO window step on the eighth pass's routing, final
+       stage and sign-off's timing group
+     - +9.7 (sign-off timing group)
+     - 0.0
+     - +5.0 ps (FF, sign-off timing group)
+     - 0
+     - not run
+     - 49,899 cells without fill
