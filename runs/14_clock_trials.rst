@@ -212,6 +212,16 @@ register walk moved to ``flow/clock_tree.tcl``, and wrote the same swaps. The
 top's clock-tree stage with that shared walk, run on the eighth pass's placed
 top, printed the same balance lines as the eighth pass.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit ``89754a7``, with ``HOME`` set to an
+empty folder and the machine's environment otherwise as it stands, exited 0
+after 1,117 s, while the release run's top placement ran at 12 threads beside
+it. A first attempt under ``env -i`` stopped at once, because the flow's
+settings take the flow scripts' folder from ``FLOW_HOME``, which the machine
+sets.
+
 Not checked
 -----------
 
