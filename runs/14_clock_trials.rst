@@ -196,7 +196,11 @@ at SLVT, and below two clock gates already at SLVT whose own trees spread 36
 and 66 ps. Only shorter balance chains would move them, and that changes
 wires.
 ``make clock_skew`` now also prints the SRAM early tap: 25.8 to 128.7 ps
-ahead of each slice's flop mean.
+ahead of each slice's flop mean. At FF (``make clock_skew_fast``) the step
+gives 529.7 ps of insertion, as before, 133.9 ps of skew over all sinks and
+76.5 ps over the flops (134.0 and 83.5 ps on the seventh pass), and there the
+SRAMs lead by -1.3 to 85.7 ps, so one SRAM sees the edge 1.3 ps after its
+slice's flop mean.
 
 Sign-off's clock arrival at the port registers reads about 40 to 45 ps below
 flat timing's on the same netlist (``u_output_queue.result_occluded`` at
@@ -208,7 +212,8 @@ The step is in the flow from commit ``b9a738c`` on. The release run, begun
 from a fresh clone of ``585b8ca``, was moved to ``b9a738c`` at 10:45 while the
 slice's detailed route ran; every stage it had finished has the same inputs
 in both commits. The ECO was run again with the committed scripts, whose
-register walk moved to ``flow/clock_tree.tcl``, and wrote the same swaps. The
+register walk moved to ``flow/clock_tree.tcl``, and wrote the same database
+byte for byte (md5 ``bf6c1589``). The
 top's clock-tree stage with that shared walk, run on the eighth pass's placed
 top, printed the same balance lines as the eighth pass.
 
@@ -228,7 +233,6 @@ Not checked
 - No trial ran the whole sign-off: drc, lvs, equivalence and the rest were not
   run on the ECO's database, only the timing group.
 - The trunk trial was judged with estimated wires and was not routed.
-- ``make clock_skew_fast`` was not run on the trial.
 - The ECO step moves top registers only. The insertion stays 131 ps over its
   limit, and the skew over all sinks 86 ps over, because the slice flops span
   84 ps on their own and the SRAMs lead them by up to 129 ps.
