@@ -408,9 +408,10 @@ pin to a slice has the same length, about 830 um.
 
 The insertion budget is 400 ps from the pin to each slice's clock pin and 200 ps
 inside the slice, against 600 ps, and skew is split as 60 ps at the top and 40 ps
-in a slice, against 100 ps. The routed block misses both budgets: 478 ps to the
-slice pins and up to 266 ps inside a slice, with 71.5 ps of skew in each slice
-(run record "clk_core insertion and skew by stage"), and the open item
+in a slice, against 100 ps. The routed block misses both budgets. The fifth
+pass took 478 ps to the slice pins and up to 266 ps inside a slice, with
+71.5 ps of skew in each slice (run record "clk_core insertion and skew by
+stage"), and the open item
 ``clock_insertion`` gives the latest figures. Inside a slice the trunk runs on
 M5 and M6 from the pin to the quadrant buffers. Each SRAM's clock pin has a
 buffer of its own, driven from the nearest quadrant buffer, so the SRAMs see the
@@ -512,8 +513,7 @@ the synthesized cells.
 
 The block then holds 8 x 41,744 + 49,899, about 384,000 placed cells. A third
 of the top's cells are taps, which fill the rows of its wide channels, and
-most of the rest are hold buffers and repair buffers on the long channel nets. Sign-off's size
-check reads the synthesized netlist and allows 1.5 times the specification's
+nearly a fifth are hold buffers. Sign-off's size check reads the synthesized netlist and allows 1.5 times the specification's
 planned cells, 39,000 for a slice and 18,000 for the top.
 
 RTL freeze
