@@ -3,10 +3,10 @@ design = "designs/cvo_top.json"
 # The top holds eight slices over 0.35 mm2, so every tool gets three times its time.
 patience = 3
 
-# Each slice draws its own sign-off run's power (41.13 mW, workload at TT,
+# Each slice draws its own sign-off run's power (41.886 mW, workload at TT,
 # in runs/signoff.csv), since its timing views carry no power.
 [power]
-macro_mw.cvo_slice = 41.2
+macro_mw.cvo_slice = 41.9
 
 [files]
 synth = "build/cvo_top/1_synth.v"
