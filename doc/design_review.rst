@@ -193,7 +193,9 @@ block reads 750.6 ps of insertion and 204.7 ps of skew over 39,994 sinks
 (132.2 ps over the flops), a slice holds 4,543 flops, flat setup at SS passes
 (+3.3 ps) and the top's hold at FF passes at sign-off (+5.5 ps), so the
 figures of C9 and C10 for today's tree no longer hold, while their findings
-on the proposal do.
+on the proposal do. Release 1.0 reads 731.4 ps of insertion, 185.6 ps of
+skew over all sinks and 93.9 ps over the flops, with flat setup at SS of
++8.8 ps and the top's hold at FF of +5.0 ps at sign-off.
 
 .. list-table::
    :header-rows: 1

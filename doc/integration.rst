@@ -154,10 +154,10 @@ reaches the slices through an H-tree in the central channel, and
 ``clk_fabric`` drives only a local tree in the west strip. The plan gives the
 trunk's route and the insertion and skew budgets (MENDIP-CVO plan, section
 "Clocking"). The top's tree starts at its clock pins. Its measured
-``clk_core`` arrival over the hierarchy (flat netlists of the seventh pass
-with sign-off's extraction, ``make clock_skew`` and ``make
-clock_skew_fast``; run record "Seventh pass") is the following; the
-insertion and skew over their budgets are open items (below).
+``clk_core`` arrival over the hierarchy (flat netlists of Release 1.0 with
+sign-off's extraction, ``make clock_skew`` and ``make clock_skew_fast``; run
+record "Release 1.0") is the following; the insertion and the skew over all
+sinks are over their budgets and stay open (below).
 
 .. list-table::
    :header-rows: 1
@@ -166,23 +166,23 @@ insertion and skew over their budgets are open items (below).
      - SS, 0.63 V, 100 C
      - FF, 0.77 V, 0 C
    * - the top's flops (3,586)
-     - 618.4 to 750.5 ps
-     - 446.2 to 524.8 ps
+     - 638.2 to 731.4 ps
+     - 453.2 to 518.2 ps
    * - the slices' flops (8 x 4,543)
-     - 637.4 to 721.4 ps
-     - 453.5 to 529.7 ps
+     - 637.6 to 721.4 ps
+     - 453.6 to 529.7 ps
    * - the SRAM clock pins (8 x 8)
-     - 545.7 to 664.5 ps
-     - 395.7 to 495.4 ps
+     - 545.8 to 664.5 ps
+     - 395.8 to 495.4 ps
    * - insertion, latest sink
-     - 750.5 ps
+     - 731.4 ps
      - 529.7 ps
    * - skew, all 39,994 sinks
-     - 204.9 ps
-     - 134.0 ps
+     - 185.6 ps
+     - 133.9 ps
    * - skew, 39,930 flops
-     - 132.1 ps
-     - 83.5 ps
+     - 93.9 ps
+     - 76.5 ps
 
 The SRAM clock pins are clocked early on purpose (MENDIP-CVO plan, section
 "Clocking"). The port budgets hang on the mean arrival at the top's own
@@ -196,7 +196,7 @@ Each slice holds two chains and the top two more, one for each clock, and
 all 18 shift at 100 MHz with ``scan_en`` high. ``test_mode`` passes both
 reset pins past their synchronizers, and with ``scan_en`` it keeps the SRAMs
 disabled, so a shift leaves their contents alone. The chains were flushed
-end to end on the routed netlists of the eighth pass (``make scan_shift``).
+end to end on the routed netlists of Release 1.0 (``make scan_shift``).
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +353,8 @@ Open items
 ----------
 
 The open items of both levels stand in ``signoff/pending``, which the hand-off
-copies into each level's ``reports/``. At the time of writing, both levels
-pass sign-off (seventh pass) and no sign-off row is open; the project's own
-rows are these.
+copies into each level's ``reports/``. In Release 1.0 both levels pass
+sign-off and no sign-off row is open; the project's own rows are these.
 
 .. list-table::
    :header-rows: 1
@@ -363,16 +362,11 @@ rows are these.
    * - Key
      - Subject
    * - ``clock_insertion``
-     - ``clk_core`` insertion (750.5 ps at SS against 600 ps) and skew
-       (204.9 ps over all sinks, 132.1 ps over the flops, against 100 ps)
-   * - ``trunk_layers``
-     - one 1.2 um trunk jog on M5 in the seventh pass; the eighth pass's
-       trunk-stub stage removes it
-   * - ``flat_timing``
-     - met by the present check on the seventh and eighth passes' netlists;
-       listed until it passes inside a ``make signoff`` run
+     - ``clk_core`` insertion (731.4 ps at SS against 600 ps) and skew over
+       all sinks (185.6 ps against 100 ps); the skew over the flops, 93.9 ps,
+       is met
    * - ``make_signoff``
-     - ``make signoff`` exits with an error while the own checks above fail
+     - ``make signoff`` exits with an error while ``clock_skew`` fails
 
 Rebuilding
 ----------

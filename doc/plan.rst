@@ -417,7 +417,8 @@ M5 and M6 from the pin to the quadrant buffers. Each SRAM's clock pin has a
 buffer of its own, driven from the nearest quadrant buffer, so the SRAMs see the
 edge before the registers. That pays for their 50 ps of input hold, which would
 otherwise need hold buffers on many of the 2,112 SRAM input pins of a slice,
-and gives the read path more time. On the routed slice of the eighth pass the
+and gives the read path more time. On the routed slice of the eighth pass,
+which Release 1.0 rebuilt byte for byte, the
 SRAM clock pins arrive 105 to 209 ps after the slice pin and the flops 197 to
 265 ps after it (``build/cvo_slice/clock_window.txt``), so the SRAMs lead the
 flops' mean by 26 to 129 ps.
@@ -433,7 +434,8 @@ The script does not check that such a piece ends at a buffer pin. The
 allowance is ``rules(trunk_stub_um)`` in ``flow/rules.tcl``. After the route
 fix, the top's trunk-stub stage (``flow/trunk_fix.tcl``) blocks each longer jog
 on its own track and routes that trunk net again, in up to four rounds. In the
-eighth pass one round moved the only such jog to M7.
+eighth pass and in Release 1.0 one round moved the only such jog, on
+``clk_trunk_east``, to M7.
 
 The top's own registers are split by position into groups on either side of
 each trunk column buffer. A group's clock gates hang on a root of their own,
@@ -479,7 +481,8 @@ The first estimate of about 220,000 placed cells for the block counted each
 slice near 26,000 and the top near 12,000. The routed levels hold far more,
 because placement adds cells that synthesis does not count. We now plan the
 block on the routed counts below, from ``make cell_classes`` on the final
-databases of the eighth pass (run record "Eighth pass"), fill and decap cells
+databases of the eighth pass (run record "Eighth pass"; Release 1.0 has the
+same cells but for the ECO's threshold-voltage swaps), fill and decap cells
 left out. The logic row holds every placement, repair and scan buffer besides
 the synthesized cells.
 

@@ -266,3 +266,31 @@ figures of the last recorded sign-off run of each level.
      - 0
      - not run
      - 49,899 cells without fill
+   * - 15_release_1_0
+     - cvo_slice
+     - Release 1.0: make signoff from a fresh clone, signoff run --release
+     - +105.6 (sign-off)
+     - 0.0
+     - +0.04 ps (FF, sign-off)
+     - 0
+     - 0 (drc 3 of 3)
+     - the eighth pass's slice, bit for bit; 52.7%
+   * - 15_release_1_0
+     - cvo_top
+     - Release 1.0: make signoff from a fresh clone, signoff run --release
+     - +9.7 (sign-off)
+     - 0.0
+     - +5.0 ps (FF, sign-off)
+     - 0
+     - 0 router markers; sign-off's drc judged none
+     - 49,899 cells without fill, 84.1%
+   * - 16_trunk_spacing
+     - cvo_top
+     - trunk rule kept through global route (detailed route stopped);
+       coupling scaled in the release's SPEF
+     - -11.7 (global route, estimated)
+     - not printed
+     - +15.3 ps (FF, estimated)
+     - 0
+     - not routed
+     - 49,824 instances at global route

@@ -18,11 +18,11 @@ cvo_top,core_area_um2,340815
 cvo_top,die_area_um2,346119
 cvo_top,excepted_endpoints,604
 cvo_top,exceptions,22
-cvo_top,hold_slack_ns,0.00583
+cvo_top,hold_slack_ns,0.004961
 cvo_top,max_delays_ns,1
 cvo_top,period_ns,1
-cvo_top,power_mw,335.029
-cvo_top,setup_slack_ns,0.003858
+cvo_top,power_mw,335.034
+cvo_top,setup_slack_ns,0.009717
 cvo_top,synth_cells,13576
 cvo_top,timed_endpoints,20128
 cvo_top,wire_length_um,497709

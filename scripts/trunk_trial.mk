@@ -41,3 +41,42 @@ wide_wire_rc:
 	  openroad -no_init -exit -threads 2 scripts/wide_wire_rc.tcl > $(WIDE_WIRE_DIR)/session.log 2>&1 \
 	  || { tail -20 $(WIDE_WIRE_DIR)/session.log; exit 1; }
 	$(PYTHON) scripts/wide_wire_rc.py $(WIDE_WIRE_DIR)/wide_wire.spef | tee $(WIDE_WIRE_DIR)/wide_wire_rc.txt
+
+# TRUNK SPACING
+# What sign-off's extraction gives a minimum-width trunk wire with neighbours
+# at one, two and three times the minimum spacing (drawn by
+# scripts/wide_wire_rc.tcl), and how much of the routed top trunk's
+# capacitance is coupling.
+TRUNK_SPACING_DIR  ?= build/trunk_spacing
+TRUNK_COUPLING_DIR ?= build/trunk_coupling
+
+.PHONY: trunk_spacing_rc trunk_coupling
+trunk_spacing_rc: wide_wire_rc
+	@mkdir -p $(TRUNK_SPACING_DIR)
+	$(PYTHON) scripts/trunk_spacing_rc.py $(WIDE_WIRE_DIR)/wide_wire.spef $(WIDE_WIRE_DIR)/groups.txt \
+	  | tee $(TRUNK_SPACING_DIR)/spacing_rc.txt
+	$(PYTHON) scripts/rcx_fringe.py $(RCX_RULES) > $(TRUNK_SPACING_DIR)/rcx_fringe.txt
+
+# The routed top's trunk nets, then flat clock arrival with their coupling
+# scaled to two and three times the spacing, with and without the rise of
+# fringe to ground on each side that loses its neighbour (0.0157 and 0.0213
+# fF/um, M6 between populated M5 and M7 in rcx_fringe.txt). Each clock_skew
+# run fails while the insertion misses its limit, so only a missing summary
+# stops this target.
+TRUNK_COUPLING_CASES := 2x:2: 3x:3: 2x_fringe:2:0.0157 3x_fringe:3:0.0213
+trunk_coupling: trunk_spacing_rc
+	@mkdir -p $(TRUNK_COUPLING_DIR)
+	TRUNK_DB=build/cvo_top/6_final.odb TRUNK_LAYOUT_REPORT=$(TRUNK_COUPLING_DIR)/trunk_layout.txt \
+	  openroad -python -no_init -exit -threads 2 scripts/trunk_layout.py > $(TRUNK_COUPLING_DIR)/trunk_layout.log 2>&1 \
+	  || { tail -20 $(TRUNK_COUPLING_DIR)/trunk_layout.log; exit 1; }
+	$(PYTHON) scripts/trunk_parasitics.py build/cvo_top/6_final.spef | tee $(TRUNK_COUPLING_DIR)/trunk_parasitics.txt
+	@for case in $(TRUNK_COUPLING_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; multiple=$${rest%%:*}; rise=$${rest#*:}; \
+	  $(PYTHON) scripts/trunk_coupling_scale.py build/cvo_top/6_final.spef $(TRUNK_COUPLING_DIR)/trunk_$$name.spef \
+	    $(TRUNK_SPACING_DIR)/spacing_rc.txt $(TRUNK_COUPLING_DIR)/trunk_layout.txt $$multiple $$rise \
+	    > $(TRUNK_COUPLING_DIR)/trunk_$$name.txt || exit 1; \
+	  $(MAKE) --no-print-directory clock_skew FLAT_TOP_SPEF=$(TRUNK_COUPLING_DIR)/trunk_$$name.spef \
+	    FLAT_DIR=$(TRUNK_COUPLING_DIR)/$$name > $(TRUNK_COUPLING_DIR)/$$name.log 2>&1; \
+	  grep -q "clk_core insertion" $(TRUNK_COUPLING_DIR)/$$name/clock_skew/summary.txt || { tail -20 $(TRUNK_COUPLING_DIR)/$$name.log; exit 1; }; \
+	  echo "trunk coupling $$name:"; grep -E "insertion|skew," $(TRUNK_COUPLING_DIR)/$$name/clock_skew/summary.txt; \
+	done

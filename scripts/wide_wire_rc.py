@@ -3,6 +3,8 @@
 import pathlib
 import sys
 
+from spef_nets import read_nets
+
 spef_path = pathlib.Path(sys.argv[1])
 wire_length = 200.0
 
@@ -16,40 +18,6 @@ cases = [
     ("m6_pair_victim", "M6 0.032, 0.064 space neighbour"),
     ("m6_wide_pair_victim", "M6 0.288, 0.064 space neighbour"),
 ]
-
-
-# SPEF PARSING
-def read_nets(path):
-    names = {}
-    nets = {}
-    section = None
-    current = None
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if not words:
-            continue
-        if section == "map" and words[0].startswith("*") and len(words) == 2:
-            names[words[0]] = words[1]
-            continue
-        if words[0] == "*NAME_MAP":
-            section = "map"
-        elif words[0] == "*D_NET":
-            current = {"ground": 0.0, "coupling": 0.0, "res": 0.0}
-            nets[names.get(words[1], words[1])] = current
-            section = None
-        elif words[0] in ("*CAP", "*RES", "*CONN"):
-            section = words[0]
-        elif words[0] == "*END":
-            section = None
-            current = None
-        elif current is not None and section == "*CAP":
-            if len(words) == 3:
-                current["ground"] += float(words[2])
-            else:
-                current["coupling"] += float(words[3])
-        elif current is not None and section == "*RES":
-            current["res"] += float(words[3])
-    return nets
 
 
 # TABLE

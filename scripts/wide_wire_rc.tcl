@@ -100,6 +100,36 @@ add_net m6_pair_neighbour M6 0.032 $x_start 50.096 $x_end 50.096
 add_net m6_wide_pair_victim    M6 0.288 $x_start 60.0   $x_end 60.0
 add_net m6_wide_pair_neighbour M6 0.288 $x_start 60.352 $x_end 60.352
 
+# NEIGHBOURS AT ONE TO THREE SPACINGS
+# One group a layer and spacing, 10 um apart, clear of the wires above: a
+# minimum-width victim with a neighbour on each side at the given multiple of
+# the layer's minimum spacing (none at 0). groups.txt lists the victims.
+set groups [open $out_dir/groups.txt w]
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set width [expr {double([$layer getWidth]) / $dbu}]
+  set space [expr {double([$layer getSpacing]) / $dbu}]
+  foreach multiple {0 1 2 3} {
+    set name [string tolower $layer_name]_s$multiple
+    set pitch [expr {$width + $multiple * $space}]
+    foreach {suffix shift} [list victim 0.0 below -$pitch above $pitch] {
+      if {$multiple == 0 && $suffix ne "victim"} {
+        continue
+      }
+      if {$layer_name eq "M6"} {
+        set y [expr {80.0 + 10.0 * $multiple + $shift}]
+        add_net ${name}_$suffix M6 $width $x_start $y $x_end $y
+      } else {
+        set x [expr {250.0 + 10.0 * $multiple + $shift}]
+        add_net ${name}_$suffix M7 $width $x $y_start $x $y_end
+      }
+    }
+    puts $groups [format "%s %s %d %.3f %.3f %.3f" ${name}_victim $layer_name $multiple $width \
+      [expr {$multiple * $space}] $wire_length]
+  }
+}
+close $groups
+
 # EXTRACTION AS IN SIGN-OFF
 # The same commands as sign-off's parasitics, so that the SPEF shows what a
 # trunk wire drawn wider than the minimum would be credited with.
