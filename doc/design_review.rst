@@ -116,7 +116,11 @@ it. Bench runs are those of the testbench's test plan, section "Runs".
        legal width there), and a trial trunk at the first top placement.
      - Trial trunk report of the first top placement in runs/. Not closed:
        478 ps to the slice pins on the routed block (run record "clk_core
-       insertion and skew by stage"), open item ``clock_insertion``.
+       insertion and skew by stage"), open item ``clock_insertion``. The
+       top's global route cleared the trunk's double spacing until the commit
+       after Release 1.0; kept, it took the routed insertion before the ECO
+       from 750.3 to 673.1 ps (run record "Trunk spacing: coupling on the
+       top's clock trunk").
    * - R12
      - M7 power straps of 0.2 um are not a legal width, and legal wide straps
        spoil both reserved tracks beside them while the count of shapes on

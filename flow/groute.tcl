@@ -24,14 +24,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 apply_trunk_rules
 set route_args {}
 if {$level eq "cvo_top"} {
-  # No non-default rules at the top. Where its channels crowd, the router
-  # drops a net's rule during its overflow passes, and the incremental route
-  # of the repair below then takes the rule's double usage off again, which
-  # stopped it with an edge usage of 65535 (GRT-0229). The trunk keeps its
-  # layers.
+  # Only the trunk keeps a non-default rule at the top. Where the channels
+  # crowd, the router drops a net's rule during its overflow passes, and the
+  # incremental route of the repair below then takes the rule's double usage
+  # off again, which stopped it with an edge usage of 65535 (GRT-0229) when
+  # every tree net had the rule. The trunk needs its double spacing, since at
+  # the default spacing its neighbours, other trunk segments in the channel
+  # among them, gave it more coupling than ground capacitance.
+  set trunk [trunk_nets]
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && $net ni $trunk} {
       $net setNonDefaultRule NULL
       incr cleared
     }

@@ -105,8 +105,8 @@ Routed trial
 
 The trial keeps the trunk's rule at the top: in ``flow/groute.tcl`` the loop
 that clears every non-default rule skips the nets of ``trunk_nets``, a
-two-line change held on the branch ``trunk-spacing`` (commit ``822dcdb``)
-and not in the flow. It ran from the eighth pass's clock-tree database at 4
+two-line change first held on the branch ``trunk-spacing`` (commit
+``822dcdb``) and taken into the flow after this trial. It ran from the eighth pass's clock-tree database at 4
 threads, beside the release run:
 
 .. list-table::
@@ -132,16 +132,53 @@ threads, beside the release run:
      - 7:50 and 8:11
 
 The router took the rule without GRT-0229 and ended without overflow, after
-many more passes to clear it. Estimated parasitics carry no coupling, so
-the global route says nothing about the gain. The detailed route was
-started at a lower priority than the release's sign-off and was stopped in
-its first pass to leave the cores to the release, so the gain on a routed
-and extracted top is not measured.
+many more passes to clear it. Estimated parasitics carry no coupling, so the
+global route says nothing about the gain.
+
+The detailed route then ran at 12 threads (router violations 18,063, 5,012,
+3,807, 407 and 126, against 17,662 to 153 in the eighth pass). ``make
+routed_clock_skew`` (``scripts/routed_extract.tcl``) extracts a routed top
+database of any stage and runs ``make clock_skew`` on it, so both routes were
+judged the same way, before the route fix, the ECO and the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, flat, SS
+     - Eighth pass
+     - Trunk rule kept
+   * - slice flops
+     - 636.7 to 721.3 ps
+     - 561.8 to 638.3 ps
+   * - SRAM clock pins
+     - 545.0 to 664.5 ps
+     - 470.1 to 581.5 ps
+   * - top registers
+     - 618.4 to 750.3 ps
+     - 533.3 to 673.1 ps
+   * - ``clk_core`` insertion
+     - 750.3 ps
+     - 673.1 ps
+   * - skew over all sinks
+     - 205.3 ps
+     - 203.0 ps
+   * - skew over the flops
+     - 131.9 ps
+     - 139.8 ps
+
+The rule takes 75 to 83 ps off the slice flops and 77 ps off the insertion, more
+than the scaled estimate's central figure. The top's registers moved by less
+than the slices, because their balance chains were sized at the clock-tree
+stage against the slower trunk, so the skew over the flops widened. The ECO
+window step holds the top's registers inside the slice flops' window, which
+now ends at 638.3 ps, so after it the insertion would be near 640 ps; that
+was not run. Setup, hold and the route fix were not judged on the trial.
 
 Not checked
 -----------
 
-- The gain rests on scaled SPEF copies, not on a route with the rule.
+- The trial was not taken through the route fix, trunk-stub stage, ECO and
+  final stage, and no timing but the clock arrival was read on it.
 - The trunk branches of the run record "Clock trials on the eighth pass"
   (31 ps at placement) were not combined with the rule.
 - Even at the estimate's best, the insertion stays over 600 ps, so the

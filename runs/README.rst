@@ -286,11 +286,12 @@ figures of the last recorded sign-off run of each level.
      - 49,899 cells without fill, 84.1%
    * - 16_trunk_spacing
      - cvo_top
-     - trunk rule kept through global route (detailed route stopped);
-       coupling scaled in the release's SPEF
+     - trunk rule kept through global and detailed route (no route fix,
+       ECO or final stage); insertion 673.1 ps before the ECO, against
+       750.3 ps
      - -11.7 (global route, estimated)
      - not printed
      - +15.3 ps (FF, estimated)
      - 0
-     - not routed
+     - 126 router violations after detailed route
      - 49,824 instances at global route

@@ -80,3 +80,20 @@ trunk_coupling: trunk_spacing_rc
 	  grep -q "clk_core insertion" $(TRUNK_COUPLING_DIR)/$$name/clock_skew/summary.txt || { tail -20 $(TRUNK_COUPLING_DIR)/$$name.log; exit 1; }; \
 	  echo "trunk coupling $$name:"; grep -E "insertion|skew," $(TRUNK_COUPLING_DIR)/$$name/clock_skew/summary.txt; \
 	done
+
+# CLOCK ARRIVAL ON A ROUTED TOP
+# make routed_clock_skew ROUTED_DB=path/6_2_route.odb extracts a routed top
+# database of any stage and runs make clock_skew on it with the slice's final
+# files, so that trials can be judged before their ECO and final stages.
+ROUTED_DB  ?= build/cvo_top/6_2_route.odb
+ROUTED_DIR ?= build/routed_clock_skew
+
+.PHONY: routed_clock_skew
+routed_clock_skew:
+	@mkdir -p $(ROUTED_DIR)
+	ROUTED_DB='$(ROUTED_DB)' ROUTED_OUT='$(ROUTED_DIR)/top' RCX_RULES='$(RCX_RULES)' \
+	  openroad -no_init -exit -threads 2 scripts/routed_extract.tcl > $(ROUTED_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ROUTED_DIR)/extract.log; exit 1; }
+	-$(MAKE) --no-print-directory clock_skew FLAT_TOP_NETLIST=$(ROUTED_DIR)/top.v \
+	  FLAT_TOP_SPEF=$(ROUTED_DIR)/top.spef FLAT_DIR=$(ROUTED_DIR)
+	@grep -q "clk_core insertion" $(ROUTED_DIR)/clock_skew/summary.txt
