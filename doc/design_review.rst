@@ -189,8 +189,9 @@ review.
 
 Adding up the proposal's stages gives about 613 ps of insertion, and skew over
 every sink of 105 to 135 ps, so the verdict was not to build it as written.
-The block is still built with the tree of the plan's section "Clocking". No
-finding below is covered yet; each names the check that will show its fix.
+The proposal was then revised to answer each finding below (its section
+"Findings of the review"), and the revision had a review of its own (next
+section). The "Covered by" column names the check that shows each fix.
 
 The cases quote the fifth pass, which the reader had. On the eighth pass the
 block reads 750.6 ps of insertion and 204.7 ps of skew over 39,994 sinks
@@ -270,3 +271,74 @@ skew over all sinks and 93.9 ps over the flops, with flat setup at SS of
      - minor
      - Give the length from the stage table.
      - No run needed. The routed trunk length in ``make clock_stages`` confirms it.
+
+Review of the revised clock proposal
+------------------------------------
+
+The revised proposal was read before its first build by a second reader new
+to the design, who had the requirements, the revised proposal and the
+findings above, and recomputed its budget with the kit's Liberty and the
+proposal's repeater model. Nothing was run for the review. With the model's
+M6 capacitance of 0.225 fF/um, taken from the extraction of the top routed at
+minimum spacing, the trunk alone came to about 420 ps and the latest sink to
+about 601 ps (about 620 ps with input slew), so the verdict was not to build.
+The routed trial that kept the trunk's spacing rule reads 0.143 fF/um on M6
+and its slice pins at 364.3 to 371.7 ps, so the budget was derived again from
+that trial's segments, with the model only where the new topology changes a
+segment's loads (R1 to R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The run from the pin to the centre is budgeted from per-um rates that only an ideally repeated wire reaches. Segment by segment, with the last repeater's short segment into two loads, it comes to 244.0 ps, 256.2 ps with derate, against 232 ps.
+     - serious
+     - The run's budget is the routed trial's arrival at the centre's input (204.7 ps with derate), one load more: 206 ps.
+     - ``make clock_stages``, trunk rows, on the first routed build.
+   * - R2
+     - The column-to-pin stage leaves out the wire's resistance: 30.4 ps, 31.9 ps with derate, against 26 ps.
+     - serious
+     - The stage is budgeted with the stub's wire terms and the slice pin's 16.6 fF: 30 ps.
+     - ``make clock_stages``, column rows.
+   * - R3
+     - The model ignores slew. The unrepeated 183 um branch gives about 148 ps of slew at the west and east pairs with the model's capacitance, and about 19 ps more delay over the trunk.
+     - serious
+     - The trial's measured stages carry their slews. At the measured 0.143 fF/um the branch's slew is lower, and two 92 um segments cost more (69.1 against 66.4 ps), so the branch stays unrepeated. The clock slew at every register and SRAM pin is judged by signoff.
+     - signoff's ``clocks`` check; ``make clock_stages``.
+   * - R4
+     - The slice line was 175 ps while trial 0's latest flop was 181.4 ps, and sizing cannot speed the heaviest quadrant.
+     - serious
+     - The quadrants are cut at the even estimated load instead of by count (build 1: 34.7 to 52.4 fF against 38.2 to 59.1 fF), and the slice is budgeted at build 1's 178.1 ps: 180 ps.
+     - Build 1 at the clock-tree stage.
+   * - R5
+     - The insertion adds up to about 601 ps (620 ps with slew) against the 570 ps target.
+     - serious
+     - Derived again from the trial's segments: 355 ps at the top and 180 ps in the slice, 535 ps.
+     - ``make clock_skew`` on each build.
+   * - R6
+     - A lead of up to 40 ps before the earliest flop and trial 0's flop spread make a slice's line about 75 ps, which leaves 0.3 ps of the skew margin. Trial 0 also had an SRAM 6.6 ps after the earliest flop, outside the stated window.
+     - minor
+     - The window is stated as 40 ps before to 10 ps after the earliest flop of the slice, and the slice line is budgeted from build 1's earliest SRAM to its latest flop (40 ps).
+     - ``make clock_skew``, SRAM rows per slice.
+   * - R7
+     - A bus register on a tap balanced to the slice pins would see the edge about 175 ps before the slice flops, and no limit ties it to the slice input registers that it feeds.
+     - serious
+     - The bus registers' tap is balanced to within 15 ps of the mean arrival of the slice input registers, and the slice's port budgets count that 15 ps.
+     - ``make flat_timing``, setup at SS and hold at FF on the slice inputs.
+   * - R8
+     - Leaves cut at 12 fF by the script's estimate reach 14.2 fF in the flow's estimate, and the lightest is 4.1 fF: about 12 ps of leaf spread at SS.
+     - minor
+     - The limit is stated in the script's estimate and the flow's figures are reported beside it. The leaf spread is counted in the slice's 40 ps.
+     - ``make clock_stages``, leaf rows.
+   * - R9
+     - The area leaves out the padding of the added gates and their enable buffers, and the copies per gate are not given.
+     - minor
+     - The padding (about 9.5 um²) is counted, the enable buffers are in the placement's cell area, and the copies per enable net are reported.
+     - Placement and tree-stage reports of build 1.
+

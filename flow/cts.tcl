@@ -34,39 +34,17 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-set cts_args [list -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -balance_levels -dont_use_dummy_load]
-# The top's leaf clusters in its long channel came out up to 80 um wide at
-# the default diameter, and a flop at the far end of one saw 215 ps of clock
-# slew at FF.
-if {$level eq "cvo_top"} {
+if {$level eq "cvo_slice"} {
+  source flow/slice_clock_tree.tcl
+} else {
+  set cts_args [list -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
+    -sink_clustering_enable -balance_levels -dont_use_dummy_load]
+  # The top's leaf clusters in its long channel came out up to 80 um wide at
+  # the default diameter, and a flop at the far end of one saw 215 ps of clock
+  # slew at FF.
   lappend cts_args -sink_clustering_max_diameter 25
   source flow/top_clock_nets.tcl
-}
-clock_tree_synthesis {*}$cts_args
-
-# SLICE TRUNK
-# The tree's root buffer and the buffers below it are named as trunk and
-# quadrant buffers, so that the trunk from the clock pin through the root to
-# the quadrant buffers runs on the trunk layers.
-if {$level eq "cvo_slice"} {
-  set root_net [[$block findBTerm clk_core] getNet]
-  set quadrant_index 0
-  foreach iterm [$root_net getITerms] {
-    set root [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$root getMaster] getName]]} {
-      continue
-    }
-    $root rename clk_trunk_root
-    foreach load [[[$root getFirstOutput] getNet] getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        $inst rename clk_quadrant_$quadrant_index
-        incr quadrant_index
-      }
-    }
-  }
-  puts "slice trunk: $quadrant_index quadrant buffers"
+  clock_tree_synthesis {*}$cts_args
 }
 apply_trunk_rules
 
@@ -89,49 +67,6 @@ if {$level eq "cvo_top"} {
   source flow/top_clock_balance.tcl
 }
 
-# SRAMs onto the tree
-# Each SRAM gets a buffer of its own near its clock pin, driven from the
-# nearest quadrant buffer, so that it sees the edge about 100 ps before the
-# registers. That pays for the SRAM's 50 ps of input hold, which would
-# otherwise take several hold buffers on each of its 1,400 input pins, and
-# gives the read path the same time.
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clk_quadrant* [$inst getName]]} {
-    lappend taps [list [[$inst getFirstOutput] getNet] {*}[centre_of $inst]]
-  }
-}
-set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-foreach iterm $sram_clock_pins {
-  set sram [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach tap $taps {
-    set distance [expr {abs([lindex $tap 1] - $pin_x) + abs([lindex $tap 2] - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [lindex $tap 0]
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no quadrant buffer for [$sram getName]"
-  }
-  set name clkbuf_sram_[llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] clkbuf_sram_*]]
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set sram_box [$sram getBBox]
-  set side [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
-  set offset [expr {round(($::env(MACRO_HALO_X) + 1.0) * $dbu)}]
-  $buffer setLocation [expr {$pin_x + $side * $offset}] $pin_y
-  $buffer setPlacementStatus PLACED
-}
 global_connect
 
 # TIMING REPAIR
@@ -192,7 +127,7 @@ set clock_buffers 0
 set hold_buffers 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name] || [string match clk_core_group* $name] || [string match clk_leaf* $name]} {
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match clk_trunk* $name] || [string match clk_quadrant* $name] || [string match clk_branch* $name] || [string match clk_sram* $name] || [string match clk_core_group* $name] || [string match clk_leaf* $name]} {
     incr clock_buffers
   } elseif {[string match hold* $name]} {
     incr hold_buffers

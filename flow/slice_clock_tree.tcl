@@ -1,0 +1,337 @@
+# The slice's clk_core tree is built here rather than by the tree builder,
+# which balanced the RTL clock gates' subtrees against the free registers with
+# chains of buffers. Every register hangs on a leaf cell of its own cluster: a
+# copy of its RTL clock gate, or a plain buffer of the same delay for a free
+# register. Above the leaves every path has the same stages, root, quadrant
+# and branch, so nothing needs balancing.
+set leaf_gate_master   [[ord::get_db] findMaster $::env(CLOCK_LEAF_GATE)]
+set leaf_buffer_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set branch_master      [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
+set root_master        [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+set sram_tap_master    [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set leaf_cap_limit     $::env(CLOCK_LEAF_CAP_FF)
+set branch_cap_limit   $::env(CLOCK_BRANCH_CAP_FF)
+
+# Wire capacitance per um for the cluster estimates, the flow's clock value
+set wire_cap_per_um 0.23
+
+proc lib_pin_cap {master pin} {
+  global lib_pin_caps
+  if {![info exists lib_pin_caps($master/$pin)]} {
+    set lib_pin_caps($master/$pin) [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
+  }
+  return $lib_pin_caps($master/$pin)
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# Estimated load of a cluster driven from its centroid: the pins and a
+# rectilinear Steiner length of the bounding box's half perimeter plus half
+# the square root of points times area.
+proc cluster_cap {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count  [llength $items]
+  set length [expr {$width + $height + 0.5 * sqrt($count * $width * $height)}]
+  set pins   [tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 3}]]
+  return [expr {$pins + $::wire_cap_per_um * $length}]
+}
+
+proc centroid {items} {
+  set count [llength $items]
+  set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 1}]] / $count}]
+  set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $items {lindex $item 2}]] / $count}]
+  return [list $x $y]
+}
+
+# Cut a list of {object x y cap} into parts of equal count along the longer
+# side, recursively.
+proc split_items {items parts} {
+  if {$parts <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set first  [expr {$parts / 2}]
+  set count  [expr {max(1, round([llength $items] * $first / double($parts)))}]
+  return [concat [split_items [lrange $sorted 0 $count-1] $first] \
+    [split_items [lrange $sorted $count end] [expr {$parts - $first}]]]
+}
+
+# Index of the item nearest to a point, or farthest from it
+proc nearest_item {items x y {farthest 0}} {
+  set best 0
+  set best_distance {}
+  set index 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$farthest} {
+      set distance [expr {-$distance}]
+    }
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Clusters grown from the outside in: each starts at the item farthest from
+# the centroid of those left and takes the nearest items while its estimated
+# load stays within the limit. The last two are then evened out, so that no
+# group ends on a small remainder.
+proc cap_clusters {items limit} {
+  set clusters {}
+  set remaining $items
+  while {[llength $remaining]} {
+    set seed [nearest_item $remaining {*}[centroid $remaining] 1]
+    set cluster [list [lindex $remaining $seed]]
+    set remaining [lreplace $remaining $seed $seed]
+    while {[llength $remaining]} {
+      set nearest [nearest_item $remaining {*}[centroid $cluster]]
+      set candidate [concat $cluster [list [lindex $remaining $nearest]]]
+      if {[cluster_cap $candidate] > $limit} {
+        break
+      }
+      set cluster $candidate
+      set remaining [lreplace $remaining $nearest $nearest]
+    }
+    lappend clusters $cluster
+  }
+  if {[llength $clusters] >= 2 && [cluster_cap [lindex $clusters end]] < 0.6 * $limit} {
+    set pair [concat [lindex $clusters end-1] [lindex $clusters end]]
+    set halves [split_items $pair 2]
+    if {[cluster_cap [lindex $halves 0]] <= $limit && [cluster_cap [lindex $halves 1]] <= $limit} {
+      set clusters [concat [lrange $clusters 0 end-2] $halves]
+    }
+  }
+  return $clusters
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_cell {master name x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType USER
+  return $inst
+}
+
+# SINKS
+# The pin's net reaches the RTL clock gates, the free registers and the SRAMs.
+set pin_net [[$block findBTerm clk_core] getNet]
+set groups {}
+set free_items {}
+foreach iterm [$pin_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend free_items [list $iterm {*}[pin_centre $iterm] [lib_pin_cap $master CLK]]
+  } elseif {[string match ICG* $master]} {
+    set items {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_master [[[$load getInst] getMaster] getName]
+      if {![string match SDFH* $load_master]} {
+        error "clock gate [$inst getName] drives $load_master, not a register"
+      }
+      lappend items [list $load {*}[pin_centre $load] [lib_pin_cap $load_master CLK]]
+    }
+    lappend groups [list $inst $items]
+  } elseif {$master ne $::env(SRAM_MASTER)} {
+    error "clk_core reaches [$inst getName] ($master)"
+  }
+}
+puts "slice tree: [llength $groups] clock gates, [llength $free_items] free registers"
+
+# LEAVES
+# Each gate's registers and the free registers are cut into clusters by load.
+# A gated cluster gets a copy of its gate on the gate's enable and test enable;
+# a free cluster gets a buffer, since a gate with its enable tied high passes
+# no edge in the flow's timer and would leave its registers untimed.
+set leaves {}
+set leaf_index 0
+foreach group [concat $groups [list [list {} $free_items]]] {
+  lassign $group gate items
+  if {![llength $items]} {
+    continue
+  }
+  foreach cluster [cap_clusters $items $leaf_cap_limit] {
+    lassign [centroid $cluster] x y
+    set net [new_clock_net clk_leaf_net_$leaf_index]
+    if {$gate ne {}} {
+      set leaf [place_cell $leaf_gate_master clk_leaf_gate_$leaf_index $x $y]
+      [$leaf findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$leaf findITerm SE] connect [[$gate findITerm SE] getNet]
+      [$leaf findITerm GCLK] connect $net
+      set input [$leaf findITerm CLK]
+      set input_cap [lib_pin_cap $::env(CLOCK_LEAF_GATE) CLK]
+    } else {
+      set leaf [place_cell $leaf_buffer_master clk_leaf_$leaf_index $x $y]
+      [$leaf findITerm Y] connect $net
+      set input [$leaf findITerm A]
+      set input_cap [lib_pin_cap $::env(CLOCK_LEAF_BUFFER) A]
+    }
+    foreach item $cluster {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaves [list $input $x $y $input_cap [cluster_cap $cluster] [llength $cluster]]
+    incr leaf_index
+  }
+}
+
+# The RTL gates are left without loads.
+foreach group $groups {
+  set gate [lindex $group 0]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated_net
+}
+
+set leaf_caps [lmap leaf $leaves {lindex $leaf 4}]
+puts [format "slice tree: %d leaves, estimated load %.1f to %.1f fF, mean %.1f fF" [llength $leaves] \
+  [tcl::mathfunc::min {*}$leaf_caps] [tcl::mathfunc::max {*}$leaf_caps] [expr {[tcl::mathop::+ {*}$leaf_caps] / [llength $leaf_caps]}]]
+
+# QUADRANTS
+# The leaves are halved along x and each half along y at the cut that evens
+# out the estimated loads. Halved by count, the south-east quadrant, where the
+# registers thin out, carried 59 fF against 38 fF and came 10 ps late.
+proc even_halves {items index} {
+  set sorted [lsort -real -index $index $items]
+  set count  [llength $sorted]
+  set best {}
+  set best_load 0
+  for {set cut [expr {$count * 3 / 10}]} {$cut <= $count * 7 / 10} {incr cut} {
+    set load [expr {max([cluster_cap [lrange $sorted 0 $cut-1]], [cluster_cap [lrange $sorted $cut end]])}]
+    if {$best eq {} || $load < $best_load} {
+      set best $cut
+      set best_load $load
+    }
+  }
+  return [list [lrange $sorted 0 $best-1] [lrange $sorted $best end]]
+}
+
+set quadrants {}
+foreach half [even_halves $leaves 1] {
+  lappend quadrants {*}[even_halves $half 2]
+}
+
+# BRANCHES
+set quadrant_cells {}
+set branch_count 0
+foreach quadrant $quadrants index {0 1 2 3} {
+  set net [new_clock_net clk_quadrant_net_$index]
+  set branch_index 0
+  set branch_points {}
+  foreach cluster [cap_clusters $quadrant $branch_cap_limit] {
+    lassign [centroid $cluster] x y
+    set branch [place_cell $branch_master clk_branch_${index}_$branch_index $x $y]
+    set branch_net [new_clock_net clk_branch_net_${index}_$branch_index]
+    [$branch findITerm A] connect $net
+    [$branch findITerm Y] connect $branch_net
+    foreach leaf $cluster {
+      [lindex $leaf 0] connect $branch_net
+    }
+    lappend branch_points [list $branch $x $y]
+    incr branch_index
+  }
+  incr branch_count $branch_index
+  lappend quadrant_cells [list $net [centroid $branch_points]]
+}
+
+# ROOT AND QUADRANT BUFFERS
+# Each quadrant buffer sits at the centroid of its branches and the root at
+# the middle of the four, so that the root's four wires are about equal.
+set root_net [new_clock_net clk_trunk_root_net]
+set quadrant_points {}
+foreach quadrant $quadrant_cells index {0 1 2 3} {
+  lassign $quadrant net point
+  set buffer [place_cell $root_master clk_quadrant_$index {*}$point]
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  lappend quadrant_points [list $buffer {*}$point]
+}
+set xs [lmap point $quadrant_points {lindex $point 1}]
+set ys [lmap point $quadrant_points {lindex $point 2}]
+set root_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set root_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set root [place_cell $root_master clk_trunk_root $root_x $root_y]
+[$root findITerm A] connect $pin_net
+[$root findITerm Y] connect $root_net
+
+# SRAM TAPS
+# The SRAMs hang on a root of their own beside the main root, through a
+# feeder at the middle of each SRAM column and a tap beside each clock pin,
+# so that the long wires run on non-leaf nets in the clock layers and the
+# root's own net stays even. The SRAMs then see the edge about a stage before
+# the registers, which covers part of their input hold and gives the read
+# path the same time. Feeders on the root's net had delayed the two southern
+# quadrants by 10 ps, and on a quadrant's net the long wires had slowed its
+# branches by up to 40 ps.
+set srams {}
+foreach iterm $sram_clock_pins {
+  lappend srams [list $iterm {*}[pin_centre $iterm]]
+}
+if {[llength $srams] != 8} {
+  error "slice tree: [llength $srams] SRAMs, expected 8"
+}
+set sram_root [place_cell $branch_master clk_sram_root [expr {$root_x + 2.0}] $root_y]
+set sram_root_net [new_clock_net clk_sram_root_net]
+[$sram_root findITerm A] connect $pin_net
+[$sram_root findITerm Y] connect $sram_root_net
+set sorted [lsort -real -index 1 $srams]
+set tap_index 0
+foreach column [list [lrange $sorted 0 3] [lrange $sorted 4 7]] name {west east} {
+  lassign [centroid $column] pin_x pin_y
+  set sram_box [[[lindex [lindex $column 0] 0] getInst] getBBox]
+  set side [expr {$pin_x * $dbu < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
+  set offset [expr {$side * ($::env(MACRO_HALO_X) + 1.0)}]
+  set feeder [place_cell $branch_master clk_sram_feed_$name [expr {$pin_x + $offset}] $pin_y]
+  set feeder_net [new_clock_net clk_sram_feed_net_$name]
+  [$feeder findITerm A] connect $sram_root_net
+  [$feeder findITerm Y] connect $feeder_net
+  foreach sram $column {
+    lassign $sram iterm pin_x pin_y
+    set tap [place_cell $sram_tap_master clk_sram_$tap_index [expr {$pin_x + $offset}] $pin_y]
+    set tap_net [new_clock_net clk_sram_net_$tap_index]
+    [$tap findITerm A] connect $feeder_net
+    [$tap findITerm Y] connect $tap_net
+    $iterm connect $tap_net
+    incr tap_index
+  }
+}
+
+puts [format "slice tree: root at (%.1f, %.1f) um, 4 quadrants, %d branches, %d leaves, %d SRAM taps" \
+  $root_x $root_y $branch_count [llength $leaves] $tap_index]
+
+# The pin's net must carry the two roots only and the root's net the four
+# quadrant buffers, since the trunk rule and the SRAM feed depend on them.
+set pin_loads [lsort [lmap iterm [$pin_net getITerms] {[$iterm getInst] getName}]]
+if {$pin_loads ne {clk_sram_root clk_trunk_root}} {
+  error "slice tree: the clock pin's net reaches $pin_loads"
+}
+set root_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+if {[llength [lsearch -all -glob $root_loads clk_quadrant_*]] != 4 || [llength $root_loads] != 4} {
+  error "slice tree: the root drives $root_loads"
+}
