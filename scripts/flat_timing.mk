@@ -3,11 +3,15 @@
 # SPEF, in one OpenSTA session for each corner and mode. The placed netlists
 # (FLAT_STAGE=4_place) have no SPEF, and FLAT_WITHOUT_SPEF=1 lets them run
 # for development. Sign-off figures need the default.
+# CLOCK_STAGE=5_cts or 6_1_groute times the flow's estimate of that stage
+# instead, from the level folders of scripts/clock_stages.mk.
 FLAT_STAGE         ?= 6_final
-FLAT_TOP_NETLIST   ?= build/cvo_top/$(FLAT_STAGE).v
-FLAT_SLICE_NETLIST ?= build/cvo_slice/$(FLAT_STAGE).v
-FLAT_TOP_SPEF      ?= build/cvo_top/$(FLAT_STAGE).spef
-FLAT_SLICE_SPEF    ?= build/cvo_slice/$(FLAT_STAGE).spef
+flat_file           = $(if $(filter 6_final,$(CLOCK_STAGE_$(1))),$(CLOCK_STAGES_$(1))/$(FLAT_STAGE).$(2),$(CLOCK_$(1)_$(3)))
+FLAT_TOP_NETLIST   ?= $(call flat_file,TOP,v,NETLIST)
+FLAT_SLICE_NETLIST ?= $(call flat_file,SLICE,v,NETLIST)
+FLAT_TOP_SPEF      ?= $(call flat_file,TOP,spef,SPEF)
+FLAT_SLICE_SPEF    ?= $(call flat_file,SLICE,spef,SPEF)
+FLAT_ESTIMATES      = $(filter $(ESTIMATE_DIR)/%,$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF))
 FLAT_WITHOUT_SPEF  ?= 0
 FLAT_DIR           ?= build/flat_timing
 
@@ -43,7 +47,7 @@ endef
 
 # Setup at the slow corner, hold at the slow and the fast corner
 .PHONY: flat_timing
-flat_timing:
+flat_timing: $(FLAT_ESTIMATES)
 	@status=0; \
 	$(call flat_session,slow,func,timing,max min,$(FLAT_DIR)/slow_func,$(FLAT_SLICE_SPEF)); \
 	$(call flat_session,slow,shift,timing,max min,$(FLAT_DIR)/slow_shift,$(FLAT_SLICE_SPEF)); \
@@ -52,14 +56,14 @@ flat_timing:
 	exit $$status
 
 .PHONY: flat_timing_typical
-flat_timing_typical:
+flat_timing_typical: $(FLAT_ESTIMATES)
 	@status=0; \
 	$(call flat_session,typical,func,timing,max min,$(FLAT_DIR)/typical_func,$(FLAT_SLICE_SPEF)); \
 	$(call flat_session,typical,shift,timing,max min,$(FLAT_DIR)/typical_shift,$(FLAT_SLICE_SPEF)); \
 	exit $$status
 
 .PHONY: clock_skew
-clock_skew:
+clock_skew: $(FLAT_ESTIMATES)
 	@status=0; \
 	$(call flat_session,slow,func,clock_skew,,$(FLAT_DIR)/clock_skew,$(FLAT_SLICE_SPEF)); \
 	exit $$status
@@ -68,7 +72,7 @@ clock_skew:
 # against the same limits. The sign-off checks run the slow corner's
 # (clock_skew) and not this one.
 .PHONY: clock_skew_fast
-clock_skew_fast:
+clock_skew_fast: $(FLAT_ESTIMATES)
 	@status=0; \
 	$(call flat_session,fast,func,clock_skew,,$(FLAT_DIR)/clock_skew_fast,$(FLAT_SLICE_SPEF)); \
 	exit $$status
