@@ -2,6 +2,9 @@ set view       $::env(CLOCK_VIEW)
 set report_dir $::env(CLOCK_REPORT_DIR)
 set sram       $::env(SRAM_MASTER)
 set with_db    [expr {$view ne "flat"}]
+set stage_of_level [dict create slice $::env(CLOCK_SLICE_STAGE) top $::env(CLOCK_TOP_STAGE)]
+# Routed wires and extracted R and C exist only in the final database
+set routed [expr {$view eq "flat" || [dict get $stage_of_level $view] eq "6_final"}]
 # foreach_wire_shape, shared with the compliance script
 source flow/wire_shapes.tcl
 
@@ -57,6 +60,13 @@ foreach path [concat $libraries $inputs] {
   }
 }
 show "clock stages, $view view, slow corner, late derate 1.05 on cells and nets"
+foreach level {slice top} {
+  set level_stage [dict get $stage_of_level $level]
+  if {$view eq "flat" || $view eq $level} {
+    show [format "  %-5s at %-10s %s" $level $level_stage \
+      [expr {$level_stage eq "6_final" ? "extracted parasitics" : "flow's estimated parasitics"}]]
+  }
+}
 foreach path $inputs {
   show [format "  read %-56s %11d bytes  %s" $path [file size $path] \
     [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1]]
@@ -163,6 +173,9 @@ proc stage_of {name master} {
     return [expr {$in_slice ? "slice flop CLK" : "top flop CLK"}]
   }
   if {[string match ICG* $master]} {
+    if {$in_slice && [string match clk_leaf_gate_* $local]} {
+      return "slice leaf gate"
+    }
     return [expr {$in_slice ? "slice clock gate" : "top clock gate"}]
   }
   if {!$in_slice} {
@@ -172,15 +185,20 @@ proc stage_of {name master} {
       clk_trunk_east*          {return "trunk west/east"}
       clk_trunk_column*        {return "trunk column"}
       clk_trunk_*              {return "trunk repeater"}
+      clk_core_local_*         {return "top local buffer"}
       clk_core_group_*_delay_* {return "top balance delay"}
       clk_core_group_*_feed*   {return "top group feed"}
       clk_core_group_*         {return "top group root"}
+      clk_leaf_*               {return "top leaf buffer"}
       default                  {return "top tree buffer"}
     }
   }
   switch -glob $local {
     clk_trunk_root* {return "slice trunk root"}
     clk_quadrant_*  {return "slice quadrant"}
+    clk_branch_*    {return "slice branch buffer"}
+    clk_leaf_*      {return "slice leaf buffer"}
+    clk_sram_*      {return "SRAM tap buffer"}
     clkbuf_sram_*   {return "SRAM tap buffer"}
     delaybuf_*      {return "slice balance delay"}
     default         {return "slice tree buffer"}
@@ -296,6 +314,8 @@ foreach name $sinks {
 
 # WIRE LENGTH
 # Routed length of the net each driver feeds, from the database, by layer.
+# Before detailed route the nets have no wire, so the half perimeter of
+# their pins stands in, under the layer name hpwl.
 proc segment_lengths {net} {
   set lengths [dict create]
   set wire [$net getWire]
@@ -327,6 +347,22 @@ proc db_net_of {name} {
   [$inst getFirstOutput] getNet
 }
 
+proc pin_box_length {net} {
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    return [dict create hpwl 0.0]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  dict create hpwl [expr {($width + $height) / double($::dbu)}]
+}
+
 proc total_length {lengths} {
   set total 0.0
   dict for {layer length} $lengths {
@@ -346,31 +382,38 @@ if {$with_db} {
     }
   }
   foreach name $drivers {
-    set net_length($name) [segment_lengths [db_net_of $name]]
+    if {$routed} {
+      set net_length($name) [segment_lengths [db_net_of $name]]
+    } else {
+      set net_length($name) [pin_box_length [db_net_of $name]]
+    }
   }
 }
 
 # STAGE TABLE
+# A clock gate takes two rows, its CLK pins and its GCLK outputs.
 set stage_order {
   "trunk repeater" "trunk centre" "trunk west/east" "trunk column" "slice clock pin"
-  "top group feed" "top balance delay" "top group root" "top tree buffer" "top clock gate"
-  "top leaf buffer" "top flop CLK"
-  "slice trunk root" "slice quadrant" "slice balance delay" "slice tree buffer"
-  "slice clock gate" "slice leaf buffer" "slice flop CLK" "SRAM tap buffer" "SRAM clk pin"
+  "top local buffer" "top group feed" "top balance delay" "top group root" "top tree buffer"
+  "top clock gate" "top leaf buffer" "top flop CLK"
+  "slice trunk root" "slice quadrant" "slice branch buffer" "slice balance delay" "slice tree buffer"
+  "slice clock gate" "slice leaf gate" "slice leaf buffer" "slice flop CLK" "SRAM tap buffer" "SRAM clk pin"
 }
 array set members {}
 foreach name [array names record] {
   lappend members([lindex $record($name) 0]) $name
 }
 
+set length_label [expr {$routed ? "wire um" : "hpwl um"}]
 show ""
-show [format "  %-20s %6s  %-23s  %-23s  %-23s  %-23s  %8s  %s" stage count \
-  "arrival in min/mean/max" "arrival out" "cell delay" "wire delay in" "wire um" cells]
+show [format "  %-24s %6s  %-23s  %-23s  %-23s  %-23s  %8s  %s" stage count \
+  "arrival in min/mean/max" "arrival out" "cell delay" "wire delay in" $length_label cells]
 if {$with_db} {
   set length [total_length $net_length(clk_core)]
-  show [format "  %-20s %6d  %23.1f  %23s  %23s  %23s  %8.1f  %s" "clk_core port" 1 \
+  show [format "  %-24s %6d  %23.1f  %23s  %23s  %23s  %8.1f  %s" "clk_core port" 1 \
     $port_arrival "" "" "" $length port]
 }
+set blank [format "%23s" ""]
 foreach stage $stage_order {
   if {![info exists members($stage)]} {
     continue
@@ -405,8 +448,55 @@ foreach stage $stage_order {
   if {[llength $lengths]} {
     set length_text [format "%8.1f" [tcl::mathop::+ 0.0 {*}$lengths]]
   }
-  show [format "  %-20s %6d  %s  %s  %s  %s  %s  %s" $stage [llength $members($stage)] \
+  set count [llength $members($stage)]
+  if {[string match "*gate" $stage]} {
+    show [format "  %-24s %6d  %s  %s  %s  %s  %8s  %s" "$stage CLK" $count \
+      [spread $arrivals] $blank $blank [spread $wires] - $cell_text]
+    show [format "  %-24s %6d  %s  %s  %s  %s  %s" "$stage GCLK" $count \
+      $blank [spread $outputs] [spread $cells] $blank $length_text]
+    continue
+  }
+  show [format "  %-24s %6d  %s  %s  %s  %s  %s  %s" $stage $count \
     [spread $arrivals] [spread $outputs] [spread $cells] [spread $wires] $length_text $cell_text]
+}
+
+# LEAF LOADS
+# Every leaf cell, gate copy or buffer, by the total capacitance of the net
+# it drives and its own delay. The flat view counts the first slice only.
+set leaf_limit_ff 12.0
+set scene [sta::cmd_scene]
+set leaf_rows {}
+foreach stage {"slice leaf gate" "slice leaf buffer" "top leaf buffer"} {
+  if {![info exists members($stage)]} {
+    continue
+  }
+  set loads {}
+  set delays {}
+  set over 0
+  foreach name $members($stage) {
+    if {$view eq "flat" && [string match "slice *" $stage] && ![string match u_slice0/* $name]} {
+      continue
+    }
+    lassign $record($name) - master - arrival output
+    set port [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    set net [[cell_pin [lindex $record($name) 10] $port] net]
+    set load [expr {[sta::Net_capacitance $net $scene max] * 1e15}]
+    lappend loads $load
+    lappend delays [expr {$output - $arrival}]
+    if {$load > $leaf_limit_ff} {
+      incr over
+    }
+  }
+  set label [expr {$view eq "flat" && [string match "slice *" $stage] ? "$stage, u_slice0" : $stage}]
+  lappend leaf_rows [format "  %-28s %6d  %s  %s  %6d" $label [llength $loads] [spread $loads] [spread $delays] $over]
+}
+if {[llength $leaf_rows]} {
+  show ""
+  show [format "  %-28s %6s  %-23s  %-23s  %s" "leaf loads" count \
+    "net fF min/mean/max" "cell delay min/mean/max" "over [format %.0f $leaf_limit_ff] fF"]
+  foreach row $leaf_rows {
+    show $row
+  }
 }
 
 # GATED AND FREE SINKS
@@ -570,6 +660,86 @@ if {$view eq "flat"} {
   }
 }
 
+# ALL-SINK SKEW SPLIT
+# The spread over all sinks taken apart: the group at each end, and how far
+# the top's registers and the SRAMs stand outside the slice flops' window
+# (negative inside it).
+set groups [list "slice flops" $flop_times "top flops" $top_flop_times "SRAM clk pins" $sram_times]
+set all_times [concat $flop_times $top_flop_times $sram_times]
+if {[llength $all_times]} {
+  set earliest [tcl::mathfunc::min {*}$all_times]
+  set latest   [tcl::mathfunc::max {*}$all_times]
+  set early_groups {}
+  set late_groups {}
+  foreach {label times} $groups {
+    if {[llength $times] && [tcl::mathfunc::min {*}$times] == $earliest} {
+      lappend early_groups $label
+    }
+    if {[llength $times] && [tcl::mathfunc::max {*}$times] == $latest} {
+      lappend late_groups $label
+    }
+  }
+  show ""
+  show [format "  all sinks %.1f ps: earliest %.1f (%s), latest %.1f (%s)" [expr {$latest - $earliest}] \
+    $earliest [join $early_groups ", "] $latest [join $late_groups ", "]]
+}
+if {[llength $flop_times]} {
+  set window_low  [tcl::mathfunc::min {*}$flop_times]
+  set window_high [tcl::mathfunc::max {*}$flop_times]
+  show [format "  slice flop window %7.1f to %7.1f ps" $window_low $window_high]
+  show [format "  %-44s %6s  %12s %8s  %12s %8s" "against the window" sinks "before by" sinks "after by" sinks]
+  foreach {label times} [lrange $groups 2 end] {
+    if {![llength $times]} {
+      continue
+    }
+    set before 0
+    set after 0
+    foreach time $times {
+      if {$time < $window_low} {
+        incr before
+      } elseif {$time > $window_high} {
+        incr after
+      }
+    }
+    show [format "  %-44s %6d  %9.1f ps %8d  %9.1f ps %8d" $label [llength $times] \
+      [expr {$window_low - [tcl::mathfunc::min {*}$times]}] $before \
+      [expr {[tcl::mathfunc::max {*}$times] - $window_high}] $after]
+  }
+}
+
+# SRAM OFFSET
+# Each slice's SRAM clock pins against its own flops. The lead is how much
+# earlier an SRAM sees the edge than the slice's earliest flop.
+set offset_levels [expr {$view eq "flat" ? $slices : [list cvo_slice]}]
+if {[llength $sram_times]} {
+  show ""
+  show [format "  %-10s %6s  %8s %8s  %11s  %-s" "SRAM offset" flops earliest mean "lead max/min" "SRAM arrivals by name"]
+  foreach level $offset_levels {
+    set prefix [expr {$level eq "cvo_slice" ? "" : "$level/"}]
+    set level_flops {}
+    set level_srams {}
+    foreach name $sinks {
+      if {![string match $prefix* $name]} {
+        continue
+      }
+      lassign $record($name) stage - - arrival
+      if {$stage eq "slice flop CLK"} {
+        lappend level_flops $arrival
+      } elseif {$stage eq "SRAM clk pin"} {
+        lappend level_srams [list $name $arrival]
+      }
+    }
+    if {![llength $level_flops] || ![llength $level_srams]} {
+      fail "$level has [llength $level_flops] flops and [llength $level_srams] SRAMs on clk_core"
+    }
+    set first [tcl::mathfunc::min {*}$level_flops]
+    set times [lmap entry [lsort -dictionary -index 0 $level_srams] {lindex $entry 1}]
+    set leads [lmap time $times {expr {$first - $time}}]
+    show [format "  %-10s %6d  %8.1f %8.1f  %5.1f %5.1f  %s" $level [llength $level_flops] $first [mean $level_flops] \
+      [tcl::mathfunc::max {*}$leads] [tcl::mathfunc::min {*}$leads] [join [lmap time $times {format %.1f $time}] " "]]
+  }
+}
+
 # Sink list, slowest last
 set stream [open $report_dir/sinks.txt w]
 foreach name [lsort -command {apply {{a b} {
@@ -581,6 +751,13 @@ foreach name [lsort -command {apply {{a b} {
 close $stream
 
 if {$view ne "top"} {
+  show "clock stages $view: done"
+  close $report
+  exit 0
+}
+if {!$routed} {
+  show ""
+  show "  trunk wire R and C and the repeater check skipped: the top at $::env(CLOCK_TOP_STAGE) has no routed wire or extraction"
   show "clock stages $view: done"
   close $report
   exit 0
