@@ -102,3 +102,34 @@ ESTIMATES = $(filter $(ESTIMATE_DIR)/%,$(CLOCK_SLICE_SPEF) $(CLOCK_TOP_SPEF))
 .PHONY: estimated_spef
 estimated_spef: $(ESTIMATES)
 	@test -n "$(ESTIMATES)" || { echo "estimated_spef: CLOCK_STAGE=$(CLOCK_STAGE) is routed and has no estimate"; exit 1; }
+
+# BAD INPUTS
+# Each run is given one bad input, at the caller's CLOCK_STAGE and level
+# folders, and must fail with the line named.
+CLOCK_FAULT_DIR = $(CLOCK_STAGES_DIR)/faults
+
+# $(call clock_fault,NAME,EXPECTED LINE,MAKE ARGUMENTS)
+define clock_fault
+$(MAKE) --no-print-directory $(3) > $(CLOCK_FAULT_DIR)/$(1).log 2>&1; \
+status=$$?; \
+line=$$(grep -Em1 '$(2)' $(CLOCK_FAULT_DIR)/$(1).log | sed 's/^ *//'); \
+if [ $$status -eq 0 ] || [ -z "$$line" ]; then \
+  echo "fault $(1): not stopped as expected (status $$status), see $(CLOCK_FAULT_DIR)/$(1).log"; exit 1; \
+fi; \
+echo "fault $(1): stopped, $$line"
+endef
+
+.PHONY: clock_stage_faults
+clock_stage_faults:
+	@rm -rf $(CLOCK_FAULT_DIR)
+	@mkdir -p $(CLOCK_FAULT_DIR)/no_build $(CLOCK_FAULT_DIR)/empty_build
+	@touch $(CLOCK_FAULT_DIR)/empty_build/5_cts.odb $(CLOCK_FAULT_DIR)/empty.v
+	@$(call clock_fault,unknown_stage,CLOCK_STAGE takes,clock_skew CLOCK_STAGE=6_2_route)
+	@$(call clock_fault,no_database,no database,estimated_spef CLOCK_STAGE=5_cts CLOCK_STAGE_TOP=6_final \
+	  CLOCK_STAGES_SLICE=$(CLOCK_FAULT_DIR)/no_build ESTIMATE_DIR=$(CLOCK_FAULT_DIR)/estimated)
+	@$(call clock_fault,empty_database,no database,estimated_spef CLOCK_STAGE=5_cts CLOCK_STAGE_TOP=6_final \
+	  CLOCK_STAGES_SLICE=$(CLOCK_FAULT_DIR)/empty_build ESTIMATE_DIR=$(CLOCK_FAULT_DIR)/estimated)
+	@$(call clock_fault,missing_spef,ERROR input .* missing or empty,clock_stages CLOCK_STAGES_VIEWS=slice \
+	  CLOCK_SLICE_SPEF=$(CLOCK_FAULT_DIR)/missing.spef CLOCK_STAGES_DIR=$(CLOCK_FAULT_DIR)/stages)
+	@$(call clock_fault,empty_netlist,input .*empty\.v +missing or empty +FAIL,clock_skew \
+	  FLAT_SLICE_NETLIST=$(CLOCK_FAULT_DIR)/empty.v FLAT_DIR=$(CLOCK_FAULT_DIR)/flat)
