@@ -6,6 +6,7 @@
 # CLOCK_STAGE=5_cts or 6_1_groute times the flow's estimate of that stage
 # instead, from the level folders of scripts/clock_stages.mk.
 FLAT_STAGE         ?= 6_final
+# $(call flat_file,LEVEL,EXTENSION,KIND)
 flat_file           = $(if $(filter 6_final,$(CLOCK_STAGE_$(1))),$(CLOCK_STAGES_$(1))/$(FLAT_STAGE).$(2),$(CLOCK_$(1)_$(3)))
 FLAT_TOP_NETLIST   ?= $(call flat_file,TOP,v,NETLIST)
 FLAT_SLICE_NETLIST ?= $(call flat_file,SLICE,v,NETLIST)
