@@ -62,6 +62,8 @@ if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   read_spef $build_dir/6_final.spef
 } else {
   source $::env(SET_RC_TCL)
+  source flow/rules.tcl
+  set_wire_rc -clock -layer [lindex $rules(trunk_layers) 0]
   estimate_parasitics -placement
 }
 write_timing_model -library_name cvo_slice_$corner -cell_name cvo_slice \

@@ -16,7 +16,13 @@ read_liberty $::env(SRAM_LIB)
 if {$source eq "6_final"} {
   read_spef $build_dir/6_final.spef
 } else {
+  # The tree's wires are estimated on the trunk layer, as in the tree stage.
+  # The flow's default clock wire put the slice's SRAM clock pins 60 ps after
+  # its flops at the tree stage, against 11 ps before them in the tree
+  # stage's own report.
   source $::env(SET_RC_TCL)
+  source flow/rules.tcl
+  set_wire_rc -clock -layer [lindex $rules(trunk_layers) 0]
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1

@@ -361,7 +361,7 @@ gds: $(BUILD_DIR)/6_final.gds
 
 # ABSTRACT
 # The LEF and each corner's timing view come from sessions of their own.
-ABSTRACT_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl $(SET_RC_TCL) $(SDC_FILE)
+ABSTRACT_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE)
 
 $(BUILD_DIR)/abstract.md5: $(ABSTRACT_INPUTS) FORCE
 	$(call write_stamp,$(ABSTRACT_INPUTS),source=$(ABSTRACT_SOURCE))
@@ -375,7 +375,7 @@ $(BUILD_DIR)/cvo_slice_%.lib: $(BUILD_DIR)/abstract.md5
 # CLOCK WINDOW
 # The slice flops' insertion from the clock pin, which the top's ECO adds to
 # the arrival at each slice pin.
-CLOCK_WINDOW_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/clock_window.tcl $(SET_RC_TCL) $(SDC_FILE)
+CLOCK_WINDOW_INPUTS = $(BUILD_DIR)/$(ABSTRACT_SOURCE).odb flow/clock_window.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE)
 
 $(BUILD_DIR)/clock_window.md5: $(CLOCK_WINDOW_INPUTS) FORCE
 	$(call write_stamp,$(CLOCK_WINDOW_INPUTS),source=$(ABSTRACT_SOURCE) driver=$(TRUNK_BUFFER))
