@@ -270,35 +270,41 @@ ROUTE_FIX_INPUTS = $(BUILD_DIR)/6_2_route.odb flow/route_fix.tcl
 $(BUILD_DIR)/6_2_fix.md5: $(ROUTE_FIX_INPUTS) FORCE
 	$(call write_stamp,$(ROUTE_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(ROUTE_FIX_END_ITER))
 
-# Up to five attempts, each adding the net of the pin that stopped the last
-$(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
+# A router stage in up to five attempts, each adding the net of the pin that
+# stopped the last: $(call access_attempts,STAGE,SCRIPT,ACCESS_FILE,LABEL)
+define access_attempts
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/route_fix_access.txt
-	@echo "openroad 6_2_fix: $(BUILD_NAME)"
+	@rm -f $(REPORT_DIR)/$(3)
+	@echo "openroad $(1): $(BUILD_NAME)"
 	@for attempt in 1 2 3 4 5; do \
-	  log=$(LOG_DIR)/6_2_fix.log; \
-	  $(PHYSICAL_ENV) $(LATE_OPENROAD) flow/route_fix.tcl > $$log 2>&1 && exit 0; \
-	  cp $$log $(LOG_DIR)/6_2_fix_attempt$$attempt.log; \
+	  log=$(LOG_DIR)/$(1).log; \
+	  $(PHYSICAL_ENV) $(LATE_OPENROAD) flow/$(2) > $$log 2>&1 && exit 0; \
+	  cp $$log $(LOG_DIR)/$(1)_attempt$$attempt.log; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
 	  if [ -z "$$pin" ]; then tail -30 $$log; exit 1; fi; \
-	  echo "route fix: $$pin has no access point, its net is routed again"; \
-	  echo "$$pin" >> $(REPORT_DIR)/route_fix_access.txt; \
+	  echo "$(4): $$pin has no access point, its net is routed again"; \
+	  echo "$$pin" >> $(REPORT_DIR)/$(3); \
 	done; \
-	echo "route fix: five attempts stopped on pins without access points"; exit 1
+	echo "$(4): five attempts stopped on pins without access points"; exit 1
+endef
 
-# TRUNK STUBS (top)
+$(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
+	$(call access_attempts,6_2_fix,route_fix.tcl,route_fix_access.txt,route fix)
+
+# TRUNK STUBS
 # A trunk jog below the trunk layers longer than the allowed stub is blocked
 # on its track and the trunk net routed again (flow/trunk_fix.tcl). The
-# slice's trunk has none, and its ECO reads the route fix's database.
+# slice's trunk had none until its tree was built by script, when its first
+# route left five pieces on M2 and M4, one of them 22 um long.
 TRUNK_FIX_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/trunk_fix.tcl flow/wire_shapes.tcl flow/rules.tcl
 
 $(BUILD_DIR)/6_2_trunk.md5: $(TRUNK_FIX_INPUTS) FORCE
 	$(call write_stamp,$(TRUNK_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(ROUTE_FIX_END_ITER))
 
 $(BUILD_DIR)/6_2_trunk.odb: $(BUILD_DIR)/6_2_trunk.md5
-	$(call run_stage,6_2_trunk,flow/trunk_fix.tcl,,$(LATE_OPENROAD))
+	$(call access_attempts,6_2_trunk,trunk_fix.tcl,trunk_fix_access.txt,trunk fix)
 
-ECO_SOURCE = $(if $(filter cvo_top,$(LEVEL)),6_2_trunk,6_2_fix)
+ECO_SOURCE = 6_2_trunk
 
 # ECO
 # Threshold-voltage swaps on extracted parasitics of the routed database, up

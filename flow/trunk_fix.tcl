@@ -26,6 +26,26 @@ set rounds_max 4
 set summary_lines {}
 set blocked {}
 set rerouted {}
+
+# The router can stop on a pin of an untouched net whose own wires block
+# every access point (DRT-1231). The stage then runs again with that net's
+# wires removed as well, from the pins that earlier attempts listed.
+set access_nets {}
+set access_file $reports/trunk_fix_access.txt
+if {[file exists $access_file]} {
+  set file [open $access_file]
+  foreach pin_name [split [string trim [read $file]] \n] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "trunk fix: no net at $pin_name, a pin without an access point"
+    }
+    lappend access_nets [$iterm getNet]
+  }
+  close $file
+}
 for {set round 0} {1} {incr round} {
   set stubs [trunk_stubs]
   foreach stub $stubs {
@@ -45,8 +65,13 @@ for {set round 0} {1} {incr round} {
       lappend nets $net
     }
   }
-  foreach net $nets {
-    odb::dbWire_destroy [$net getWire]
+  if {$round == 0} {
+    lappend nets {*}$access_nets
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     lappend rerouted [$net getName]
   }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -41,8 +41,12 @@ module SDFHx1_ASAP7_75t_{vt} (
   end
 
 endmodule
+"""
 
-module ICGx1_ASAP7_75t_{vt} (
+# The RTL's clock gate and the slice tree's copies of it
+CLOCK_GATE_DRIVES = ["1", "4"]
+CLOCK_GATE_MODEL = """\
+module ICGx{drive}_ASAP7_75t_{vt} (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
@@ -97,7 +101,8 @@ def write_models(args):
             target.write_text(text)
             files.append(target)
         target = out / f"sequential_{vt}.sv"
-        target.write_text(SEQUENTIAL_MODELS.format(vt=vt))
+        gates = [CLOCK_GATE_MODEL.format(drive=drive, vt=vt) for drive in CLOCK_GATE_DRIVES]
+        target.write_text("\n".join([SEQUENTIAL_MODELS.format(vt=vt)] + gates))
         files.append(target)
     (out / "cells.f").write_text("".join(f"{path.resolve()}\n" for path in files))
     (out / "hierarchy.vlt").write_text(HIERARCHY)
