@@ -179,9 +179,8 @@ Clock architecture review
 
 The routed block misses the clock limits (insertion 779.8 ps against 600 ps,
 skew 221.9 ps over every ``clk_core`` sink against 100 ps), so a new
-``clk_core`` tree was proposed (the note "clk_core tree proposal"): leaf clock gates in
-place of the balancing chains, one buffer per H-tree branch, and the SRAM taps
-kept early. It was read before any build by a reader new to the design, who had
+``clk_core`` tree was proposed: leaf clock gates in place of the balancing
+chains, one buffer per H-tree branch, and the SRAM taps kept early. It was read before any build by a reader new to the design, who had
 the requirements, the plan, the proposal and the run record "clk_core
 insertion and skew by stage", and worked the cases below through it with the
 kit's Liberty and the proposal's own repeater model. Nothing was run for the
@@ -189,9 +188,10 @@ review.
 
 Adding up the proposal's stages gives about 613 ps of insertion, and skew over
 every sink of 105 to 135 ps, so the verdict was not to build it as written.
-The proposal was then revised to answer each finding below (its section
-"Findings of the review"), and the revision had a review of its own (next
-section). The "Covered by" column names the check that shows each fix.
+The proposal was then revised to take the fix of each finding below, except
+where the "Covered by" column says otherwise, and the revision, now the plan's
+section "Clocking", had a review of its own (next section). The "Covered by"
+column names the check or run that shows each fix.
 
 The cases quote the fifth pass, which the reader had. On the eighth pass the
 block reads 750.6 ps of insertion and 204.7 ps of skew over 39,994 sinks
@@ -220,17 +220,17 @@ skew over all sinks and 93.9 ps over the flops, with flat setup at SS of
      - A top register may arrive 30 ps outside the slice flop window "at either end". One at each end gives 70 + 60 = 130 ps over the flops alone. A register 30 ps past the latest slice flop arrives at 580 + 30 = 610 ps, over the 600 ps limit, and the latest sink today is already such a register (40.2 ps past). The top's scan chain 16 runs through groups that may then be 130 ps apart at SS, about 77 ps at FF, which the shift-mode hold has to absorb.
      - serious
      - Every top register lies inside the slice flop window. The balance step stops on the group's earliest and latest register as well as its mean, and the insertion budget is stated for the latest sink of either level.
-     - To be covered by the first build of the new tree: ``make clock_skew`` (insertion of the latest sink) and ``make flat_timing`` hold in shift mode at FF.
+     - In part. Top build 3 at the clock-tree stage (run record "Top clock builds on the new slice tree"): the balance step stops on a group's mean or on the window, and 2,151 of 3,586 top registers still lie outside the window (589.2 to 693.2 ps against 602.4 to 638.5 ps), the latest behind the west column's tap. ``make clock_skew`` and flat hold in shift mode wait for a routed top.
    * - C3
      - Two branch levels at 26.6 ps can't reach about 545 leaf gates. The 26.6 ps stage mean comes from today's tree, where a branch buffer drives two to seven loads at 10 to 16 fF. From three quadrant buffers two levels need a fanout of about 13 per buffer, so a BUFx16f_SL drives about 46 fF of pins and wire and takes 35.7 ps in the SS Liberty (40 ps input slew) before wire delay and derate. At a fanout near six the tree needs three levels. Either way the branch levels take about 80 ps against 55 ps, and the slice about 51.5 + 80 + 50 = 181.5 ps against 160 ps.
      - serious
      - Derive the levels and the fanout from the leaf count and the quadrant count, and budget the slice from that. Together with C4 the total is about 613 ps, so the draft must find about 35 ps (for example a shorter trunk stage or one branch level less with larger leaf clusters, see C7) before it is built.
-     - To be covered by the first build of the new tree: ``make clock_stages``, rows for the branch buffers and the slice insertion.
+     - Slice build 1 (run record "Slice clock tree without balancing"): 430 leaves, 35 branches of 21 to 40 fF, 4 quadrants, the routed flops 140.7 to 173.6 ps from the pin.
    * - C4
      - The top stage budgets take one 2.34 fF load at the end of each segment, but the draft puts more there. The 183 um branch from a centre buffer ends on two buffers (``clk_trunk_west_0`` and ``_1``), which gives 81.4 ps by the draft's model and 95.7 ps with the derate and 12% (budget 90). The column input net carries both column buffers and ``clk_core_local_<n>``, which gives 43.3 ps and 50.9 ps (budget 45). The top insertion is then about 431.6 ps against 420 ps.
      - minor
      - Budget each segment with the loads that the draft places on it, or move ``clk_core_local_<n>`` behind a column buffer's input on a separate short net.
-     - To be covered by the first build of the new tree: ``make clock_stages``, trunk rows against the model.
+     - In part. Top builds 1 to 3 at placement: every segment's estimate beside the model in ``place_trunk.txt``, 18 to 28% over it because the flow estimates clock wires at 0.265 fF/um. The routed comparison in ``make clock_stages`` waits for a routed top.
    * - C5
      - SRAM input hold fails at FF. The draft counts the 40 ps minimum offset against the slice flops' mean, not against the flop that launches into the SRAM, which may sit 20 ps early in its slice. The tree delays scale by about 0.59 from SS to FF (ICGx4_SL and BUFx8_SL in the kit's Liberty), and the SRAM's 50 ps hold comes from a typical-only model with no FF figure. For a launching SDFHx1 at the mean the FF slack is 24 (offset) + 31 (clock to QN, early derate) + 3 (wire) - 50 - 10 (uncertainty) - 5 (derate on the tap and leaf branches below the quadrant buffer), about -7 ps. For a flop 20 ps early it is about -19 ps. At SS the same paths pass by about 35 ps.
      - serious
@@ -240,32 +240,32 @@ skew over all sinks and 93.9 ps over the flops, with flat setup at SS of
      - The early tap takes from the SRAM input setup what it gives the read path, and the draft counts only the gain. Today the slice's worst setup paths all end on ``wd_in`` (8.6 ps at SS from ``u_ingress.commit_entry``, whose clock is 80 ps after the SRAM's). Under the draft an SRAM may be 70 ps ahead of the mean and its launching flop 20 ps late, 90 ps in all, which leaves about -1.4 ps on that path. It is also unclear whether "the slice flops' mean" is the chip mean or that of each slice, which differ by up to 30 ps.
      - serious
      - Give the offset window per slice against the launching flops, with its upper end set by the ``wd_in`` setup at SS, and keep the SRAM spread within 30 ps in each slice.
-     - To be covered by the first build of the new tree: slice setup at SS on ``wd_in`` and ``addr_in``.
+     - Slice build 1: the slice's own setup at SS passes at sign-off (+94.3 ps in the flow's extracted timing, paths into ``wd_in`` included). The SRAM window is missed there (the latest SRAM 29.0 ps after the earliest flop, against 10 ps).
    * - C7
      - A 30 by 30 um bin has no load limit. A slice holds 4,549 flops over about 21,100 um2 of logic, about 190 flops to a bin, so one gate's registers in a dense bin of the dot-product array can put far more than the 11.5 fF of the budget on one leaf gate. ICGx4_SL takes 26.4 ps at 5.76 fF, 45.8 ps at 23.04 fF and 70.7 ps at 46.08 fF (SS, 40 ps slew), and at 46 fF its slew at typical is 80.7 ps against the 60 ps clock-pin limit. Leaves of 5.8 and 23 fF already differ by 19 ps, half the 40 ps slice skew budget. The count of 545 is today's leaf buffer count (16 um of wire a leaf), not a result of the bin rule. Because ``ICG*`` is a don't-use cell, repair can't resize an overloaded gate.
      - serious
      - Split each bin by capacitance (pins and estimated wire within a stated limit, for example 12 fF) and balance the leaf loads. Derive the leaf count from that rule and put the leaf stage's delay spread into the slice skew budget.
-     - To be covered by the first build of the new tree: clock-pin slew in signoff's ``clocks`` check and the leaf-gate rows of ``make clock_stages``.
+     - Slice build 1: signoff's ``clocks`` check passes on the slice, and the routed leaves carry 3.3 to 11.6 fF (gate copies) and 4.2 to 12.2 fF (buffers).
    * - C8
      - Cloning a gate multiplies its enable's fanout, and the draft gives no timing for it. A gate with 600 registers at 8 to 12 flops a leaf has 50 to 75 copies spread over the slice. Repair then builds a buffer tree on the enable, about two levels or an estimated 40 to 80 ps at SS. The copy's clock arrives about 50 ps (gate and leaf wire) before the flops, against about 90 ps for today's gate, so the claimed gain in enable setup is at most about 40 ps before that buffering. Area is not given either. The swap adds about 54 um2 a slice (545 ICGx4_SL at 0.306 um2 for 425 BUFx8_SL and 120 BUFx16f_SL), 70 um2 with the padding, and 24 um2 of removed gates and balance buffers gives back part of it. Enable buffers, tie cells and the removed branch level are not counted.
      - minor
      - Give the number of copies per gate and the worst enable setup at an ICG copy, with its buffer tree, from the first placement. For a gate whose enable can't be timed, keep one gate above its leaves. Count the area in the sizing derivation.
-     - To be covered by the first build of the new tree: slice setup report on ICG ``ENA`` pins and the synthesis and placement area.
+     - Trial 0 and slice build 1: worst enable setup at a copy +112.4 ps after the tree-stage repair; the tree's cells take 142.9 um² against 191.3 um².
    * - C9
      - The feature-port registers are not bound to the mean. The constraints count the 450 ps input delay (minimum 0) from the register nearest the mean clock arrival, and signoff's ``clocks`` check wants registers on port paths within 5% of the period or 30 ps of the mean at every corner. The draft only balances a group's mean and lets its registers reach 30 ps past the latest slice flop, about 65 ps after the mean. Today such registers 58 ps after the reference give -34.5 ps of hold at FF at 890 endpoints.
      - serious
      - Put the ``feat*`` and ``res_*`` port registers on group roots of their own, balanced so that every one of them lies within 15 ps of the mean at SS and at FF. The balance step checks each of these registers, not only the group mean.
-     - To be covered by the first build of the new tree: signoff's ``clocks`` and ``slack`` checks on the top (FF func hold at the feature inputs).
+     - In part. Top build 3 at the clock-tree stage: every port register within 13.7 ps of its group's mean at SS and 13.1 ps at FF. Signoff's ``clocks`` and ``slack`` checks wait for a routed top.
    * - C10
      - A top register that talks to several columns (the bus register in the middle of the central channel, which feeds slice 0 and slice 7) hangs on one column's local tap, and the draft sets no limit between it and the slices' port registers. Under the window rule its clock may be up to 100 ps from a slice's port registers at SS (about 59 ps at FF). Setup then loses that margin on the longest bus wires into the far slices (flat setup is -148.7 ps there today), and hold loses it on the short wires into slices 3 and 4.
      - serious
      - Name the tap of every channel register. A register serving one column hangs on that column's tap. The broadcast registers hang on a tap balanced to the mean of the eight slice pins. Set a skew limit between top registers and slice port registers that the port budgets are derived from.
-     - To be covered by the first build of the new tree: ``make flat_timing`` setup at SS and hold at FF on the slice inputs.
+     - In part. Top build 3 at the clock-tree stage: the 285 bus registers lie 4.6 ps before to 16.7 ps after the slice flops' mean, against the 15 ps of the revision. ``make flat_timing`` waits for a routed top.
    * - C11
      - The slice root is still chosen after ``clock_tree_synthesis``, as "the buffer that drives the quadrant buffers", while the quadrant buffers are themselves named from the root. Today the tool put two buffers on the pin net and built three quadrant buffers. The trunk layer rule (``*clk_trunk*``) and the SRAM taps both depend on these names, and the draft gives no quadrant count.
      - minor
      - Insert the root and the quadrant buffers by script at fixed places before the tree is built, build the tree from the quadrant outputs, and stop ``flow/cts.tcl`` with an error when the pin net has more than one buffer or the quadrant count is not the stated one.
-     - To be covered by the first build of the new tree: compliance count of trunk segments and ``make clock_stages`` (one root a slice).
+     - Slice build 1: the tree stage's own checks passed (one root, four quadrant buffers, two loads on the pin's net). The compliance count waits for the top's routed build.
    * - C12
      - The draft keeps the plan's "about 830 um" from the pin to every slice, but its own stages add to about 930 um (597 + 183 + 90 + 60).
      - minor
@@ -314,12 +314,12 @@ segment's loads (R1 to R5).
    * - R4
      - The slice line was 175 ps while trial 0's latest flop was 181.4 ps, and sizing cannot speed the heaviest quadrant.
      - serious
-     - The quadrants are cut at the even estimated load instead of by count (build 1: 34.7 to 52.4 fF against 38.2 to 59.1 fF), and the slice is budgeted at build 1's 178.1 ps: 180 ps.
+     - The quadrants are cut at the even estimated load instead of by count (build 1: 34.7 to 52.4 fF against 38.2 to 59.1 fF), and the slice is budgeted at build 1's 169.6 ps: 170 ps. Trial 0's 181.4 ps counted the derate twice, since the constraints already carry it.
      - Build 1 at the clock-tree stage.
    * - R5
      - The insertion adds up to about 601 ps (620 ps with slew) against the 570 ps target.
      - serious
-     - Derived again from the trial's segments: 355 ps at the top and 180 ps in the slice, 535 ps.
+     - Derived again from the trial's segments: 355 ps at the top and 170 ps in the slice, 525 ps.
      - ``make clock_skew`` on each build.
    * - R6
      - A lead of up to 40 ps before the earliest flop and trial 0's flop spread make a slice's line about 75 ps, which leaves 0.3 ps of the skew margin. Trial 0 also had an SRAM 6.6 ps after the earliest flop, outside the stated window.

@@ -400,28 +400,181 @@ core reset.
 Clocking
 --------
 
-``clk_core`` and ``clk_fabric`` both enter at the south-west corner. The clock
-trunk of ``clk_core`` climbs the west strip on M7, runs east along the central
-channel on M6 to the die centre, and splits as an H-tree to the four slice
-columns, with a short M7 stub to each slice's clock pin. Every branch from the
-pin to a slice has the same length, about 830 um.
+``clk_core`` and ``clk_fabric`` both enter at the south-west corner.
+``clk_fabric`` clocks only the AHB slave and the fabric side of the
+crossings, in the west strip, on a local tree.
 
-The insertion budget is 400 ps from the pin to each slice's clock pin and 200 ps
-inside the slice, against 600 ps, and skew is split as 60 ps at the top and 40 ps
-in a slice, against 100 ps. The routed block misses both budgets. The fifth
-pass took 478 ps to the slice pins and up to 266 ps inside a slice, with
-71.5 ps of skew in each slice (run record "clk_core insertion and skew by
-stage"), and the open item
-``clock_insertion`` gives the latest figures. Inside a slice the trunk runs on
-M5 and M6 from the pin to the quadrant buffers. Each SRAM's clock pin has a
-buffer of its own, driven from the nearest quadrant buffer, so the SRAMs see the
-edge before the registers. That pays for their 50 ps of input hold, which would
-otherwise need hold buffers on many of the 2,112 SRAM input pins of a slice,
-and gives the read path more time. On the routed slice of the eighth pass,
-which Release 1.0 rebuilt byte for byte, the
-SRAM clock pins arrive 105 to 209 ps after the slice pin and the flops 197 to
-265 ps after it (``build/cvo_slice/clock_window.txt``), so the SRAMs lead the
-flops' mean by 26 to 129 ps.
+The trunk of ``clk_core`` climbs the west strip on M7 and runs east along the
+central channel on M6 to the die centre, on the channel's southern lane (4 um
+below its centre line), with repeaters at equal steps of at most 130 um
+(``TRUNK_REPEATER_UM``). It splits there as an H-tree in which every buffer
+drives one branch:
+
+- ``clk_trunk_centre_west`` and ``clk_trunk_centre_east`` each drive one 183 um
+  branch on a northern lane to the pair of its half.
+- ``clk_trunk_west_0``, ``clk_trunk_west_1``, ``clk_trunk_east_2`` and
+  ``clk_trunk_east_3`` each drive one 92 um branch to a column. The two that
+  turn back toward the centre run on a lane of their own, so no branch runs
+  beside the run that feeds it or beside another branch.
+- At each column, ``clk_trunk_column<n>_south`` and
+  ``clk_trunk_column<n>_north`` each drive one slice pin over a stub of about
+  3 um, and ``clk_core_local_<n>`` on the column's input net feeds the top's
+  registers near that column.
+
+From the pin to every slice pin the path is about 890 um. The trunk nets keep
+a rule of twice the minimum spacing through routing, so that no other wire
+takes the track next to them.
+
+A slice's tree is built by ``flow/slice_clock_tree.tcl``, not by the tree
+builder:
+
+- ``clk_trunk_root`` (BUFx16f_SL) at the middle of the four quadrant buffers,
+  about 55 um from the pin, on the trunk layers M5 and M6.
+- Four ``clk_quadrant_<q>`` (BUFx16f_SL). The leaves are halved along x and
+  each half along y at the cut that evens out their estimated load, and each
+  quadrant buffer sits at the centroid of its branches.
+- ``clk_branch_<q>_<k>`` (BUFx16f_SL) at the centroid of its leaves, with at
+  most 40 fF of estimated load.
+- Leaves of at most 12 fF of estimated load (pins plus a Steiner estimate of
+  the wire). A gated cluster's leaf is a copy of its RTL clock gate
+  (``clk_leaf_gate_<n>``, ICGx4_SL, on the gate's enable and test enable),
+  and the RTL gate is removed once its registers have moved. A free cluster's
+  leaf is a buffer (``clk_leaf_<n>``, BUFx8_SL), because the flow's timer
+  passes no edge through a gate whose enable is tied high. At 12 fF BUFx8_SL
+  is within a picosecond of ICGx4_SL in the SS Liberty.
+- The SRAMs hang on ``clk_sram_root`` (BUFx16f_SL) beside the root, through a
+  feeder at the middle of each SRAM column (``clk_sram_feed_west`` and
+  ``_east``) and a tap beside each clock pin (``clk_sram_<n>``, BUFx12f_SL).
+
+Every register of a slice then sees four stages below its pin (root,
+quadrant, branch, leaf) and the slice's tree has no balancing chain. A slice
+holds 4,543 registers, 4,095 of them behind 65 RTL gates, and eight SRAMs,
+which gives 430 leaves (392 gate copies, 38 buffers) and 35 branches, 8 or 9
+to a quadrant. The script stops when the pin's net reaches anything but the
+two roots or the root drives anything but the four quadrant buffers.
+
+The top's registers sit in the central channel and the edge strips. They are
+grouped by position around each column, with a root for each group and one
+for each clock gate, fed from the column's ``clk_core_local_<n>``. The
+registers on the feature input and result output paths have roots of their
+own, and so do the registers of the distribution bus that feed slices in more
+than one column, on a tap of their own. A chain of delay buffers ahead of
+each root brings its registers' mean to the mean of the slice flops, and the
+balance stops before any register leaves the slice flops' window. After
+routing, the ECO holds every top register inside that window, which the slice
+writes as ``clock_window.txt``: tree buffers above early registers go to a
+slower variant, and buffers and clock gates above late ones to a faster one,
+so that no wire changes.
+
+Budget
+~~~~~~
+
+The top's stages come from the routed top of the run record "Trunk spacing:
+coupling on the top's clock trunk", which kept the trunk's spacing rule, and
+where the split per branch changes a segment's loads, from the repeater model
+below. The slice's come from its build 1 at the clock-tree stage (run record
+"Slice clock tree without balancing"). Every figure is SS with the 1.05 late
+derate of the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Load at the segment's end
+     - Budget (ps)
+     - Based on
+   * - pin to the centre pair, 602 um, repeaters at most 130 um apart
+     - 2 x 2.34 fF
+     - 206
+     - 204.7 ps at the centre's input, one load more
+   * - centre pair to the west and east pairs, 183 um of M6
+     - 2 x 2.34 fF
+     - 72
+     - model 66.4 ps, 69.7 ps derated
+   * - west and east pairs to the columns, 92 um of M6
+     - 3 x 2.34 fF
+     - 42
+     - model 39.3 ps, 41.3 ps derated
+   * - column buffer to the slice pin
+     - 16.6 fF
+     - 30
+     - model 27.5 ps, 28.9 ps derated
+   * - spread of the slice pins
+     -
+     - 5
+     - 7.4 ps measured
+   * - **top, to the latest slice pin**
+     -
+     - **355**
+     -
+   * - pin to root output
+     - 35.5 fF
+     - 36
+     - 35.8 ps
+   * - root wire and quadrant
+     - 35 to 52 fF
+     - 46
+     - 44.6 ps mean, 45.8 ps latest
+   * - quadrant wire and branch
+     - 21 to 40 fF
+     - 46
+     - 40.3 ps mean, 45.1 ps latest
+   * - branch wire, leaf and flop pin
+     - 4 to 14 fF
+     - 42
+     - 37.8 ps mean, 42.9 ps latest
+   * - **slice, pin to the latest flop**
+     -
+     - **170**
+     - 143.4 / 158.6 / 169.6 ps
+   * - **latest sink**
+     -
+     - **525**
+     - against 600 ps
+
+Skew over every ``clk_core`` sink is budgeted at 90 ps against 100 ps: 10 ps
+between the slice pins, 40 ps in a slice from its earliest SRAM to its latest
+flop, none for the top's registers, which must lie inside the slice flops'
+window, and 40 ps of margin. In each slice the SRAMs lie between 40 ps before
+and 10 ps after the slice's earliest flop, within 15 ps of each other, so
+that the read path and the SRAMs' 50 ps of input hold gain a little from
+them while the ``wd_in`` setup loses little. The rest of the SRAM input hold
+is repaired on the launching side. The SRAM's timing comes from a typical
+view only, so the SRAM figures are estimates.
+
+Trunk layers
+~~~~~~~~~~~~
+
+The routed top with the trunk's spacing rule gives, by ``make clock_stages``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - r (ohm/um)
+     - c (fF/um)
+     - Best repeater
+     - Spacing (um)
+     - Delay (ps/um)
+   * - M6
+     - 15.3
+     - 0.143
+     - BUFx12f_ASAP7_75t_SL
+     - 150
+     - 0.329
+   * - M7
+     - 16.3
+     - 0.132
+     - BUFx12f_ASAP7_75t_SL
+     - 152
+     - 0.323
+
+A segment of length l costs d0 + R (c l + Cin) + 0.69 r l Cin + 0.38 r c l²,
+with BUFx12f_SL at Cin = 2.34 fF, R = 381 ohm and d0 = 17.8 ps, and Cin
+counted once for each load at the segment's end. The 183 um branches stay
+unrepeated, since two 92 um segments cost more (69.1 against 66.4 ps). The
+flow estimates every clock wire at M6's minimum-spacing 0.265 fF/um, so its
+trunk figures before extraction run 20 to 30% over the model.
 
 A trunk buffer's pins lie on M1 to M3 inside the cell, so every trunk net
 leaves the trunk layers at each buffer pin: a stack of vias, and where the
@@ -436,23 +589,6 @@ fix, the top's trunk-stub stage (``flow/trunk_fix.tcl``) blocks each longer jog
 on its own track and routes that trunk net again, in up to four rounds. In the
 eighth pass and in Release 1.0 one round moved the only such jog, on
 ``clk_trunk_east``, to M7.
-
-The top's own registers are split by position into groups on either side of
-each trunk column buffer. A group's clock gates hang on a root of their own,
-and registers more than 50 um north or south of the channel form groups whose
-root is fed by a buffer in the channel. Every group root is fed from its
-column buffer's net. A chain of delay buffers ahead of each root brings the
-group's mean arrival to that of the slice flops at the clock-tree stage, and
-stops before the group's latest register would pass the slice's latest flop.
-After routing, the ECO moves port registers and setup-critical capture
-registers by threshold-voltage swaps of their leaf buffers (``flow/eco.tcl``).
-It also holds every top register inside the window in which the slice flops
-see the edge, which the slice writes as ``clock_window.txt``: tree buffers
-above early registers go to a slower variant, and buffers and clock gates
-above late ones to a faster one, so that no wire changes.
-
-``clk_fabric`` clocks only the AHB slave and the fabric side of the crossings, in
-the west strip, on a local tree.
 
 Sizing
 ------
