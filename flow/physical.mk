@@ -291,11 +291,12 @@ endef
 $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
 	$(call access_attempts,6_2_fix,route_fix.tcl,route_fix_access.txt,route fix)
 
-# TRUNK STUBS
+# TRUNK STUBS (top)
 # A trunk jog below the trunk layers longer than the allowed stub is blocked
 # on its track and the trunk net routed again (flow/trunk_fix.tcl). The
-# slice's trunk had none until its tree was built by script, when its first
-# route left five pieces on M2 and M4, one of them 22 um long.
+# slice's ECO reads the route fix's database. On the slice's scripted tree
+# the stage's four rounds moved none of the five pieces that its route left
+# on M2 and M4 and left eight router markers.
 TRUNK_FIX_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/trunk_fix.tcl flow/wire_shapes.tcl flow/rules.tcl
 
 $(BUILD_DIR)/6_2_trunk.md5: $(TRUNK_FIX_INPUTS) FORCE
@@ -304,7 +305,7 @@ $(BUILD_DIR)/6_2_trunk.md5: $(TRUNK_FIX_INPUTS) FORCE
 $(BUILD_DIR)/6_2_trunk.odb: $(BUILD_DIR)/6_2_trunk.md5
 	$(call access_attempts,6_2_trunk,trunk_fix.tcl,trunk_fix_access.txt,trunk fix)
 
-ECO_SOURCE = 6_2_trunk
+ECO_SOURCE = $(if $(filter cvo_top,$(LEVEL)),6_2_trunk,6_2_fix)
 
 # ECO
 # Threshold-voltage swaps on extracted parasitics of the routed database, up
