@@ -295,3 +295,24 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 126 router violations after detailed route
      - 49,824 instances at global route
+   * - 17_slice_clock_tree
+     - cvo_slice
+     - build 1 of the scripted tree, to GDS; flops 140.7 to 173.6 ps from
+       the pin (was 197.4 to 264.7 ps); compliance 5 trunk pieces
+     - +94.3 (extracted)
+     - 0.0
+     - +4.6 ps (FF, extracted)
+     - 0
+     - 0 router violations
+     - 38,022 cells without fill, 52.4%
+   * - 18_top_clock_builds
+     - cvo_top
+     - builds 1 to 3 at the clock-tree stage; build 3 puts the top's
+       registers at 589.2 to 693.2 ps against a slice flop window of 602.4
+       to 638.5 ps (estimated)
+     - -369.0 (tree stage, estimated)
+     - -189,055
+     - -92.6 ps (FF, estimated)
+     - not run
+     - not run
+     - 44,943 instances at the tree stage
