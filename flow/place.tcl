@@ -80,11 +80,11 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $held_ports
 
-# TRIAL CLOCK TRUNK
+# CLOCK TRUNK
 # clk_core climbs the west strip from the south-west pin, runs east along the
 # central channel to the die centre and splits as an H-tree to the four slice
-# columns. Each column buffer sits in the channel between its two slices, so
-# every branch has the same length.
+# columns. Each buffer drives exactly one branch, and each column buffer one
+# slice pin, so every branch has the same length and the same load.
 if {$level eq "cvo_top"} {
   set trunk_cell $::env(TRUNK_BUFFER)
   set columns {}
@@ -94,12 +94,13 @@ if {$level eq "cvo_top"} {
     set inst [sta::sta_to_db_inst $cell]
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set side [expr {[$inst getOrient] eq "R0" ? "south" : "north"}]
     foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin lib_pin_name] eq "clk_core"} {
-        dict lappend columns $centre $pin
+        dict set columns $centre $side $pin
       }
     }
-    if {[$inst getOrient] eq "R0"} {
+    if {$side eq "south"} {
       set bottom_top [expr {max($bottom_top, [$box yMax])}]
     } else {
       set top_bottom [expr {min($top_bottom, [$box yMin])}]
@@ -109,7 +110,21 @@ if {$level eq "cvo_top"} {
   if {[llength $column_x] != 4} {
     error "expected four slice columns, found [llength $column_x]"
   }
-  set slice_pins [concat {*}[dict values $columns]]
+  set slice_pins {}
+  foreach x $column_x {
+    lappend slice_pins {*}[dict values [dict get $columns $x]]
+  }
+  if {[llength $slice_pins] != 8} {
+    error "expected eight slice clock pins, found [llength $slice_pins]"
+  }
+  proc column_pins {indices} {
+    global columns column_x
+    set pins {}
+    foreach index $indices {
+      lappend pins {*}[dict values [dict get $columns [lindex $column_x $index]]]
+    }
+    return $pins
+  }
 
   set channel_y [expr {($bottom_top + $top_bottom) / 2.0 / $dbu}]
   set centre_x  [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2.0 / $dbu}]
@@ -118,14 +133,36 @@ if {$level eq "cvo_top"} {
   set pin_box   [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
   set pin_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
+  # Channel lanes
+  # The run east, the branches out from the centre and the two branches that
+  # turn back toward the centre (west_1 and east_2) each keep a lane of their
+  # own. In the routed release the centre's branch back west shared the
+  # channel with the run on adjacent tracks and took half of the trunk's
+  # coupling.
+  set run_y     [expr {$channel_y - 4.0}]
+  set outward_y [expr {$channel_y + 3.0}]
+  set inward_y  [expr {$channel_y + 7.0}]
+
+  # insert_buffer appends a serial number to the names it is given, so the
+  # new buffer and its net are renamed to the exact names that the stage
+  # tables and the top's tree steps look up.
+  proc named_buffer {cell name x y pins} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] rename $name
+      }
+    }
+    $net rename ${name}_net
+  }
   proc trunk_buffer {name x y pins} {
     global trunk_cell
-    insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
+    named_buffer $trunk_cell $name $x $y $pins
   }
 
-  # The top's own registers move to a net of their own, so the pin's net
-  # carries only the two roots until the tree is built.
+  # The top's own registers stay on the pin's net until their column taps exist.
   set local_pins {}
   set port_net [get_nets [[[$block findBTerm clk_core] getNet] getName]]
   foreach pin [get_pins -of_objects $port_net -filter "direction == input"] {
@@ -133,32 +170,67 @@ if {$level eq "cvo_top"} {
       lappend local_pins $pin
     }
   }
-  insert_buffer -buffer_cell $trunk_cell -load_pins $local_pins -location [list $pin_x 4.0] \
-    -buffer_name clk_core_local -net_name clk_core_local_net
 
-  # Climb and run east, repeaters at equal steps along the path
-  set climb [expr {$channel_y - 4.0}]
+  # Climb and run east
+  # Repeaters at equal steps of at most TRUNK_REPEATER_UM, the last one right
+  # below the centre pair.
+  set climb [expr {$run_y - 4.0}]
   set run   [expr {$centre_x - $pin_x}]
   set steps [expr {int(ceil(($climb + $run) / $::env(TRUNK_REPEATER_UM)))}]
   set step  [expr {($climb + $run) / $steps}]
-  for {set index 0} {$index < $steps} {incr index} {
+  for {set index 0} {$index <= $steps} {incr index} {
     set along [expr {$index * $step}]
     if {$along <= $climb} {
       set point [list $pin_x [expr {4.0 + $along}]]
     } else {
-      set point [list [expr {$pin_x + $along - $climb}] $channel_y]
+      set point [list [expr {$pin_x + $along - $climb}] $run_y]
     }
     trunk_buffer clk_trunk_$index {*}$point $slice_pins
   }
 
   # H-tree
-  trunk_buffer clk_trunk_centre $centre_x $channel_y $slice_pins
-  set west_pins [concat [dict get $columns [lindex $column_x 0]] [dict get $columns [lindex $column_x 1]]]
-  set east_pins [concat [dict get $columns [lindex $column_x 2]] [dict get $columns [lindex $column_x 3]]]
-  trunk_buffer clk_trunk_west $west_x $channel_y $west_pins
-  trunk_buffer clk_trunk_east $east_x $channel_y $east_pins
+  trunk_buffer clk_trunk_centre_west [expr {$centre_x - 1.0}] $outward_y [column_pins {0 1}]
+  trunk_buffer clk_trunk_centre_east [expr {$centre_x + 1.0}] $outward_y [column_pins {2 3}]
+  trunk_buffer clk_trunk_west_0 [expr {$west_x - 1.0}] $outward_y [column_pins 0]
+  trunk_buffer clk_trunk_west_1 [expr {$west_x + 1.0}] $inward_y  [column_pins 1]
+  trunk_buffer clk_trunk_east_2 [expr {$east_x - 1.0}] $inward_y  [column_pins 2]
+  trunk_buffer clk_trunk_east_3 [expr {$east_x + 1.0}] $outward_y [column_pins 3]
+
+  # Column buffers and local taps
+  # Each column buffer sits 3 um from its slice pin, so that the two slice
+  # pins of a column get stubs of the same length.
+  # clk_core_local_<n> hangs on the column's input net beside the column
+  # pair. A separate net would need a driver of its own on that same net, so
+  # it would add the same pin and one more stage, and the top's registers
+  # have time to spare against the slice flops. Its 2.34 fF lands on every
+  # column alike, so the slice pins stay matched.
+  set column_lane [list $outward_y $inward_y $inward_y $outward_y]
   foreach x $column_x index {0 1 2 3} {
-    trunk_buffer clk_trunk_column$index [expr {$x / double($dbu)}] $channel_y [dict get $columns $x]
+    set x_um [expr {$x / double($dbu)}]
+    set lane [lindex $column_lane $index]
+    set pins [dict get $columns $x]
+    set input_net [[sta::sta_to_db_pin [dict get $pins south]] getNet]
+
+    set column_local {}
+    foreach pin $local_pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set pin_x_dbu [expr {([$box xMin] + [$box xMax]) / 2}]
+      set nearest [lindex [lsort -real -index 1 [lmap other $column_x {
+        list $other [expr {abs($other - $pin_x_dbu)}]
+      }]] 0 0]
+      if {$nearest == $x} {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $input_net
+        lappend column_local $pin
+      }
+    }
+    if {[llength $column_local] == 0} {
+      error "no top registers nearest to column $index"
+    }
+    named_buffer $trunk_cell clk_core_local_$index $x_um $lane $column_local
+    trunk_buffer clk_trunk_column${index}_south $x_um [expr {$bottom_top / double($dbu) + 3.0}] [dict get $pins south]
+    trunk_buffer clk_trunk_column${index}_north $x_um [expr {$top_bottom / double($dbu) - 3.0}] [dict get $pins north]
   }
   apply_trunk_rules
 }
@@ -178,10 +250,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -violators > $reports/place_drv.txt
 
 # TRUNK INSERTION AND SKEW
-# Rising-edge arrival at each slice's clock pin and at each column buffer,
-# through the placed trunk with estimated wires, against the top's budget.
-# A view from a slice without its tree loads its clock pin with every flop,
-# which the column buffers' figures leave out.
+# Rising-edge arrival at each trunk buffer input and slice clock pin, through
+# the placed trunk with estimated wires, against the top's budget. Each
+# segment is set beside the repeater model of the note "clk_core tree
+# proposal", section The trunk layers, for BUFx12f_SL with every load pin of
+# the net at its end. Vertical wire is counted on M7 and horizontal on M6.
+# The estimate carries the 1.05 late derate, so a segment is marked when it
+# is more than 10% over the derated model.
 if {$level eq "cvo_top"} {
   set_propagated_clock [get_clocks clk_core]
   estimate_parasitics -placement
@@ -190,6 +265,19 @@ if {$level eq "cvo_top"} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     return [sta::time_sta_ui [$path arrival]]
   }
+  proc iterm_point {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set model_d0  17.8
+  set model_ohm 381.0
+  set model_wire {M6 {13.35 0.225} M7 {15.17 0.131}}
+  set derate 1.05
+
   set arrivals {}
   foreach pin $slice_pins {
     lappend arrivals [list [get_full_name $pin] [rise_arrival $pin]]
@@ -200,13 +288,63 @@ if {$level eq "cvo_top"} {
 
   set trunk_report [open $reports/place_trunk.txt w]
   puts $trunk_report "clk_core trunk at the slow corner, placement parasitics, $::env(TRUNK_BUFFER)"
+  puts $trunk_report ""
+  puts $trunk_report [format "  %-32s %8s %8s %9s" "input" "x um" "y um" "arrival"]
+  set trunk_insts {}
+  set local_insts {}
+  foreach inst [$block getInsts] {
+    if {[string match *clk_trunk* [$inst getName]]} {
+      lappend trunk_insts [$inst getName]
+    } elseif {[string match clk_core_local* [$inst getName]]} {
+      lappend local_insts [$inst getName]
+    }
+  }
+  set trunk_insts [lsort -dictionary $trunk_insts]
+  foreach name [concat $trunk_insts [lsort -dictionary $local_insts]] {
+    set iterm [[$block findInst $name] findITerm A]
+    puts $trunk_report [format "  %-32s %8.1f %8.1f %9.1f ps" $name/A {*}[iterm_point $iterm] [rise_arrival [iterm_pin $iterm]]]
+  }
   foreach entry [lsort -index 0 $arrivals] {
-    puts $trunk_report [format "  %-28s %7.1f ps" {*}$entry]
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+    puts $trunk_report [format "  %-32s %8.1f %8.1f %9.1f ps" [lindex $entry 0] {*}[iterm_point $iterm] [lindex $entry 1]]
   }
-  foreach pin [get_pins clk_trunk_column*/A] {
-    puts $trunk_report [format "  %-28s %7.1f ps" [get_full_name $pin] [rise_arrival $pin]]
+
+  puts $trunk_report ""
+  puts $trunk_report [format "  %-24s %-24s %6s %6s %7s %7s %8s %9s" driver load "M6 um" "M7 um" "load fF" "model" "derated" "estimate"]
+  foreach name $trunk_insts {
+    set driver [$block findInst $name]
+    set output [$driver getFirstOutput]
+    lassign [iterm_point $output] driver_x driver_y
+    set driver_arrival [rise_arrival [iterm_pin [$driver findITerm A]]]
+    set loads {}
+    set load_cap 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [iterm_pin $iterm]
+        set cap [get_property [lindex [get_lib_pins */[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]] 0] capacitance]
+        set load_cap [expr {$load_cap + $cap}]
+        lappend loads $iterm $pin
+      }
+    }
+    foreach {iterm pin} $loads {
+      lassign [iterm_point $iterm] load_x load_y
+      set m6 [expr {abs($load_x - $driver_x)}]
+      set m7 [expr {abs($load_y - $driver_y)}]
+      lassign [dict get $model_wire M6] r6 c6
+      lassign [dict get $model_wire M7] r7 c7
+      set wire_r [expr {$r6 * $m6 + $r7 * $m7}]
+      set wire_c [expr {$c6 * $m6 + $c7 * $m7}]
+      # ohm times fF is 1e-3 ps
+      set model [expr {$model_d0 + 1e-3 * ($model_ohm * ($wire_c + $load_cap) + 0.69 * $wire_r * $load_cap + 0.38 * $wire_r * $wire_c)}]
+      set estimate [expr {[rise_arrival $pin] - $driver_arrival}]
+      set over [expr {$estimate > 1.10 * $derate * $model ? [format "  %+.0f%%" [expr {100.0 * ($estimate / ($derate * $model) - 1)}]] : ""}]
+      puts $trunk_report [format "  %-24s %-24s %6.1f %6.1f %7.1f %7.1f %8.1f %9.1f%s" $name [get_full_name $pin] \
+        $m6 $m7 $load_cap $model [expr {$derate * $model}] $estimate $over]
+    }
   }
+
   set slice_cap [get_property [lindex [get_lib_pins */cvo_slice/clk_core] 0] capacitance]
+  puts $trunk_report ""
   puts $trunk_report [format "  slice clock pin load %.1f fF" $slice_cap]
   puts $trunk_report [format "  insertion %.1f ps against 400 ps, skew %.1f ps against 60 ps" $insertion $skew]
   close $trunk_report
