@@ -220,6 +220,10 @@ puts $summary [format "  instances                  %8d" [llength [$block getIns
 close $summary
 puts [exec cat $reports/cts_summary.txt]
 
+if {$level eq "cvo_top"} {
+  source flow/top_clock_window.tcl
+}
+
 # SUPPLY PINS
 # Cells added since the grid (repair, tree, hold and fill) join the supply
 # nets by the grid's rules.

@@ -215,8 +215,8 @@ place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/clock_tree.tcl) \
-             $(filter %.lib,$(SLICE_VIEWS))
+             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl) \
+             $(filter %.lib %.txt,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
 
 $(BUILD_DIR)/5_cts.md5: $(CTS_INPUTS) FORCE

@@ -6,8 +6,7 @@ proc group_registers {root} {
   }]
 }
 
-# Mean slow-corner arrival over a list of clock pins
-proc mean_arrival {pins} {
+proc slow_arrivals {pins} {
   set arrivals {}
   foreach pin $pins {
     lappend arrivals {*}[rise_arrival $pin]
@@ -15,41 +14,81 @@ proc mean_arrival {pins} {
   if {[llength $arrivals] == 0} {
     error "the clock reaches none of the pins"
   }
-  return [mean $arrivals]
+  return $arrivals
 }
 
-# The top's own registers are balanced to the slice leaves: the arrival at the
-# slice pins plus the slice's own mean insertion. A chain of buffers ahead of
-# each group root makes up the difference for that group.
-set slice_report [open $::env(SLICE_DIR)/reports/cts_summary.txt]
-set slice_text [read $slice_report]
-close $slice_report
-if {![regexp {flop insertion mean\s+([-0-9.]+) ps} $slice_text -> slice_insertion]
-    || ![regexp {flop insertion max\s+([-0-9.]+) ps} $slice_text -> slice_insertion_max]} {
-  error "no insertion figures in $::env(SLICE_DIR)/reports/cts_summary.txt"
+# SLICE FLOP WINDOW
+# A slice flop sees the edge at its slice pin's arrival plus the slice's own
+# insertion from the pin, which the slice's clock window gives. The top's
+# registers are balanced to the mean of the slice flops and kept between the
+# earliest and the latest of them over all eight slices.
+proc read_slice_window {} {
+  set window_file $::env(SLICE_DIR)/clock_window.txt
+  set file [open $window_file]
+  set text [read $file]
+  close $file
+  foreach figure {min mean max} {
+    if {![regexp "flop insertion $figure\\s+(\[-0-9.\]+) ps" $text -> value]} {
+      error "no flop insertion $figure in $window_file"
+    }
+    dict set window $figure $value
+  }
+  return $window
 }
+
 # Arrivals are read from the timer's graph, so each estimate is followed by a
 # full timing update.
-set_propagated_clock [get_clocks clk_core]
-estimate_parasitics -placement
-sta::worst_slack -max
-set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
-set slice_arrivals [concat {*}[lmap pin $slice_pins {rise_arrival $pin}]]
-if {[llength $slice_arrivals] != 8} {
-  error "the clock reaches [llength $slice_arrivals] of the eight slice clock pins"
-}
-set slice_leaf [expr {[mean $slice_arrivals] + $slice_insertion}]
-set slice_latest [expr {[tcl::mathfunc::max {*}$slice_arrivals] + $slice_insertion_max}]
-
-# Latest slow-corner arrival over a list of clock pins
-proc latest_arrival {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals {*}[rise_arrival $pin]
+proc slice_window {} {
+  global slice_insertion
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set slice_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == cvo_slice"] -filter "lib_pin_name == clk_core"]
+  set arrivals [concat {*}[lmap pin $slice_pins {rise_arrival $pin}]]
+  if {[llength $arrivals] != 8} {
+    error "the clock reaches [llength $arrivals] of the eight slice clock pins"
   }
-  return [tcl::mathfunc::max {*}$arrivals]
+  return [dict create \
+    pins   $arrivals \
+    target [expr {[mean $arrivals] + [dict get $slice_insertion mean]}] \
+    low    [expr {[tcl::mathfunc::min {*}$arrivals] + [dict get $slice_insertion min]}] \
+    high   [expr {[tcl::mathfunc::max {*}$arrivals] + [dict get $slice_insertion max]}]]
 }
 
+set slice_insertion [read_slice_window]
+set_propagated_clock [get_clocks clk_core]
+set window [slice_window]
+set target      [dict get $window target]
+set window_high [dict get $window high]
+
+# DELAY BUFFERS
+# A chain of buffers ahead of each group root moves the group toward the
+# slice flops' mean. A buffer is taken out again when it leaves the group's
+# mean farther from that mean than before, or when it puts the group's latest
+# register past the latest slice flop. insert_buffer appends a serial number
+# to the name, so the new buffer is found as the driver of the root's input.
+proc root_feed_driver {root} {
+  foreach iterm [[[$root findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc remove_delay_buffer {buffer} {
+  set input_net  [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+set balance [dict create]
 set delay_total 0
 foreach root $group_roots {
   set name [$root getName]
@@ -58,29 +97,41 @@ foreach root $group_roots {
     error "no registers below $name"
   }
   lassign [centre_of $root] root_x root_y
-  set root_input [get_pins $name/A]
-  set delay_index 0
-  set step 0.0
-  while {1} {
-    # A group with gated and free branches stops before its latest register
-    # passes the slice's latest flop, which sets the insertion and skew of the
-    # whole block.
-    set missing [expr {$slice_leaf - [mean_arrival $pins]}]
-    set latest  [latest_arrival $pins]
-    if {$missing < max($step / 2, 5.0) || $latest + $step > $slice_latest || $delay_index >= 40} {
+  set arrivals [slow_arrivals $pins]
+  set delay_count 0
+  set stop mean
+  while {$target - [mean $arrivals] > 0.0} {
+    if {$delay_count >= 40} {
+      set stop limit
       break
     }
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $root_input \
-      -location [list [expr {$root_x / double($dbu) - 2.0 * ($delay_index + 1)}] [expr {$root_y / double($dbu)}]] \
-      -buffer_name ${name}_delay_$delay_index -net_name ${name}_delay_${delay_index}_net
-    incr delay_index
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins $name/A] \
+      -location [list [expr {$root_x / double($dbu) - 2.0 * ($delay_count + 1)}] [expr {$root_y / double($dbu)}]] \
+      -buffer_name ${name}_delay_$delay_count -net_name ${name}_delay_${delay_count}_net
+    set buffer [root_feed_driver $root]
     estimate_parasitics -placement
     sta::worst_slack -max
-    set step [expr {$missing - ($slice_leaf - [mean_arrival $pins])}]
+    set later [slow_arrivals $pins]
+    if {[tcl::mathfunc::max {*}$later] > $window_high} {
+      set stop window
+    } elseif {abs([mean $later] - $target) > abs([mean $arrivals] - $target)} {
+      set stop mean
+    } else {
+      set arrivals $later
+      incr delay_count
+      continue
+    }
+    remove_delay_buffer $buffer
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    break
   }
-  incr delay_total $delay_index
-  puts [format "top balance %s: %d registers, %d delay buffers, mean %.1f ps against the slice leaves' %.1f ps, latest %.1f ps against %.1f ps" \
-    $name [llength $pins] $delay_index [mean_arrival $pins] $slice_leaf [latest_arrival $pins] $slice_latest]
+  incr delay_total $delay_count
+  dict set balance $name [list $delay_count $stop]
+  puts [format "top balance %s: %d registers, %d delay buffers (stopped on the %s), %.1f / %.1f / %.1f ps against the slice flops' %.1f / %.1f / %.1f ps" \
+    $name [llength $pins] $delay_count $stop \
+    [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [dict get $window low] $target $window_high]
 }
 puts "top balance: $delay_total delay buffers on [llength $group_roots] group roots"
 unset_propagated_clock [get_clocks clk_core]

@@ -6,41 +6,105 @@
 # all of them, from the trunk's centre, spread them over 349 ps: the builder
 # joined leaf buffers hundreds of um apart by unbuffered wires (one branch net
 # of 113 fF took 350 ps). So the registers are split by position into two
-# groups on each side of every trunk column buffer, and each group gets a root
-# buffer at its centre, fed from the column buffer's net, which reaches the
-# slice pins. Each group's tree is then short, and the balance step after the
-# tree sets each group's mean to the slice leaves.
-set local_buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_local*] 0]
-if {$local_buffer eq ""} {
-  error "no clk_core_local buffer from placement"
-}
-set local_buffer [$block findInst $local_buffer]
-set local_net  [[$local_buffer getFirstOutput] getNet]
-set local_feed [[$local_buffer findITerm A] getNet]
+# groups on each side of every slice column, and each group gets a root
+# buffer at its centre, fed from the column's local tap clk_core_local_<n>.
+# The taps hang on the columns' input nets beside the column buffers, so no
+# group root loads a net that reaches a slice pin. Each group's tree is then
+# short, and the balance step after the tree sets each group's mean to the
+# slice flops.
 
-# Column buffers of the trunk, west to east
+# Column taps, west to east
 set columns {}
-foreach inst [$block getInsts] {
-  if {[string match clk_trunk_column* [$inst getName]]} {
-    lassign [centre_of $inst] x y
-    lappend columns [list $x $y [[$inst getFirstOutput] getNet]]
+foreach index {0 1 2 3} {
+  set tap [$block findInst clk_core_local_$index]
+  if {$tap eq "NULL"} {
+    error "no clk_core_local_$index from placement"
   }
-}
-set columns [lsort -integer -index 0 $columns]
-if {[llength $columns] == 0} {
-  error "no trunk column buffers from placement"
+  lassign [centre_of $tap] x y
+  lappend columns [list $x $y [[$tap getFirstOutput] getNet] [[$tap findITerm A] getNet]]
 }
 
-# Every load of the local net is a register clock pin or a clock gate's input.
+# Every load of the tap nets is a register clock pin or a clock gate's input.
 set sinks {}
-foreach iterm [$local_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [centre_of [$iterm getInst]] x y
-    lappend sinks [list $iterm $x $y]
+foreach column $columns {
+  foreach iterm [[lindex $column 2] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre_of [$iterm getInst]] x y
+      lappend sinks [list $iterm $x $y]
+    }
   }
 }
 
-# Group index: 2 * column + (east of the column buffer)
+# PORT AND BUS REGISTERS
+# Registers on paths from the feature and result ports are timed against
+# the mean clock arrival of the port registers, so they get roots of their
+# own that the balance step can hold together.
+set interface_inputs  [get_ports -quiet {feat* res_*} -filter "direction == input"]
+set interface_outputs [get_ports -quiet {feat* res_*} -filter "direction == output"]
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $interface_inputs -endpoints_only -flat] \
+                    [get_fanin -to $interface_outputs -startpoints_only -flat]] {
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![$inst isBlock] && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict set port_registers [$inst getName] 1
+  }
+}
+if {[dict size $port_registers] == 0} {
+  error "no registers found on the feature and result port paths"
+}
+
+# Registers that feed the inputs of slices in more than one column (the
+# distribution bus) get a tap of their own, so that they see the edge with
+# the slices they launch into and not with one column's registers.
+set slice_columns [dict create]
+foreach slice [get_cells -hierarchical -filter "ref_name == cvo_slice"] {
+  lassign [centre_of [sta::sta_to_db_inst $slice]] slice_x
+  set inputs [get_pins -of_objects $slice -filter "direction == input"]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![$inst isBlock] && [string match SDFH* [[$inst getMaster] getName]]} {
+      dict set slice_columns [$inst getName] $slice_x 1
+    }
+  }
+}
+set bus_registers [dict create]
+dict for {name fed} $slice_columns {
+  if {[dict size $fed] > 1 && ![dict exists $port_registers $name]} {
+    dict set bus_registers $name 1
+  }
+}
+puts "top port registers: [dict size $port_registers], bus registers: [dict size $bus_registers]"
+
+# A clock gate takes the kind of the registers below it.
+source flow/clock_tree.tcl
+proc sink_role {iterm} {
+  global port_registers bus_registers
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set names [lmap pair [clock_tree_registers [[$inst findITerm GCLK] getNet]] {[lindex $pair 0] getName}]
+  } else {
+    set names [list [$inst getName]]
+  }
+  foreach name $names {
+    if {[dict exists $port_registers $name]} {
+      return _port
+    }
+  }
+  foreach name $names {
+    if {[dict exists $bus_registers $name]} {
+      return _bus
+    }
+  }
+  return ""
+}
+
+# Group index: 2 * column + (east of the column)
 proc column_group {columns x} {
   set best 0
   set best_distance {}
@@ -65,25 +129,60 @@ proc column_group {columns x} {
 # synchronizer flops at the south-west corner, on the same root as the west
 # strip, had put a 215 um branch on the first column's net and delayed every
 # root on it by about 60 ps. The tree builder moves a root to its sinks, so
-# the feed buffer keeps that branch off the column's net.
-set channel_y [lindex [lindex $columns 0] 1]
+# the feed buffer keeps that branch off the tap's net.
+#
+# The bus registers form one group over all columns.
+set channel_y [expr {round([::tcl::mathop::+ {*}[lmap column $columns {lindex $column 1}]] / 4.0)}]
 set far_dbu   [expr {round(50.0 * $dbu)}]
 set groups [dict create]
 foreach sink $sinks {
-  set kind [expr {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]] ? "_gated" : ""}]
+  set role [sink_role [lindex $sink 0]]
+  set kind $role
+  if {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
+    append kind _gated
+  }
   set dy [expr {[lindex $sink 2] - $channel_y}]
   if {$dy > $far_dbu} {
     append kind _north
   } elseif {$dy < -$far_dbu} {
     append kind _south
   }
-  dict lappend groups [list [column_group $columns [lindex $sink 1]] $kind] $sink
+  set index [expr {$role eq "_bus" ? "" : [column_group $columns [lindex $sink 1]]}]
+  dict lappend groups [list $index $kind] $sink
 }
 
+# BUS TAP
+# The bus tap hangs on the input net of the column nearest the bus registers,
+# beside that column's buffers, so that its output sees the edge with the
+# slice pins.
 set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+set tap_master  [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+set bus_x {}
+dict for {key members} $groups {
+  if {[lindex $key 0] eq ""} {
+    lappend bus_x {*}[lmap sink $members {lindex $sink 1}]
+  }
+}
+set bus_tap_net {}
+if {[llength $bus_x] > 0} {
+  set mean_x [expr {[::tcl::mathop::+ {*}$bus_x] / double([llength $bus_x])}]
+  set bus_column [lindex [lsort -real -index 1 [lmap column $columns {
+    list $column [expr {abs([lindex $column 0] - $mean_x)}]
+  }]] 0 0]
+  set bus_tap [odb::dbInst_create $block $tap_master clk_core_local_bus]
+  set bus_tap_net [odb::dbNet_create $block clk_core_local_bus_net]
+  $bus_tap_net setSigType CLOCK
+  [$bus_tap findITerm A] connect [lindex $bus_column 3]
+  [$bus_tap findITerm Y] connect $bus_tap_net
+  $bus_tap setLocation [expr {[lindex $bus_column 0] + round(4.0 * $dbu)}] [lindex $bus_column 1]
+  $bus_tap setPlacementStatus PLACED
+  $bus_tap setSourceType USER
+}
+
+# GROUP ROOTS
 set group_roots {}
 set tree_nets {}
-foreach key [lsort -index 0 -integer [dict keys $groups]] {
+foreach key [lsort -dictionary -index 0 [dict keys $groups]] {
   lassign $key index kind
   set members [dict get $groups $key]
   set sum_x 0.0
@@ -94,13 +193,14 @@ foreach key [lsort -index 0 -integer [dict keys $groups]] {
   }
   set root_x [expr {round($sum_x / [llength $members])}]
   set root_y [expr {round($sum_y / [llength $members])}]
-  set root [odb::dbInst_create $block $root_master clk_core_group_$index$kind]
-  set net  [odb::dbNet_create $block clk_core_group_$index${kind}_net]
+  set name clk_core_group_[string trimleft $index$kind _]
+  set root [odb::dbInst_create $block $root_master $name]
+  set net  [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set feed [lindex [lindex $columns [expr {$index / 2}]] 2]
+  set feed [expr {$index eq "" ? $bus_tap_net : [lindex [lindex $columns [expr {$index / 2}]] 2]}]
   if {[string match *_north $kind] || [string match *_south $kind]} {
-    set feed_buffer [odb::dbInst_create $block $root_master clk_core_group_$index${kind}_feed]
-    set feed_net [odb::dbNet_create $block clk_core_group_$index${kind}_feed_net]
+    set feed_buffer [odb::dbInst_create $block $root_master ${name}_feed]
+    set feed_net [odb::dbNet_create $block ${name}_feed_net]
     $feed_net setSigType CLOCK
     [$feed_buffer findITerm A] connect $feed
     [$feed_buffer findITerm Y] connect $feed_net
@@ -123,15 +223,8 @@ foreach key [lsort -index 0 -integer [dict keys $groups]] {
   $root setSourceType USER
   lappend group_roots $root
   lappend tree_nets $net
-  puts [format "top group %d%s: %d sinks, root at (%.1f, %.1f) um" $index $kind [llength $members] \
+  puts [format "top group %s: %d sinks, root at (%.1f, %.1f) um" $name [llength $members] \
     [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
-}
-
-# The local buffer from placement is left without loads.
-odb::dbInst_destroy $local_buffer
-odb::dbNet_destroy $local_net
-if {[llength [$local_feed getITerms]] == 0 && [llength [$local_feed getBTerms]] == 0} {
-  odb::dbNet_destroy $local_feed
 }
 
 lappend tree_nets [[$block findBTerm clk_fabric] getNet]
