@@ -228,8 +228,8 @@ place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/clock_tree.tcl,flow/slice_clock_tree.tcl) \
-             $(filter %.lib,$(SLICE_VIEWS))
+             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl,flow/slice_clock_tree.tcl) \
+             $(filter %.lib %.txt,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS) \
                $(if $(filter cvo_slice,$(LEVEL)),$(SLICE_TREE_SETTINGS))
 SLICE_TREE_SETTINGS = leaf=$(CLOCK_LEAF_GATE),$(CLOCK_LEAF_BUFFER),$(CLOCK_LEAF_CAP_FF) branch=$(CLOCK_BRANCH_BUFFER),$(CLOCK_BRANCH_CAP_FF)
