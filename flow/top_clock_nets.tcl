@@ -120,9 +120,11 @@ proc column_group {columns x} {
   return [expr {2 * $best + ($x >= [lindex [lindex $columns $best] 0])}]
 }
 
-# Clock gates get a root of their own in each group, so that the balance step
-# can start their branches earlier by the gate and its tree. On one root, the
-# gated port registers of the west strip came 127 ps after the mean at FF.
+# Every clock gate gets a root of its own, so that the balance step can start
+# each gate's branch by the depth of its own tree. With the gates of a group
+# on one root, the west strip's gates of 22 registers came 62 ps before its
+# gate of 263 (means of 663 and 724 ps at SS), and the group's mean was
+# already on the slice flops' mean.
 #
 # Sinks more than 50 um north or south of the channel form groups of their
 # own, whose root is fed by a buffer in the channel. The two reset
@@ -135,11 +137,14 @@ proc column_group {columns x} {
 set channel_y [expr {round([::tcl::mathop::+ {*}[lmap column $columns {lindex $column 1}]] / 4.0)}]
 set far_dbu   [expr {round(50.0 * $dbu)}]
 set groups [dict create]
+set gate_numbers [dict create]
 foreach sink $sinks {
   set role [sink_role [lindex $sink 0]]
+  set index [expr {$role eq "_bus" ? "" : [column_group $columns [lindex $sink 1]]}]
   set kind $role
   if {[string match ICG* [[[[lindex $sink 0] getInst] getMaster] getName]]} {
-    append kind _gated
+    dict incr gate_numbers $index$role
+    append kind _gated_[dict get $gate_numbers $index$role]
   }
   set dy [expr {[lindex $sink 2] - $channel_y}]
   if {$dy > $far_dbu} {
@@ -147,7 +152,6 @@ foreach sink $sinks {
   } elseif {$dy < -$far_dbu} {
     append kind _south
   }
-  set index [expr {$role eq "_bus" ? "" : [column_group $columns [lindex $sink 1]]}]
   dict lappend groups [list $index $kind] $sink
 }
 

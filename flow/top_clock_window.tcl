@@ -129,6 +129,12 @@ foreach root $group_roots {
     [lindex $slow 3] [lindex $slow 4] [lindex $fast 3] [lindex $fast 4] $flag]
 }
 
+set port_pins [lmap name [dict keys $port_registers] {get_pins $name/CLK}]
+set slow [spread_of [lmap pin $port_pins {corner_rise_arrival $pin slow}]]
+set fast [spread_of [lmap pin $port_pins {corner_rise_arrival $pin fast}]]
+puts $report [format "  %-28s %9d %7.1f / %-6.1f %7.1f / %-6.1f" "all port registers" [llength $port_pins] \
+  [lindex $slow 3] [lindex $slow 4] [lindex $fast 3] [lindex $fast 4]]
+
 # Bus registers
 set bus_tap [$block findInst clk_core_local_bus]
 if {$bus_tap ne "NULL"} {
