@@ -172,13 +172,15 @@ if {$level eq "cvo_top"} {
   }
 
   # Climb and run east
-  # Repeaters at equal steps of at most TRUNK_REPEATER_UM, the last one right
-  # below the centre pair.
+  # Repeaters at equal steps of at most TRUNK_REPEATER_UM. The last drives
+  # the centre pair over a full step, which ends in a short climb from the
+  # run's lane. A repeater of its own below the pair cost a stage (26 ps at
+  # placement).
   set climb [expr {$run_y - 4.0}]
   set run   [expr {$centre_x - $pin_x}]
   set steps [expr {int(ceil(($climb + $run) / $::env(TRUNK_REPEATER_UM)))}]
   set step  [expr {($climb + $run) / $steps}]
-  for {set index 0} {$index <= $steps} {incr index} {
+  for {set index 0} {$index < $steps} {incr index} {
     set along [expr {$index * $step}]
     if {$along <= $climb} {
       set point [list $pin_x [expr {4.0 + $along}]]
@@ -252,9 +254,8 @@ report_check_types -max_slew -max_capacitance -violators > $reports/place_drv.tx
 # TRUNK INSERTION AND SKEW
 # Rising-edge arrival at each trunk buffer input and slice clock pin, through
 # the placed trunk with estimated wires, against the top's budget. Each
-# segment is set beside the repeater model of the note "clk_core tree
-# proposal", section The trunk layers, for BUFx12f_SL with every load pin of
-# the net at its end. Vertical wire is counted on M7 and horizontal on M6.
+# segment is set beside the repeater model of the plan, section "Clocking",
+# for BUFx12f_SL with every load pin of the net at its end. Vertical wire is counted on M7 and horizontal on M6.
 # The estimate carries the 1.05 late derate, so a segment is marked when it
 # is more than 10% over the derated model.
 if {$level eq "cvo_top"} {
@@ -275,7 +276,7 @@ if {$level eq "cvo_top"} {
   }
   set model_d0  17.8
   set model_ohm 381.0
-  set model_wire {M6 {13.35 0.225} M7 {15.17 0.131}}
+  set model_wire {M6 {15.3 0.143} M7 {16.3 0.132}}
   set derate 1.05
 
   set arrivals {}
