@@ -46,9 +46,10 @@ CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CLOCK_BUFFERS     := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_SL
 SRAM_CLOCK_BUFFER  := BUFx12f_ASAP7_75t_SL
-# The slice's own tree: leaf cells within a load each, branch buffers within
-# a load each (flow/slice_clock_tree.tcl). BUFx8_SL at a leaf's load is within
-# a picosecond of ICGx4_SL in the SS Liberty.
+# Leaf cells within a load each, and the slice's branch buffers within a load
+# each (flow/clock_leaves.tcl, flow/slice_clock_tree.tcl). The top copies its
+# clock gates to leaves too. BUFx8_SL at a leaf's load is within a picosecond
+# of ICGx4_SL in the SS Liberty.
 CLOCK_LEAF_GATE     := ICGx4_ASAP7_75t_SL
 CLOCK_LEAF_BUFFER   := BUFx8_ASAP7_75t_SL
 CLOCK_BRANCH_BUFFER := BUFx16f_ASAP7_75t_SL
@@ -228,11 +229,10 @@ place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-             $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl,flow/slice_clock_tree.tcl) \
+             flow/clock_leaves.tcl $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl,flow/slice_clock_tree.tcl) \
              $(filter %.lib %.txt,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS) \
-               $(if $(filter cvo_slice,$(LEVEL)),$(SLICE_TREE_SETTINGS))
-SLICE_TREE_SETTINGS = leaf=$(CLOCK_LEAF_GATE),$(CLOCK_LEAF_BUFFER),$(CLOCK_LEAF_CAP_FF) branch=$(CLOCK_BRANCH_BUFFER),$(CLOCK_BRANCH_CAP_FF)
+               leaf=$(CLOCK_LEAF_GATE),$(CLOCK_LEAF_BUFFER),$(CLOCK_LEAF_CAP_FF) branch=$(CLOCK_BRANCH_BUFFER),$(CLOCK_BRANCH_CAP_FF)
 
 $(BUILD_DIR)/5_cts.md5: $(CTS_INPUTS) FORCE
 	$(call write_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))

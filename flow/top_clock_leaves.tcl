@@ -31,7 +31,7 @@ foreach net [$block getNets] {
       lappend sinks [list $iterm {*}[centre_of $inst]]
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} {
+  if {$driver eq "" || [llength $sinks] < 2 || [string match clk_leaf_gate_* [$driver getName]]} {
     continue
   }
   lassign [centre_of $driver] driver_x driver_y

@@ -231,9 +231,42 @@ foreach key [lsort -dictionary -index 0 [dict keys $groups]] {
     [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 }
 
+# LEAF GATES
+# Each clk_core clock gate is copied to the clusters of its registers, as in
+# the slices, and the copies hang on the gate's own root, where the tree
+# builder adds the levels above them. With the gate at the root and a tree
+# below it, the registers of the large port gates came up to 98 ps after the
+# slice flops' window at the tree stage, since the slices' own tree had
+# become shorter.
+source flow/clock_leaves.tcl
+set leaf_gate_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_GATE)]
+set leaf_index 0
+foreach root $group_roots {
+  set root_net [[$root findITerm Y] getNet]
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  foreach gate $gates {
+    foreach cluster [cap_clusters [gated_items $gate] $::env(CLOCK_LEAF_CAP_FF)] {
+      set input [leaf_cell $gate $leaf_gate_master clk_leaf_gate_$leaf_index clk_leaf_gate_net_$leaf_index $cluster]
+      $input connect $root_net
+      incr leaf_index
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gated_net
+  }
+}
+puts "top leaf gates: $leaf_index copies"
+
+# The copies drive their clusters directly. The clk_fabric gates keep a tree
+# below them.
 lappend tree_nets [[$block findBTerm clk_fabric] getNet]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match clk_leaf_gate_* [$inst getName]]} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
   }
 }
