@@ -265,7 +265,7 @@ skew over all sinks and 93.9 ps over the flops, with flat setup at SS of
      - The slice root is still chosen after ``clock_tree_synthesis``, as "the buffer that drives the quadrant buffers", while the quadrant buffers are themselves named from the root. Today the tool put two buffers on the pin net and built three quadrant buffers. The trunk layer rule (``*clk_trunk*``) and the SRAM taps both depend on these names, and the draft gives no quadrant count.
      - minor
      - Insert the root and the quadrant buffers by script at fixed places before the tree is built, build the tree from the quadrant outputs, and stop ``flow/cts.tcl`` with an error when the pin net has more than one buffer or the quadrant count is not the stated one.
-     - Slice build 1: the tree stage's own checks passed (one root, four quadrant buffers, two loads on the pin's net). The compliance count waits for the top's routed build.
+     - Slice build 1: the tree stage's own checks passed (one root, four quadrant buffers, two loads on the pin's net). The compliance count fails on the routed slice: the root's run to the two northern quadrant buffers went on M4, and the pin's net leaves its M4 pin by a 3.4 um jog (five pieces, run record "Slice clock tree without balancing"). Open.
    * - C12
      - The draft keeps the plan's "about 830 um" from the pin to every slice, but its own stages add to about 930 um (597 + 183 + 90 + 60).
      - minor

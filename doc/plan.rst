@@ -455,7 +455,10 @@ two roots or the root drives anything but the four quadrant buffers.
 
 The top's registers sit in the central channel and the edge strips. They are
 grouped by position around each column, with a root for each group and one
-for each clock gate, fed from the column's ``clk_core_local_<n>``. The
+for each clock gate, fed from the column's ``clk_core_local_<n>``. Each of the
+top's 37 clock gates is copied to the clusters of its registers as in the
+slices (294 copies), and the copies hang on the gate's root, with the tree
+builder's levels above them. The
 registers on the feature input and result output paths have roots of their
 own, and so do the registers of the distribution bus that feed slices in more
 than one column, on a tap of their own. A chain of delay buffers ahead of
