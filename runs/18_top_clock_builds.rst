@@ -76,6 +76,32 @@ Builds
    :width: 700
    :alt: the top placed in build 2, the feature buffers along the west strip
 
+Stages of build 3
+-----------------
+
+``make clock_stages CLOCK_STAGE=5_cts CLOCK_STAGES_VIEWS=top`` on build 3's
+clock-tree database, with the flow's estimated wires:
+
+.. code-block:: text
+
+   stage                     count  arrival in min/mean/max  arrival out              cell delay               wire delay in
+   trunk repeater                5      7.6   112.2   220.4     32.3   142.0   251.7     24.7    29.8    31.4      7.6    20.5    23.9
+   trunk centre                  2    281.1   281.1   281.1    316.1   316.1   316.1     35.0    35.0    35.0     29.3    29.3    29.3
+   trunk west/east               4    372.4   372.5   372.5    407.4   407.4   407.5     35.0    35.0    35.0     56.3    56.4    56.4
+   trunk column                  8    430.9   431.7   433.3    458.4   459.2   461.1     27.5    27.6    27.9     23.4    24.2    25.9
+   slice clock pin               8    461.7   462.8   464.9        -       -       -        -       -       -      3.3     3.6     3.8
+   top local buffer              5    430.9   431.6   433.0    460.8   465.6   468.9     28.3    34.0    36.1     23.4    24.2    25.6
+   top balance delay            80    468.4   491.7   566.1    489.8   514.9   591.1     17.0    23.2    29.0      0.1     3.5    34.4
+   top group root               50    495.3   524.2   592.0    514.5   547.2   611.8     19.2    23.0    33.2      0.4    15.0    67.1
+   top tree buffer             125    514.9   556.5   599.6    535.9   578.0   632.3     17.0    21.5    32.7      0.4     1.4     4.9
+   top clock gate CLK          294    559.8   601.2   652.6                                                        0.4     7.0    25.7
+   top clock gate GCLK         294                             588.8   633.8   691.6     23.5    32.6    40.0
+   top flop CLK               3586    589.2   639.9   693.2        -       -       -        -       -       -      0.0     1.5    11.7
+
+The 183 um branches take 56.4 ps of wire in the estimate, where the model's
+wire terms at the routed trunk's r and c give 36.8 ps, and the group roots up
+to 67.1 ps of wire from their taps.
+
 Cause
 -----
 
