@@ -83,6 +83,24 @@ no violation, against two hours for Release 1.0's slice.
    :width: 600
    :alt: the routed slice's clock nets, root, quadrant buffers and leaves
 
+Sign-off
+--------
+
+``signoff run signoff/cvo_slice.toml`` on build 1 passed every check but
+``record``: equivalence with the copied clock gates, the bench on the
+netlists, LVS, DRC, slack at both corners in both modes (setup +94.3 ps,
+hold +4.2 ps), clocks, power (41.924 mW) and the mutants. ``record`` failed
+because three figures moved more than 2% from runs/signoff.csv, as a new
+tree should move them:
+
+.. code-block:: text
+
+   fail cell_area_um2: 5075.7, recorded as 5180.9 (within 104)
+   fail timed_endpoints: 23270, recorded as 22616 (within 452)
+   fail wire_length_um: 4.5e+05, recorded as 4.5988e+05 (within 9.2e+03)
+
+The run was repeated with ``--record`` to renew the slice's row.
+
 Stages
 ------
 

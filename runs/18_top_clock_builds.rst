@@ -129,6 +129,12 @@ count as well. The next step is a feed for the west strip's roots that does
 not hang on column 0's tap net, such as a repeater of the tap toward the
 strip.
 
+Build 3's global route ended without overflow (530,718 um of wire, GRT-0229
+did not recur). Its setup repair left two endpoints at -340.7 ps, both on
+``u_output_queue.res_valid``, whose cause was not traced, and its hold
+repair, 2,477 endpoints at -111.0 ps, printed no step in 100 minutes and was
+stopped, so build 3 has no global-route database.
+
 Not checked
 -----------
 
