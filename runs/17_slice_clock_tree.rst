@@ -99,7 +99,9 @@ tree should move them:
    fail timed_endpoints: 23270, recorded as 22616 (within 452)
    fail wire_length_um: 4.5e+05, recorded as 4.5988e+05 (within 9.2e+03)
 
-The run was repeated with ``--record`` to renew the slice's row.
+The run was repeated with ``--record``, which renewed the slice's row of
+runs/signoff.csv, and gave SIGNOFF PASS for ``cvo_slice`` (28 checks passed).
+The top was not signed off on this slice.
 
 Stages
 ------
