@@ -87,7 +87,7 @@ global_route -end_incremental {*}$congestion_args -congestion_report_file $repor
 # takes two minutes there, and repairs slew and setup on the new route.
 if {$level eq "cvo_top"} {
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -verbose
   apply_padding
   detailed_placement
   global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args \

@@ -183,6 +183,57 @@ if {[llength $bus_x] > 0} {
   $bus_tap setSourceType USER
 }
 
+# WEST FEED
+# The groups west of column 0 lie in the west strip, whose feature buffers
+# reach 200 um west of column 0's tap. Fed from that tap, their roots saw up
+# to 67 ps of wire at the tree stage behind a net with 14 roots, and the
+# groups of the four port gates arrived 23 to 55 ps after the slice flops'
+# window, with no delay buffer to take out. The strip is therefore fed from
+# the west branch's input net, beside clk_trunk_west_0, which sees the edge
+# 59 ps before the column's input net, through a repeater half way to the
+# strip's group roots. The feed keeps to the inward lane, which the trunk uses
+# only east of the west branch, so that it does not run beside the run.
+set west_members {}
+set west_roots_x {}
+dict for {key members} $groups {
+  if {[lindex $key 0] eq "0"} {
+    lappend west_members {*}$members
+    lappend west_roots_x [expr {[::tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / double([llength $members])}]
+  }
+}
+set west_feed_net {}
+if {[llength $west_members] > 0} {
+  set west_branch [$block findInst clk_trunk_west_0]
+  set inward_branch [$block findInst clk_trunk_west_1]
+  if {$west_branch eq "NULL" || $inward_branch eq "NULL"} {
+    error "no clk_trunk_west_0 or clk_trunk_west_1 from placement"
+  }
+  lassign [centre_of $west_branch] branch_x
+  lassign [centre_of $inward_branch] -> lane_y
+  # The repeater goes half way to the mean of the group roots, each root
+  # counted once, since each is one load on the feed.
+  set strip_x [expr {round([::tcl::mathop::+ {*}$west_roots_x] / [llength $west_roots_x])}]
+  set west_tap [odb::dbInst_create $block $tap_master clk_core_local_west]
+  set west_tap_net [odb::dbNet_create $block clk_core_local_west_net]
+  $west_tap_net setSigType CLOCK
+  [$west_tap findITerm A] connect [[$west_branch findITerm A] getNet]
+  [$west_tap findITerm Y] connect $west_tap_net
+  $west_tap setLocation [expr {$branch_x - round(3.0 * $dbu)}] $lane_y
+  $west_tap setPlacementStatus PLACED
+  $west_tap setSourceType USER
+  set west_repeat [odb::dbInst_create $block $tap_master clk_core_local_west_repeat]
+  set west_feed_net [odb::dbNet_create $block clk_core_local_west_repeat_net]
+  $west_feed_net setSigType CLOCK
+  [$west_repeat findITerm A] connect $west_tap_net
+  [$west_repeat findITerm Y] connect $west_feed_net
+  $west_repeat setLocation [expr {($branch_x + $strip_x) / 2}] $lane_y
+  $west_repeat setPlacementStatus PLACED
+  $west_repeat setSourceType USER
+  puts [format "west feed: tap at %.1f um, repeater at %.1f um, group roots' mean at %.1f um, %d sinks" \
+    [expr {($branch_x - round(3.0 * $dbu)) / double($dbu)}] [expr {($branch_x + $strip_x) / 2 / double($dbu)}] \
+    [expr {$strip_x / double($dbu)}] [llength $west_members]]
+}
+
 # GROUP ROOTS
 set group_roots {}
 set tree_nets {}
@@ -201,7 +252,13 @@ foreach key [lsort -dictionary -index 0 [dict keys $groups]] {
   set root [odb::dbInst_create $block $root_master $name]
   set net  [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set feed [expr {$index eq "" ? $bus_tap_net : [lindex [lindex $columns [expr {$index / 2}]] 2]}]
+  if {$index eq ""} {
+    set feed $bus_tap_net
+  } elseif {$index eq "0"} {
+    set feed $west_feed_net
+  } else {
+    set feed [lindex [lindex $columns [expr {$index / 2}]] 2]
+  }
   if {[string match *_north $kind] || [string match *_south $kind]} {
     set feed_buffer [odb::dbInst_create $block $root_master ${name}_feed]
     set feed_net [odb::dbNet_create $block ${name}_feed_net]
