@@ -183,56 +183,72 @@ if {[llength $bus_x] > 0} {
   $bus_tap setSourceType USER
 }
 
-# WEST FEED
+# EDGE FEEDS
 # The groups west of column 0 lie in the west strip, whose feature buffers
 # reach 200 um west of column 0's tap. Fed from that tap, their roots saw up
 # to 67 ps of wire at the tree stage behind a net with 14 roots, and the
 # groups of the four port gates arrived 23 to 55 ps after the slice flops'
-# window, with no delay buffer to take out. The strip is therefore fed from
-# the west branch's input net, beside clk_trunk_west_0, which sees the edge
-# 59 ps before the column's input net, through a repeater half way to the
-# strip's group roots. The feed keeps to the inward lane, which the trunk uses
-# only east of the west branch, so that it does not run beside the run.
-set west_members {}
-set west_roots_x {}
-dict for {key members} $groups {
-  if {[lindex $key 0] eq "0"} {
-    lappend west_members {*}$members
-    lappend west_roots_x [expr {[::tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / double([llength $members])}]
+# window, with no delay buffer to take out. The groups beyond each outer
+# column are therefore fed from the outer branch's input net, beside
+# clk_trunk_west_0 or clk_trunk_east_3, which sees the edge 59 ps before the
+# column's input net, through a repeater half way to the groups' roots. The
+# feed keeps to the inward lane, which the trunk uses only on the centre's
+# side of the outer branch, so that it does not run beside the run.
+#
+# Both sides get a feed, so that the two 183 um branches keep equal loads:
+# with the west feed alone, its tap at the far end of the west branch made
+# the slice pins of columns 0 and 1 later by 7 ps than those of columns 2
+# and 3 at the tree stage.
+proc edge_feed {side index branch_name lane_name} {
+  global groups block dbu tap_master
+  set roots_x {}
+  set sink_count 0
+  dict for {key members} $groups {
+    if {[lindex $key 0] eq $index} {
+      incr sink_count [llength $members]
+      lappend roots_x [expr {[::tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / double([llength $members])}]
+    }
   }
-}
-set west_feed_net {}
-if {[llength $west_members] > 0} {
-  set west_branch [$block findInst clk_trunk_west_0]
-  set inward_branch [$block findInst clk_trunk_west_1]
-  if {$west_branch eq "NULL" || $inward_branch eq "NULL"} {
-    error "no clk_trunk_west_0 or clk_trunk_west_1 from placement"
+  if {[llength $roots_x] == 0} {
+    error "no top registers beyond the $side column"
   }
-  lassign [centre_of $west_branch] branch_x
-  lassign [centre_of $inward_branch] -> lane_y
+  set branch [$block findInst $branch_name]
+  set lane [$block findInst $lane_name]
+  if {$branch eq "NULL" || $lane eq "NULL"} {
+    error "no $branch_name or $lane_name from placement"
+  }
+  lassign [centre_of $branch] branch_x
+  lassign [centre_of $lane] -> lane_y
   # The repeater goes half way to the mean of the group roots, each root
   # counted once, since each is one load on the feed.
-  set strip_x [expr {round([::tcl::mathop::+ {*}$west_roots_x] / [llength $west_roots_x])}]
-  set west_tap [odb::dbInst_create $block $tap_master clk_core_local_west]
-  set west_tap_net [odb::dbNet_create $block clk_core_local_west_net]
-  $west_tap_net setSigType CLOCK
-  [$west_tap findITerm A] connect [[$west_branch findITerm A] getNet]
-  [$west_tap findITerm Y] connect $west_tap_net
-  $west_tap setLocation [expr {$branch_x - round(3.0 * $dbu)}] $lane_y
-  $west_tap setPlacementStatus PLACED
-  $west_tap setSourceType USER
-  set west_repeat [odb::dbInst_create $block $tap_master clk_core_local_west_repeat]
-  set west_feed_net [odb::dbNet_create $block clk_core_local_west_repeat_net]
-  $west_feed_net setSigType CLOCK
-  [$west_repeat findITerm A] connect $west_tap_net
-  [$west_repeat findITerm Y] connect $west_feed_net
-  $west_repeat setLocation [expr {($branch_x + $strip_x) / 2}] $lane_y
-  $west_repeat setPlacementStatus PLACED
-  $west_repeat setSourceType USER
-  puts [format "west feed: tap at %.1f um, repeater at %.1f um, group roots' mean at %.1f um, %d sinks" \
-    [expr {($branch_x - round(3.0 * $dbu)) / double($dbu)}] [expr {($branch_x + $strip_x) / 2 / double($dbu)}] \
-    [expr {$strip_x / double($dbu)}] [llength $west_members]]
+  set roots_mean [expr {round([::tcl::mathop::+ {*}$roots_x] / [llength $roots_x])}]
+  set step [expr {$roots_mean < $branch_x ? -round(3.0 * $dbu) : round(3.0 * $dbu)}]
+  set tap_x [expr {$branch_x + $step}]
+  set repeat_x [expr {($tap_x + $roots_mean) / 2}]
+  set tap [odb::dbInst_create $block $tap_master clk_core_local_$side]
+  set tap_net [odb::dbNet_create $block clk_core_local_${side}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$branch findITerm A] getNet]
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation $tap_x $lane_y
+  $tap setPlacementStatus PLACED
+  $tap setSourceType USER
+  set repeat [odb::dbInst_create $block $tap_master clk_core_local_${side}_repeat]
+  set feed_net [odb::dbNet_create $block clk_core_local_${side}_repeat_net]
+  $feed_net setSigType CLOCK
+  [$repeat findITerm A] connect $tap_net
+  [$repeat findITerm Y] connect $feed_net
+  $repeat setLocation $repeat_x $lane_y
+  $repeat setPlacementStatus PLACED
+  $repeat setSourceType USER
+  puts [format "%s feed: tap at %.1f um, repeater at %.1f um, group roots' mean at %.1f um, %d roots, %d sinks" \
+    $side [expr {$tap_x / double($dbu)}] [expr {$repeat_x / double($dbu)}] [expr {$roots_mean / double($dbu)}] \
+    [llength $roots_x] $sink_count]
+  return $feed_net
 }
+set edge_feeds [dict create \
+  0 [edge_feed west 0 clk_trunk_west_0 clk_trunk_west_1] \
+  7 [edge_feed east 7 clk_trunk_east_3 clk_trunk_east_2]]
 
 # GROUP ROOTS
 set group_roots {}
@@ -254,8 +270,8 @@ foreach key [lsort -dictionary -index 0 [dict keys $groups]] {
   $net setSigType CLOCK
   if {$index eq ""} {
     set feed $bus_tap_net
-  } elseif {$index eq "0"} {
-    set feed $west_feed_net
+  } elseif {[dict exists $edge_feeds $index]} {
+    set feed [dict get $edge_feeds $index]
   } else {
     set feed [lindex [lindex $columns [expr {$index / 2}]] 2]
   }
