@@ -183,6 +183,73 @@ if {[llength $bus_x] > 0} {
   $bus_tap setSourceType USER
 }
 
+# EDGE FEEDS
+# The groups west of column 0 lie in the west strip, whose feature buffers
+# reach 200 um west of column 0's tap. Fed from that tap, their roots saw up
+# to 67 ps of wire at the tree stage behind a net with 14 roots, and the
+# groups of the four port gates arrived 23 to 55 ps after the slice flops'
+# window, with no delay buffer to take out. The groups beyond each outer
+# column are therefore fed from the outer branch's input net, beside
+# clk_trunk_west_0 or clk_trunk_east_3, which sees the edge 59 ps before the
+# column's input net, through a repeater half way to the groups' roots. The
+# feed keeps to the inward lane, which the trunk uses only on the centre's
+# side of the outer branch, so that it does not run beside the run.
+#
+# Both sides get a feed, so that the two 183 um branches keep equal loads:
+# with the west feed alone, its tap at the far end of the west branch made
+# the slice pins of columns 0 and 1 later by 7 ps than those of columns 2
+# and 3 at the tree stage.
+proc edge_feed {side index branch_name lane_name} {
+  global groups block dbu tap_master
+  set roots_x {}
+  set sink_count 0
+  dict for {key members} $groups {
+    if {[lindex $key 0] eq $index} {
+      incr sink_count [llength $members]
+      lappend roots_x [expr {[::tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] / double([llength $members])}]
+    }
+  }
+  if {[llength $roots_x] == 0} {
+    error "no top registers beyond the $side column"
+  }
+  set branch [$block findInst $branch_name]
+  set lane [$block findInst $lane_name]
+  if {$branch eq "NULL" || $lane eq "NULL"} {
+    error "no $branch_name or $lane_name from placement"
+  }
+  lassign [centre_of $branch] branch_x
+  lassign [centre_of $lane] -> lane_y
+  # The repeater goes half way to the mean of the group roots, each root
+  # counted once, since each is one load on the feed.
+  set roots_mean [expr {round([::tcl::mathop::+ {*}$roots_x] / [llength $roots_x])}]
+  set step [expr {$roots_mean < $branch_x ? -round(3.0 * $dbu) : round(3.0 * $dbu)}]
+  set tap_x [expr {$branch_x + $step}]
+  set repeat_x [expr {($tap_x + $roots_mean) / 2}]
+  set tap [odb::dbInst_create $block $tap_master clk_core_local_$side]
+  set tap_net [odb::dbNet_create $block clk_core_local_${side}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect [[$branch findITerm A] getNet]
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation $tap_x $lane_y
+  $tap setPlacementStatus PLACED
+  $tap setSourceType USER
+  set repeat [odb::dbInst_create $block $tap_master clk_core_local_${side}_repeat]
+  set feed_net [odb::dbNet_create $block clk_core_local_${side}_repeat_net]
+  $feed_net setSigType CLOCK
+  [$repeat findITerm A] connect $tap_net
+  [$repeat findITerm Y] connect $feed_net
+  $repeat setLocation $repeat_x $lane_y
+  $repeat setPlacementStatus PLACED
+  $repeat setSourceType USER
+  puts [format "%s feed: tap at %.1f um, repeater at %.1f um, group roots' mean at %.1f um, %d roots, %d sinks" \
+    $side [expr {$tap_x / double($dbu)}] [expr {$repeat_x / double($dbu)}] [expr {$roots_mean / double($dbu)}] \
+    [llength $roots_x] $sink_count]
+  return $feed_net
+}
+set edge_feeds [dict create \
+  0 [edge_feed west 0 clk_trunk_west_0 clk_trunk_west_1] \
+  7 [edge_feed east 7 clk_trunk_east_3 clk_trunk_east_2]]
+
 # GROUP ROOTS
 set group_roots {}
 set tree_nets {}
@@ -201,7 +268,13 @@ foreach key [lsort -dictionary -index 0 [dict keys $groups]] {
   set root [odb::dbInst_create $block $root_master $name]
   set net  [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  set feed [expr {$index eq "" ? $bus_tap_net : [lindex [lindex $columns [expr {$index / 2}]] 2]}]
+  if {$index eq ""} {
+    set feed $bus_tap_net
+  } elseif {[dict exists $edge_feeds $index]} {
+    set feed [dict get $edge_feeds $index]
+  } else {
+    set feed [lindex [lindex $columns [expr {$index / 2}]] 2]
+  }
   if {[string match *_north $kind] || [string match *_south $kind]} {
     set feed_buffer [odb::dbInst_create $block $root_master ${name}_feed]
     set feed_net [odb::dbNet_create $block ${name}_feed_net]
