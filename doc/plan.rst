@@ -455,7 +455,13 @@ two roots or the root drives anything but the four quadrant buffers.
 
 The top's registers sit in the central channel and the edge strips. They are
 grouped by position around each column, with a root for each group and one
-for each clock gate, fed from the column's ``clk_core_local_<n>``. Each of the
+for each clock gate, fed from the column's ``clk_core_local_<n>``. The groups
+beyond the outer columns, the west strip's feature buffers among them, are
+fed instead from ``clk_core_local_west`` and ``clk_core_local_east``, taps on
+the input nets of ``clk_trunk_west_0`` and ``clk_trunk_east_3`` beside those
+buffers, each through a repeater (``clk_core_local_<side>_repeat``) half way
+to its groups' roots on the inward lane. Both sides get a feed, so that the
+two 183 um branches keep equal loads. Each of the
 top's 37 clock gates is copied to the clusters of its registers as in the
 slices (294 copies), and the copies hang on the gate's root, with the tree
 builder's levels above them. The
