@@ -316,3 +316,16 @@ figures of the last recorded sign-off run of each level.
      - not run
      - not run
      - 44,943 instances at the tree stage
+   * - 19_top_clock_builds_4_5
+     - cvo_top
+     - builds 4 and 5 at the clock-tree stage and global route; build 5 puts
+       the top's registers at 593.3 to 676.4 ps against a slice flop window
+       of 609.5 to 645.1 ps (estimated); the hold repair at global route
+       stopped converging and was stopped
+     - -369.9 (tree stage, estimated)
+     - -189,795
+     - -92.8 ps (FF, estimated); -91.6 ps after 1,830 iterations of the
+       repair at global route (build 4)
+     - 0 (build 4)
+     - not run
+     - 45,018 instances at the tree stage
