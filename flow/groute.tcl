@@ -86,12 +86,13 @@ global_route -end_incremental {*}$congestion_args -congestion_report_file $repor
 # top therefore repairs hold once that route is finished, routes again, which
 # takes two minutes there, and repairs slew and setup on the new route.
 #
-# The repair's buffer limit is a share of the instances, and the buffers
-# already in the design count against it. With the top's registers copied
-# to leaf gates and fed by the edge feeds, the tree stage's hold repair had
-# already inserted about 5,000 buffers, and at 20% the repair here stopped
-# converging at -91.6 ps after 1,830 iterations (run record "Top clock builds
-# 4 and 5"), while the same database at 40% met its margin with 2,951 more.
+# The repair's buffer limit is a share of the instances. After the tree
+# stage's hold repair had inserted about 5,000 buffers, the repair here at
+# 20% stopped converging (build 4: -91.6 ps after 1,830 iterations, the
+# total unchanged for the last 440 while the buffer column still counted),
+# and on the same clock-tree database at 40% it met its margin with 2,951
+# buffers (run record "Top clock builds 4 and 5"). Whether the earlier
+# buffers count against the limit was not read from the tool's source.
 if {$level eq "cvo_top"} {
   estimate_parasitics -global_routing
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 -verbose
