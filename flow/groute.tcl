@@ -93,8 +93,17 @@ global_route -end_incremental {*}$congestion_args -congestion_report_file $repor
 # and on the same clock-tree database at 40% it met its margin with 2,951
 # buffers (run record "Top clock builds 4 and 5"). Whether the earlier
 # buffers count against the limit was not read from the tool's source.
+#
+# The functional paths are repaired first with the mode constants in place,
+# and the shift paths after them with the constants lifted. With the
+# constants lifted throughout, build 5's repair took 10 iterations a minute
+# where the functional repair of build 4's database took about 140, and the
+# functional paths carry nearly every violation here.
 if {$level eq "cvo_top"} {
   estimate_parasitics -global_routing
+  restore_mode_constants
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 -verbose
+  lift_mode_constants
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 -verbose
   apply_padding
   detailed_placement
