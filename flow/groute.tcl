@@ -95,10 +95,8 @@ global_route -end_incremental {*}$congestion_args -congestion_report_file $repor
 # buffers count against the limit was not read from the tool's source.
 #
 # The functional paths are repaired first with the mode constants in place,
-# and the shift paths after them with the constants lifted. With the
-# constants lifted throughout, build 5's repair took 10 iterations a minute
-# where the functional repair of build 4's database took about 140, and the
-# functional paths carry nearly every violation here.
+# and the shift paths after them with the constants lifted: on build 4's
+# database 2,518 of the 2,528 violating endpoints were functional.
 if {$level eq "cvo_top"} {
   estimate_parasitics -global_routing
   restore_mode_constants

@@ -208,3 +208,32 @@ Cause and next build
 - No build is routed: neither build 4's nor build 5's global route has a
   database, so no flat figure on extracted parasitics exists for the new
   top trees.
+
+Hold repair at global route, continued
+--------------------------------------
+
+The same repair was run on build 4's clock-tree database after a global
+route of its own, outside the flow: no setup step, the mode constants in
+place, at 4 threads. At the flow's 20% buffer limit it stopped the same way
+(-74.3 ps on ``gen_entry[1].data[199]``, the total fixed at -11,387 ps while
+the buffer column counted on, at iteration 2,510, when it was stopped). At
+40% it met its 20 ps margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2518 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -110.358 | -82993.953 | u_distributor.u_buffer1.gen_entry[1].data[199]$_DFF_P_/D
+        2950 |       0 |    2907 |            0 |    +0.2% |    4.072 |     0.000 | ...
+       final |       0 |    2951 |            0 |    +0.2% |  20.001 |   0.000 | u_distributor.u_buffer0.gen_entry[0].data[6]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 2951 hold buffers.
+
+The flow's repair at global route therefore takes 40% (commit ``b380f64``)
+and repairs the functional paths with the mode constants in place before the
+shift paths with them lifted (commit ``57d6c35``), since 2,518 of the 2,528
+violating endpoints are functional. Build 5's global route was started again
+with both. Its repair ran at about 26 iterations a minute on a lightly loaded
+machine, where the run outside the flow had taken about 140 beside the
+slice's detailed route; what makes the flow's session slower (its setup
+repair and incremental route before the hold repair, the cells' padding)
+was not isolated.
