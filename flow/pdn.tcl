@@ -235,4 +235,63 @@ if {$level eq "cvo_top"} {
     $columns $rows [llength [dict get $points VDD]] $build_dir/power_sources.toml]
 }
 
+# SLICE CLOCK PIN
+# The slice's clock pin moves to the M5 track nearest the middle of the gap
+# between the two M5 strap pairs beside it, so that the trunk leaves the pin
+# on M5 with its spacing. At the die's centre the pin stood on a VDD strap's
+# track, and the router left it by a 3.4 um jog on M4.
+if {$level eq "cvo_slice"} {
+  set m5 [[[ord::get_db] getTech] findLayer M5]
+  set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set m5_straps {}
+  foreach strap_net [$block getNets] {
+    if {![$strap_net isSpecial]} {
+      continue
+    }
+    foreach swire [$strap_net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m5} {
+          lappend m5_straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set gaps {}
+  set previous {}
+  foreach strap [lsort -integer -index 0 -unique $m5_straps] {
+    if {$previous ne {} && [lindex $strap 0] - [lindex $previous 1] > round(0.5 * $dbu)} {
+      lappend gaps [list [lindex $previous 1] [lindex $strap 0]]
+    }
+    set previous $strap
+  }
+  if {[llength $gaps] == 0} {
+    error "slice clock pin: no gaps between M5 straps"
+  }
+  set gap [lindex [lsort -real -index 1 [lmap gap $gaps {
+    list $gap [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2.0 - $pin_x)}]
+  }]] 0 0]
+  lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
+  set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+  set clock_x [expr {$m5_origin + round(($middle - $m5_origin) / double($m5_step)) * $m5_step}]
+  set die_ymax [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  place_pin -pin_name clk_core -layer M5 -location [list [expr {$clock_x / double($dbu)}] $die_ymax] \
+    -pin_size {0.024 0.4} -force_to_die_boundary
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq "clk_core"} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m5 && abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) < round(0.2 * $dbu)} {
+          error "slice clock pin: [$bterm getName] on M5 within 0.2 um of the new clock pin"
+        }
+      }
+    }
+  }
+  puts [format "slice clock pin at %.3f um (was %.3f um), %.3f and %.3f um from the straps beside it" \
+    [expr {$clock_x / double($dbu)}] [expr {$pin_x / double($dbu)}] \
+    [expr {($clock_x - [lindex $gap 0]) / double($dbu)}] [expr {([lindex $gap 1] - $clock_x) / double($dbu)}]]
+}
+
 write_db $build_dir/3_pdn.odb

@@ -122,10 +122,50 @@ foreach quadrant $quadrants index {0 1 2 3} {
 # ROOT AND QUADRANT BUFFERS
 # Each quadrant buffer sits at the centroid of its branches and the root at
 # the middle of the four, so that the root's four wires are about equal.
+#
+# The root and the quadrant buffers stand on rows in the middle of a gap
+# between two M6 strap pairs, so that the trunk reaches their pins on M6
+# with its spacing. In build 1 the two northern quadrant buffers came out at
+# 176 um, just above a strap pair, and the router joined them to the root's
+# net by a 30 um run on M4.
+set m6_straps {}
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach strap_net [$block getNets] {
+  if {![$strap_net isSpecial]} {
+    continue
+  }
+  foreach swire [$strap_net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        lappend m6_straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set m6_gaps {}
+set previous {}
+foreach strap [lsort -integer -index 0 -unique $m6_straps] {
+  if {$previous ne {} && [lindex $strap 0] - [lindex $previous 1] > round(0.5 * $dbu)} {
+    lappend m6_gaps [expr {([lindex $previous 1] + [lindex $strap 0]) / 2.0 / $dbu}]
+  }
+  set previous $strap
+}
+if {[llength $m6_gaps] == 0} {
+  error "slice tree: no gaps between M6 straps"
+}
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+# Lower edge of a cell whose centre is at the nearest gap's middle
+proc clear_y {y} {
+  global m6_gaps row_height
+  set best [lindex [lsort -real -index 1 [lmap gap $m6_gaps {list $gap [expr {abs($gap - $y)}]}]] 0 0]
+  return [expr {$best - $row_height / 2.0}]
+}
+
 set root_net [new_clock_net clk_trunk_root_net]
 set quadrant_points {}
 foreach quadrant $quadrant_cells index {0 1 2 3} {
   lassign $quadrant net point
+  set point [list [lindex $point 0] [clear_y [lindex $point 1]]]
   set buffer [place_cell $root_master clk_quadrant_$index {*}$point]
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
@@ -134,7 +174,7 @@ foreach quadrant $quadrant_cells index {0 1 2 3} {
 set xs [lmap point $quadrant_points {lindex $point 1}]
 set ys [lmap point $quadrant_points {lindex $point 2}]
 set root_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-set root_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set root_y [clear_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 set root [place_cell $root_master clk_trunk_root $root_x $root_y]
 [$root findITerm A] connect $pin_net
 [$root findITerm Y] connect $root_net
