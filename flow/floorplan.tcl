@@ -243,8 +243,19 @@ set die_ymax [expr {[$die yMax] / double($dbu)}]
 if {$level eq "cvo_slice"} {
   # Every port lies on the north edge, between the SRAM columns. The clock
   # pin is at the centre, the column's trunk point at the top.
+  # It stands on the M5 track nearest the middle of the gap between two M5
+  # strap pairs of the core grid, the gap nearest the die's centre, so that
+  # the trunk leaves it on M5 with its spacing. At the die's centre it had
+  # stood on a VDD strap's track, and the router left it by a 3.4 um jog on
+  # M4.
+  set strap   $rules(m5_strap)
+  set pitch   [dict get $strap pitch]
+  set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set gap_middle [expr {$core_x0 + [dict get $strap offset] - [dict get $strap width] / 2.0 \
+    + (2 * [dict get $strap width] + [dict get $strap spacing] + $pitch) / 2.0}]
+  set gap_middle [expr {$gap_middle + round(($die_xmax / 2 - $gap_middle) / $pitch) * $pitch}]
   lassign [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
-  set clock_x [expr {($m5_origin + round(($die_xmax * $dbu / 2 - $m5_origin) / $m5_step) * $m5_step) / double($dbu)}]
+  set clock_x [expr {($m5_origin + round(($gap_middle * $dbu - $m5_origin) / $m5_step) * $m5_step) / double($dbu)}]
   place_pin -pin_name clk_core -layer M5 -location [list $clock_x $die_ymax] -pin_size {0.024 0.4} -force_to_die_boundary
 
   set pin_x0 [expr {$margin + $sram_w + $halo_x}]

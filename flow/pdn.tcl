@@ -6,6 +6,7 @@ read_db $build_dir/2_floorplan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+source flow/rules.tcl
 
 # GLOBAL CONNECTIONS
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -26,15 +27,15 @@ if {$level eq "cvo_slice"} {
 }
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width [dict get $rules(m5_strap) width] \
+  -spacing [dict get $rules(m5_strap) spacing] -pitch [dict get $rules(m5_strap) pitch] \
+  -offset [dict get $rules(m5_strap) offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 if {$level eq "cvo_top"} {
-  source flow/rules.tcl
-
   # M7 carries only minimum-width lines, on free tracks whose neighbours are
   # free too, and the via landings between M8 and M6. A line pair repeats
   # every TOP_M7_PERIODS reserved-track periods, with VSS one period east of
@@ -236,62 +237,46 @@ if {$level eq "cvo_top"} {
 }
 
 # SLICE CLOCK PIN
-# The slice's clock pin moves to the M5 track nearest the middle of the gap
-# between the two M5 strap pairs beside it, so that the trunk leaves the pin
-# on M5 with its spacing. At the die's centre the pin stood on a VDD strap's
-# track, and the router left it by a 3.4 um jog on M4.
+# The floorplan puts the clock pin between two M5 strap pairs, so that the
+# trunk leaves the pin on M5 with its spacing. The straps as built are checked
+# against it: the pin must lie in a gap between straps at least this far
+# from each.
 if {$level eq "cvo_slice"} {
+  set clearance_um 0.3
   set m5 [[[ord::get_db] getTech] findLayer M5]
   set pin_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set m5_straps {}
+  set west {}
+  set east {}
   foreach strap_net [$block getNets] {
     if {![$strap_net isSpecial]} {
       continue
     }
     foreach swire [$strap_net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $m5} {
-          lappend m5_straps [list [$box xMin] [$box xMax]]
+        if {[$box isVia] || [$box getTechLayer] ne $m5} {
+          continue
+        }
+        if {[$box xMax] <= $pin_x && ($west eq {} || [$box xMax] > $west)} {
+          set west [$box xMax]
+        } elseif {[$box xMin] >= $pin_x && ($east eq {} || [$box xMin] < $east)} {
+          set east [$box xMin]
+        } elseif {[$box xMin] < $pin_x && [$box xMax] > $pin_x} {
+          error [format "slice clock pin at %.3f um lies on an M5 strap" [expr {$pin_x / double($dbu)}]]
         }
       }
     }
   }
-  set gaps {}
-  set previous {}
-  foreach strap [lsort -integer -index 0 -unique $m5_straps] {
-    if {$previous ne {} && [lindex $strap 0] - [lindex $previous 1] > round(0.5 * $dbu)} {
-      lappend gaps [list [lindex $previous 1] [lindex $strap 0]]
-    }
-    set previous $strap
+  if {$west eq {} || $east eq {}} {
+    error "slice clock pin: no M5 strap on one side of the pin"
   }
-  if {[llength $gaps] == 0} {
-    error "slice clock pin: no gaps between M5 straps"
+  set west_um [expr {($pin_x - $west) / double($dbu)}]
+  set east_um [expr {($east - $pin_x) / double($dbu)}]
+  puts [format "slice clock pin at %.3f um, %.3f and %.3f um from the M5 straps beside it" \
+    [expr {$pin_x / double($dbu)}] $west_um $east_um]
+  if {$west_um < $clearance_um || $east_um < $clearance_um} {
+    error [format "slice clock pin within %.1f um of an M5 strap" $clearance_um]
   }
-  set gap [lindex [lsort -real -index 1 [lmap gap $gaps {
-    list $gap [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2.0 - $pin_x)}]
-  }]] 0 0]
-  lassign [[$block findTrackGrid $m5] getGridPatternX 0] m5_origin m5_count m5_step
-  set middle [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
-  set clock_x [expr {$m5_origin + round(($middle - $m5_origin) / double($m5_step)) * $m5_step}]
-  set die_ymax [expr {[[$block getDieArea] yMax] / double($dbu)}]
-  place_pin -pin_name clk_core -layer M5 -location [list [expr {$clock_x / double($dbu)}] $die_ymax] \
-    -pin_size {0.024 0.4} -force_to_die_boundary
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq "clk_core"} {
-      continue
-    }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] eq $m5 && abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) < round(0.2 * $dbu)} {
-          error "slice clock pin: [$bterm getName] on M5 within 0.2 um of the new clock pin"
-        }
-      }
-    }
-  }
-  puts [format "slice clock pin at %.3f um (was %.3f um), %.3f and %.3f um from the straps beside it" \
-    [expr {$clock_x / double($dbu)}] [expr {$pin_x / double($dbu)}] \
-    [expr {($clock_x - [lindex $gap 0]) / double($dbu)}] [expr {([lindex $gap 1] - $clock_x) / double($dbu)}]]
 }
 
 write_db $build_dir/3_pdn.odb

@@ -16,6 +16,13 @@ set rules(trunk_buffer_pattern) *clk_trunk*
 # Vias and pin stubs below the trunk layers are allowed up to this length.
 set rules(trunk_stub_um) 1.0
 
+# M5 STRAPS
+# The core grid's M5 straps (flow/pdn.tcl) stand in pairs of this width and
+# spacing at this pitch, the first strap of the first pair centred at the
+# offset from the core's west edge. The slice's clock pin is placed between
+# two pairs (flow/floorplan.tcl).
+set rules(m5_strap) {width 0.12 spacing 0.072 pitch 1.35 offset 0.3}
+
 # Double spacing at the minimum width on the trunk layers, and the layers'
 # own rule elsewhere. M5 to M7 allow only the widths of their width tables,
 # and twice the minimum is not among them.
