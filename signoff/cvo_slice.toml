@@ -24,6 +24,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# Bit 20 of merged[0] in the dot array (merged[41] as the check names the
+# flattened array): synthesis finds its input constant 1 ("Setting constant
+# 1-bit at position 20 on $driver$merged[0]" in the synthesis log) and
+# removes the register. On slice build 1's netlist the check passed without
+# this entry; on build 2's, from the same synthesized netlist, it found no
+# partner for the register and could not prove partial[20], which it feeds.
+[[retimed]]
+registers = ["u_dot_array.merged[41]"]
+reason = "synthesis ties the register to its constant input, 1, and removes it"
+
 # Port budgets of the slice, from the top's channel registers on either side
 [[timing.port]]
 name = "scan_*"
