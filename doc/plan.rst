@@ -429,7 +429,12 @@ A slice's tree is built by ``flow/slice_clock_tree.tcl``, not by the tree
 builder:
 
 - ``clk_trunk_root`` (BUFx16f_SL) at the middle of the four quadrant buffers,
-  about 55 um from the pin, on the trunk layers M5 and M6.
+  about 55 um from the pin, on the trunk layers M5 and M6. The root and the
+  quadrant buffers stand on rows in the middle of a gap between two M6
+  strap pairs, and the slice's clock pin on the M5 track in the middle of a
+  gap between two M5 strap pairs, so that the trunk reaches every pin on
+  M5 and M6 with its spacing (run record "Slice build 2: trunk clear of the
+  straps").
 - Four ``clk_quadrant_<q>`` (BUFx16f_SL). The leaves are halved along x and
   each half along y at the cut that evens out their estimated load, and each
   quadrant buffer sits at the centroid of its branches.

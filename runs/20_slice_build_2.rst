@@ -73,9 +73,43 @@ The SRAMs still spread 39 ps, and the latest comes 32.6 ps after the
 earliest flop, against the plan's 15 ps and 10 ps. The slice's placement
 changed with the pin, so the leaves and their loads differ from build 1's.
 
+Sign-off
+--------
+
+``signoff run`` on build 2 passed every check but ``rtl``, which found no
+partner for the RTL register ``u_dot_array.merged[41]`` and reported the
+next state of ``u_dot_array.partial[20]``, which it feeds, as different
+(4,668 compare points; build 1's run, from the same synthesized netlist,
+byte for byte, had passed with 4,564). ``equiv``, which compares the final
+netlist with the synthesized one, and ``gatesim`` passed, and a second
+``rtl`` run on build 2 failed the same way. The synthesis log names the
+register: ``Setting constant 1-bit at position 20 on $driver$merged[0]``,
+bit 20 of ``merged[0]`` being ``merged[41]`` in the check's flattened names,
+so synthesis tied it to its constant input and removed it. The slice's
+sign-off configuration now lists it under ``[[retimed]]``, as the check's
+help asks for registers that synthesis moved or recoded, and ``rtl`` then
+passed with ``partial[20]`` among the 16 compare points that rest on its
+random runs.
+
+``make signoff@cvo_slice SIGNOFF_FLAGS=--record`` on build 2 then gave:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1224 s
+   PASS  gatesim      20 of 20 items passed, 1238 s
+   PASS  drc          3 of 3 items passed, 1450 s
+   PASS  mutants      2 of 2 items passed, 1467 s
+   SIGNOFF PASS cvo_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the slice's figures to ``runs/signoff.csv``: setup +104.8 ps, hold
++2.0 ps, cell area 5,077.1 um2, 41.90 mW (build 1: +94.3 ps, +4.2 ps,
+5,075.7 um2, 41.92 mW).
+
 Not checked
 -----------
 
 - The top has not been built on this slice; its views (LEF pin 0.528 um
   east of build 1's, clock window 4 to 5 ps earlier) go into the next top
-  build.
+  build. The top's builds 1 to 5 used build 1's views.
+- Why the register check found a partner for ``merged[41]`` on build 1's
+  netlist and not on build 2's was not found.

@@ -329,3 +329,14 @@ figures of the last recorded sign-off run of each level.
      - 0 (build 4)
      - not run
      - 45,018 instances at the tree stage
+   * - 20_slice_build_2
+     - cvo_slice
+     - build 2: clock pin and trunk buffers clear of the power straps, to
+       GDS; compliance 0 trunk pieces (was 5); flops 136.4 to 168.6 ps from
+       the pin; SIGNOFF PASS recorded
+     - +104.8 (sign-off)
+     - 0.0
+     - +2.0 ps (sign-off)
+     - 0
+     - 0 router violations
+     - 40,906 cells without fill, 52.4%
