@@ -86,23 +86,16 @@ global_route -end_incremental {*}$congestion_args -congestion_report_file $repor
 # top therefore repairs hold once that route is finished, routes again, which
 # takes two minutes there, and repairs slew and setup on the new route.
 #
-# The repair's buffer limit is a share of the instances. After the tree
-# stage's hold repair had inserted about 5,000 buffers, the repair here at
-# 20% stopped converging (build 4: -91.6 ps after 1,830 iterations, the
-# total unchanged for the last 440 while the buffer column still counted),
-# and on the same clock-tree database at 40% it met its margin with 2,951
-# buffers (run record "Top clock builds 4 and 5"). Whether the earlier
-# buffers count against the limit was not read from the tool's source.
-#
-# The functional paths are repaired first with the mode constants in place,
-# and the shift paths after them with the constants lifted: on build 4's
-# database 2,518 of the 2,528 violating endpoints were functional.
+# On the trees of the top's builds 3 to 5 this repair stops converging on
+# the feature inputs' paths into the west strip: the total stays fixed while
+# the buffer column counts on (run record "Top clock builds 4 and 5"). A
+# limit of 40% instead of 20% and the functional paths first did not change
+# that in the flow, though a repair outside the flow, on a fresh global
+# route without the setup step, met its margin at 40%. The repair stays as
+# Release 1.0 ran it, and prints its progress.
 if {$level eq "cvo_top"} {
   estimate_parasitics -global_routing
-  restore_mode_constants
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 -verbose
-  lift_mode_constants
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -verbose
   apply_padding
   detailed_placement
   global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args \

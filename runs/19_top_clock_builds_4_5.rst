@@ -228,12 +228,37 @@ the buffer column counted on, at iteration 2,510, when it was stopped). At
        final |       0 |    2951 |            0 |    +0.2% |  20.001 |   0.000 | u_distributor.u_buffer0.gen_entry[0].data[6]$_DFF_P_/D
    [INFO RSZ-0032] Inserted 2951 hold buffers.
 
-The flow's repair at global route therefore takes 40% (commit ``b380f64``)
-and repairs the functional paths with the mode constants in place before the
-shift paths with them lifted (commit ``57d6c35``), since 2,518 of the 2,528
-violating endpoints are functional. Build 5's global route was started again
-with both. Its repair ran at about 26 iterations a minute on a lightly loaded
-machine, where the run outside the flow had taken about 140 beside the
-slice's detailed route; what makes the flow's session slower (its setup
-repair and incremental route before the hold repair, the cells' padding)
-was not isolated.
+The flow's repair at global route was therefore tried at 40% (commit
+``b380f64``), with the functional paths repaired first with the mode
+constants in place and the shift paths after them with the constants lifted
+(commit ``57d6c35``), since 2,518 of the 2,528 violating endpoints had been
+functional. Build 5's global route was run again with both, at 12 threads:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2521 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -115.356 | -85629.547 | u_distributor.u_buffer1.gen_...
+         480 |       0 |    1589 |            0 |    +0.0% | -84.835 | -54118.227 | ...
+         730 |       0 |    2588 |            0 |    +0.0% | -80.540 | -35719.082 | ...
+        1230 |       0 |    1153 |            0 |    +0.1% | -80.540 | -13777.815 | ...
+        1350 |       0 |    1369 |            0 |    +0.1% | -80.540 | -13777.815 | u_distributor.u_buffer1.gen_entry[1].data[200]$_DFF_P_/D
+
+It stopped converging in the same way, at -80.5 ps and -13,778 ps from
+iteration 1,230, and was stopped at iteration 1,350 after about 80 minutes
+(the functional step; the shift step never ran). So the limit alone does
+not explain the stall in the flow's session. What differs from the run
+outside the flow, which converged, is the flow's setup repair and
+incremental route before the hold repair and the cells' padding, which the
+flow applies and the run outside did not. Neither was isolated.
+The flow's repair was set back to Release 1.0's form (20%, constants
+lifted), with its progress printed.
+
+Not checked
+-----------
+
+- No database of builds 4 or 5 after global route exists, so neither build
+  was routed and ``make clock_skew`` on global-route or extracted wires was
+  not run for them.
+- The hold repair's stall in the flow's session was not traced to its
+  cause.
