@@ -250,9 +250,42 @@ iteration 1,230, and was stopped at iteration 1,350 after about 80 minutes
 not explain the stall in the flow's session. What differs from the run
 outside the flow, which converged, is the flow's setup repair and
 incremental route before the hold repair and the cells' padding, which the
-flow applies and the run outside did not. Neither was isolated.
-The flow's repair was set back to Release 1.0's form (20%, constants
-lifted), with its progress printed.
+flow applies and the run outside did not.
+
+Two more runs outside the flow, on the same database, narrowed it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair after a fresh global route, build 4's tree
+     - Threads
+     - Limit
+     - Result
+   * - no padding
+     - 4
+     - 20%
+     - stalled at -74.3 ps, -11,387.4 ps (stopped at iteration 2,510)
+   * - no padding
+     - 4
+     - 40%
+     - met the margin, 2,951 buffers, about 3,000 iterations
+   * - padding as in the flow
+     - 4
+     - 40%
+     - met the margin, 2,951 buffers
+   * - padding as in the flow
+     - 12
+     - 40%
+     - stalled at -74.3 ps, -11,387.4 ps from iteration 1,290 (stopped at
+       1,770)
+
+The padding makes no difference; at 12 threads, the count at which the
+flow's top runs, the repair stalls at the same total as at 20%, while at 4
+threads and 40% it converges. Both flow runs above were at 12 threads. Why
+the thread count changes the repair's course was not found. The flow's
+repair was set back to Release 1.0's form (20%, constants lifted), with its
+progress printed; a global route of build 5 at 4 threads and 40% was
+started at the end of the session and its result is not recorded here.
 
 Not checked
 -----------
@@ -260,5 +293,5 @@ Not checked
 - No database of builds 4 or 5 after global route exists, so neither build
   was routed and ``make clock_skew`` on global-route or extracted wires was
   not run for them.
-- The hold repair's stall in the flow's session was not traced to its
-  cause.
+- The hold repair's stall at 12 threads was not traced to its cause, and
+  the flow has not yet been run with its global-route stage at 4 threads.
