@@ -284,8 +284,11 @@ flow's top runs, the repair stalls at the same total as at 20%, while at 4
 threads and 40% it converges. Both flow runs above were at 12 threads. Why
 the thread count changes the repair's course was not found. The flow's
 repair was set back to Release 1.0's form (20%, constants lifted), with its
-progress printed; a global route of build 5 at 4 threads and 40% was
-started at the end of the session and its result is not recorded here.
+progress printed. A global route of build 5 in the flow at 4 threads and
+40% (the functional paths first) then ran its repair at about 20 iterations
+a minute, as slowly as the flow's runs at 12 threads, and was stopped at
+iteration 400 (-85.3 ps, -59,384 ps) at the end of the session; whether it
+converges is not known.
 
 Not checked
 -----------
@@ -293,5 +296,6 @@ Not checked
 - No database of builds 4 or 5 after global route exists, so neither build
   was routed and ``make clock_skew`` on global-route or extracted wires was
   not run for them.
-- The hold repair's stall at 12 threads was not traced to its cause, and
-  the flow has not yet been run with its global-route stage at 4 threads.
+- The hold repair's stall at 12 threads was not traced to its cause, nor
+  why the flow's session repairs five times more slowly than the runs
+  outside it.
