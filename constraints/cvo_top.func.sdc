@@ -82,7 +82,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[17]}]
 
 # RESETS
 # Both reset pins are asynchronous and reach only the first stage of their
-# synchronizers. Their input delay above makes that stage a timed endpoint,
+# synchronizers (the core reset has a second one on clk_fabric for the
+# handshakes). Their input delay above makes that stage a timed endpoint,
 # the bound keeps the pin-to-flop wire short, and the synchronizer, not a
 # hold check, decides the cycle that sees the edge.
 set reset_pins [get_ports {rst_core_n rst_fabric_n}]
@@ -100,8 +101,8 @@ set_false_path -hold -from [get_clocks clk_fabric] -to $core_first_stages
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $fabric_first_stages
 
-# The commit's held set is loaded only while the request and the
-# acknowledge are low, so it is stable for at least two core cycles before the
+# The commit's held set is loaded only while the handshake is idle and the
+# acknowledge is low, so it is stable for at least two core cycles before the
 # core takes it. The bound keeps it inside that window.
 set commit_held [get_cells {u_ahb_regs.commit_ratio* u_ahb_regs.commit_margin* u_ahb_regs.commit_width* u_ahb_regs.commit_height*}]
 set_max_delay 1000 -ignore_clock_latency -from $commit_held -to [get_clocks clk_core]

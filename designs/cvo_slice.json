@@ -38,6 +38,7 @@
       "rtl/cvo_decision.sv",
       "rtl/cvo_output_queue.sv",
       "rtl/cvo_config_core.sv",
+      "rtl/cvo_fabric_handshake.sv",
       "rtl/cvo_ahb_regs.sv",
       "rtl/cvo_top.sv",
       "tb/cvo_tb_pkg.sv",

@@ -6,6 +6,7 @@ module cvo_ahb_regs
   input  logic        rst_n,
   input  logic        ready_rst_n,          // clears hreadyout and hresp one cycle ahead of rst_n
   input  logic        scan_en,
+  input  logic        core_reset_n,         // rst_core_n through a clk_fabric synchronizer
 
   input  logic        ahb_hsel,
   input  logic [7:0]  ahb_haddr,
@@ -69,8 +70,6 @@ module cvo_ahb_regs
   logic        data_error;
   logic        complete;
 
-  logic        commit_sync;
-  logic        snapshot_sync;
   logic        commit_busy;
   logic        snapshot_busy;
 
@@ -226,15 +225,20 @@ module cvo_ahb_regs
   end
 
   // COMMIT
-  // The held set loads only while neither the request nor the acknowledge is high, so it is
+  // The held set loads only while the handshake is idle and the acknowledge is low, so it is
   // stable whenever the core can sample it. A fabric reset clears the request, not the set.
-  cvo_sync u_commit_sync (
-    .clk     (clk_fabric),
-    .async_in(commit_acknowledge),
-    .sync_out(commit_sync)
+  cvo_fabric_handshake u_commit_handshake (
+    .clk_fabric  (clk_fabric),
+    .rst_n       (rst_n),
+    .core_reset_n(core_reset_n),
+    .start       (commit_start),
+    .request     (commit_request),
+    .acknowledge (commit_acknowledge),
+    // verilator lint_off PINCONNECTEMPTY
+    .accept      (),
+    // verilator lint_on PINCONNECTEMPTY
+    .busy        (commit_busy)
   );
-
-  assign commit_busy = commit_request || commit_sync;
 
   cvo_clock_gate u_held_gate (
     .clk        (clk_fabric),
@@ -250,33 +254,19 @@ module cvo_ahb_regs
     commit_height <= frame_height;
   end
 
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_n)
-      commit_request <= 1'b0;
-    else if (commit_start)
-      commit_request <= 1'b1;
-    else if (commit_sync)
-      commit_request <= 1'b0;
-  end
-
   // SNAPSHOT
-  cvo_sync u_snapshot_sync (
-    .clk     (clk_fabric),
-    .async_in(snapshot_acknowledge),
-    .sync_out(snapshot_sync)
+  // A snapshot resent after a core reset is copied again, so the registers end with the values
+  // that the core holds after its reset.
+  cvo_fabric_handshake u_snapshot_handshake (
+    .clk_fabric  (clk_fabric),
+    .rst_n       (rst_n),
+    .core_reset_n(core_reset_n),
+    .start       (snapshot_start),
+    .request     (snapshot_request),
+    .acknowledge (snapshot_acknowledge),
+    .accept      (snapshot_copy),
+    .busy        (snapshot_busy)
   );
-
-  assign snapshot_busy = snapshot_request || snapshot_sync;
-  assign snapshot_copy = snapshot_request && snapshot_sync;
-
-  always_ff @(posedge clk_fabric) begin
-    if (!rst_n)
-      snapshot_request <= 1'b0;
-    else if (snapshot_start)
-      snapshot_request <= 1'b1;
-    else if (snapshot_copy)
-      snapshot_request <= 1'b0;
-  end
 
   cvo_clock_gate u_snap_gate (
     .clk        (clk_fabric),

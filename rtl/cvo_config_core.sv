@@ -191,7 +191,8 @@ module cvo_config_core (
   end
 
   // SNAPSHOT
-  assign snapshot_take = !snapshot_acknowledge && snapshot_sync && snapshot_armed;
+  // Held off during a reset, so that the held set keeps its value until the take after it.
+  assign snapshot_take = rst_n && !snapshot_acknowledge && snapshot_sync && snapshot_armed;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

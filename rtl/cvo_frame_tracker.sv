@@ -29,14 +29,24 @@ module cvo_frame_tracker
 
   logic [7:0]       count_valid;
   logic             count_frame;
+  logic [4:0]       count_stripe;
   logic [6:0]       count_expected;
 
-  logic [1:0][7:0][6:0] row_beats;       // beats of the open stripe row, per stream and slice
-  logic [1:0][10:0] rows_in_unit;        // completed stripe rows of the current frame, counted
-  logic [1:0][5:0]  units;               // in units of HEIGHT rows
-  logic [1:0]       row_closed;
+  logic [1:0][7:0][6:0]  row_beats;      // beats of the open stripe row, per stream and slice
+  logic [1:0][7:0][10:0] stripe_rows;    // completed rows of the stripe in progress
+  logic [7:0]       row_end;
+  logic [7:0]       stripe_end;
+  logic [7:0][1:0]  stream_lead;         // frame-1 stripes completed minus frame-0 stripes, per slice
+  logic [7:0][23:0] pair_links;          // frame-0 stripes of one frame done on slice k but not on k+1, signed
+  logic [7:0]       link_up;
+  logic [7:0]       link_down;
+  logic             has_next;
+  logic             has_previous;
   logic [6:0]       outstanding;         // frame-0 beats not yet answered at res_
-  logic             open_rows;
+  logic             rows_open;
+  logic             stripes_open;
+  logic             streams_apart;
+  logic             frames_split;
 
   // STRIPES PER FRAME
   // Stepped through the stripe edges after each size load, up to 32 cycles, so no divider is
@@ -89,42 +99,70 @@ module cvo_frame_tracker
     else
       count_valid <= beat_valid;
     count_frame    <= beat_frame;
+    count_stripe   <= beat_stripe;
     count_expected <= expected;
   end
 
-  // OPEN ROWS AND COMPLETED ROWS
+  // ROWS AND STRIPES OF EACH SLICE
   always_comb begin
-    row_closed = 2'b00;
-    for (int k = 0; k < 8; k++)
-      if (count_valid[k] && row_beats[count_frame][k] + 7'd1 == count_expected)
-        row_closed[count_frame] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      row_end[k]    = count_valid[k] && row_beats[count_frame][k] + 7'd1 == count_expected;
+      stripe_end[k] = row_end[k] && stripe_rows[count_frame][k] + 11'd1 == height;
+    end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      row_beats    <= '0;
-      rows_in_unit <= '0;
-      units        <= '0;
+      row_beats   <= '0;
+      stripe_rows <= '0;
     end else begin
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
         if (count_valid[k])
-          row_beats[count_frame][k] <= (row_beats[count_frame][k] + 7'd1 == count_expected)
-                                       ? 7'd0 : row_beats[count_frame][k] + 7'd1;
-      // A frame holds stripes * HEIGHT rows on each stream.
-      for (int f = 0; f < 2; f++) begin
-        if (row_closed[f]) begin
-          if (rows_in_unit[f] + 11'd1 == height) begin
-            rows_in_unit[f] <= 11'd0;
-            units[f]        <= (units[f] + 6'd1 == stripes) ? 6'd0 : units[f] + 6'd1;
-          end else begin
-            rows_in_unit[f] <= rows_in_unit[f] + 11'd1;
-          end
-        end
+          row_beats[count_frame][k] <= row_end[k] ? 7'd0 : row_beats[count_frame][k] + 7'd1;
+        if (stripe_end[k])
+          stripe_rows[count_frame][k] <= 11'd0;
+        else if (row_end[k])
+          stripe_rows[count_frame][k] <= stripe_rows[count_frame][k] + 11'd1;
       end
     end
   end
 
-  assign open_rows = row_beats != '0;
+  // STRIPES OF ONE FRAME ON NEIGHBOURING SLICES
+  // Stripe s of a frame lies on the slice after that of stripe s-1, whatever the frame's first
+  // slice. A frame-0 stripe that has a successor in its frame adds one to its slice's pair
+  // count, and one that has a predecessor takes one from the pair count of the slice before.
+  // Each slice takes its stripes in order, so a count of zero means that every frame with a
+  // stripe done on one slice of the pair has its stripe done on the other.
+  assign has_next     = 6'(count_stripe) + 6'd1 < stripes;
+  assign has_previous = count_stripe != 5'd0;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      link_up[k]   = !count_frame && stripe_end[k] && has_next;
+      link_down[k] = !count_frame && stripe_end[(k + 1) % 8] && has_previous;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      stream_lead <= '0;
+      pair_links  <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (stripe_end[k])
+          stream_lead[k] <= count_frame ? stream_lead[k] + 2'd1 : stream_lead[k] - 2'd1;
+        if (link_up[k])
+          pair_links[k] <= pair_links[k] + 24'd1;
+        else if (link_down[k])
+          pair_links[k] <= pair_links[k] - 24'd1;
+      end
+    end
+  end
+
+  assign rows_open     = row_beats != '0;
+  assign stripes_open  = stripe_rows != '0;
+  assign streams_apart = stream_lead != '0;
+  assign frames_split  = pair_links != '0;
 
   // OUTSTANDING PIXELS
   always_ff @(posedge clk_core) begin
@@ -137,12 +175,14 @@ module cvo_frame_tracker
   end
 
   // BOUNDARY
+  // After a reset nothing has been accepted, so the block is at a boundary from the first cycle.
   always_ff @(posedge clk_core) begin
     if (!rst_n)
-      frame_boundary <= 1'b0;
+      frame_boundary <= 1'b1;
     else
-      frame_boundary <= rows_in_unit == '0 && units == '0 && !open_rows && outstanding == 7'd0
-                        && count_valid == 8'd0 && beat_valid == 8'd0 && !beats_waiting;
+      frame_boundary <= !rows_open && !stripes_open && !streams_apart && !frames_split
+                        && outstanding == 7'd0 && count_valid == 8'd0 && beat_valid == 8'd0
+                        && !beats_waiting;
   end
 
   // FIRST RESET (simulation)

@@ -51,6 +51,7 @@ module cvo_top
   logic            slice_reset_mid_n;
   logic            fabric_ready_rst_n;
   logic            fabric_rst_n;
+  logic            core_reset_fabric_n;
 
   // SLICE PORTS
   logic [7:0]       slice_reset_n;
@@ -156,6 +157,14 @@ module cvo_top
 
   always_ff @(posedge clk_fabric)
     fabric_rst_n <= fabric_ready_rst_n;
+
+  // The fabric side of the handshakes watches the core reset through a synchronizer of its own.
+  cvo_reset_sync u_core_reset_fabric_sync (
+    .clk        (clk_fabric),
+    .reset_in_n (rst_core_n),
+    .test_mode  (test_mode),
+    .reset_out_n(core_reset_fabric_n)
+  );
 
   // FEATURE DISTRIBUTOR
   cvo_distributor u_distributor (
@@ -573,6 +582,7 @@ module cvo_top
     .rst_n               (fabric_rst_n),
     .ready_rst_n         (fabric_ready_rst_n),
     .scan_en             (scan_en),
+    .core_reset_n        (core_reset_fabric_n),
     .ahb_hsel            (ahb_hsel),
     .ahb_haddr           (ahb_haddr),
     .ahb_htrans          (ahb_htrans),

@@ -68,13 +68,13 @@ reason = "no writable field reaches above bit 26 (the FRAME_SIZE height, bits 26
 # on the launching side for the whole handshake.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.commit_request", "u_ahb_regs.snapshot_request", "u_config_core.commit_acknowledge", "u_config_core.snapshot_acknowledge"]
+from = ["u_ahb_regs.u_commit_handshake.request", "u_ahb_regs.u_snapshot_handshake.request", "u_config_core.commit_acknowledge", "u_config_core.snapshot_acknowledge"]
 reason = "the handshakes' request and acknowledge, each a single register into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.commit_ratio", "u_ahb_regs.commit_margin", "u_ahb_regs.commit_width", "u_ahb_regs.commit_height"]
-reason = "the commit's held set, loaded only while request and acknowledge are low; the core takes it on commit_take, which follows the request's synchronizer"
+reason = "the commit's held set, loaded only while the fabric side of the handshake is idle and the acknowledge is low; the core takes it on commit_take, which follows the request's synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,9 +84,9 @@ reason = "the snapshot's held set, which changes with the acknowledge; the fabri
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage1"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_fabric_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the clk_core reset synchronizer; test mode bypasses it"
+reason = "asynchronous assertion, release through the clk_core reset synchronizer; the fabric side of the handshakes sees the pin through a clk_fabric synchronizer of its own; test mode bypasses both"
 
 [[crossing]]
 scheme = "reset"
