@@ -19,15 +19,18 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - 1.0 GHz. Feature streams, results and all pixel logic.
+     - 1.0 GHz nominal. Feature streams, results and all pixel logic.
    * - ``clk_fabric``
      - in
-     - 500 MHz, asynchronous to ``clk_core``. AHB-Lite only.
+     - 500 MHz nominal, asynchronous to ``clk_core``. AHB-Lite only. Either
+       clock may run at any frequency up to its nominal one, in any ratio and
+       phase to the other.
    * - ``rst_core_n``
      - in
      - Low-active reset of the ``clk_core`` domain. It is sampled by
-       ``clk_core``, so the clock must run while it is low. Minimum length
-       16 ``clk_core`` cycles.
+       ``clk_core``, and by ``clk_fabric`` for the register port's handshakes,
+       so both clocks must run while it is low. Minimum length 16 ``clk_core``
+       cycles and 4 ``clk_fabric`` cycles.
    * - ``rst_fabric_n``
      - in
      - Low-active reset of the ``clk_fabric`` domain, sampled by
@@ -100,11 +103,14 @@ order that keeps it, and makes no promise for one that doesn't.
   beat of that slice's previous stripe on the same stream has been accepted.
 - Stripe s of a frame goes to slice ``(s0 + s) mod 8``, where ``s0`` continues
   from the previous frame, so consecutive stripes, counted on across frames, go
-  to consecutive slices.
+  to consecutive slices. The ``s0`` of the first frame after a core reset is
+  free.
 - Stripes of different slices may interleave in any order. Full throughput needs
   the active stripes interleaved beat by beat.
-- While a commit that changes WIDTH or HEIGHT is open (``STATUS.COMMIT_BUSY``),
-  no beat of a frame of the new size is offered.
+- From the write of a commit that changes WIDTH or HEIGHT until
+  ``STATUS.COMMIT_BUSY`` reads 0, no beat of a new frame is offered. Frames begun
+  before the write finish at the old size. A frame has begun once a beat of it
+  has been accepted on either stream.
 
 Both streams may offer a beat for the same slice in the same cycle. Each stream
 has its own two-beat input buffer, so both can be accepted, and the block passes
@@ -322,7 +328,7 @@ Registers
      - RO
      - 0
      - [7:0] feeder error, one sticky bit per slice. [8] idle at a frame
-       boundary.
+       boundary, as defined under "Commit".
    * - 0x24
      - ``SNAP_SIZE``
      - RO
@@ -347,16 +353,24 @@ commit.
   delivered after ``COMMIT_BUSY`` has fallen use the new pair. Results in flight
   while the commit is busy may use either.
 - ``WIDTH`` and ``HEIGHT`` take effect only at a frame boundary: no stripe row of
-  either stream has been started and left incomplete, every stripe of the
-  current frame is complete on both streams, counted with the size in use, and
-  every accepted frame-0 pixel has delivered its result. A commit that changes
-  the size therefore stays busy until the feeder has finished the current frame
-  and the results have been taken. A commit that leaves the size as it is does
-  not wait for a frame boundary.
+  either stream has been started and left incomplete, every frame of which a
+  beat has been accepted is complete on both streams, counted with the size in
+  use, and every accepted frame-0 pixel has delivered its result. A commit that
+  changes the size therefore stays busy until the feeder has finished the frames
+  begun and the results have been taken. A commit that leaves the size as it is
+  does not wait for a frame boundary.
+
+Without a reset, ``COMMIT_BUSY`` falls at most 10 ``clk_fabric`` cycles and 45
+``clk_core`` cycles after the last of three events: the write, the delivery of
+the last result decided with the old pair, and, for a changed size, the frame
+boundary.
 
 A commit that is open when ``rst_core_n`` is asserted is carried out after the
-core reset has ended. A core reset sets the core's thresholds and size back to the
-reset values in the table above, so software commits again after a core reset.
+core reset has ended, and ``COMMIT_BUSY`` stays high until then. A core reset
+that begins in the last three ``clk_fabric`` cycles of ``COMMIT_BUSY`` can find
+the commit already complete. A core reset sets the core's thresholds and size
+back to the reset values in the table above, so software commits again after a
+core reset.
 
 A fabric reset during a commit leaves the held set as it is. The core either has
 taken the whole set or takes none of it, and the fabric side waits for the core's
@@ -372,10 +386,15 @@ Snapshot
 Writing ``CTRL.SNAPSHOT`` asks the core to copy its counters and status into a
 held set. ``STATUS.SNAPSHOT_BUSY`` is high until the fabric side has copied the
 set into ``SNAP_RESULTS``, ``SNAP_OCCLUDED``, ``SNAP_STATUS`` and ``SNAP_SIZE``
-and the handshake has closed, a few cycles after the copy.
+and the handshake has closed, a few cycles after the copy. Without a reset it
+falls at most 10 ``clk_fabric`` cycles and 9 ``clk_core`` cycles after the write.
 All four come from one ``clk_core`` cycle. A snapshot open during a core reset
-completes after the reset with the counters at their reset values. A fabric reset
-clears the ``SNAP_`` registers.
+completes after the reset with the counters at their reset values, and
+``SNAPSHOT_BUSY`` stays high until then. A core reset that begins in the last
+three ``clk_fabric`` cycles of ``SNAPSHOT_BUSY`` can find the snapshot already
+complete. A fabric reset clears the ``SNAP_`` registers. It abandons an open
+snapshot, so the ``SNAP_`` registers read 0 until the next one, and
+``SNAPSHOT_BUSY`` can read high for a few cycles after the reset.
 
 Errors
 ------
@@ -383,8 +402,11 @@ Errors
 A slice closes a stripe row when it has taken the expected number of beats for
 that row. A ``last`` flag on any other beat, or a missing ``last`` on the expected
 last beat, sets the slice's sticky bit in ``SNAP_STATUS``. The block goes on with
-the expected count, but its results for that stripe are not defined. Only a core
-reset clears the bit and returns the block to a known state.
+the expected count. When each row had its expected number of beats, only that
+stripe's results are undefined, and the other results, the counters and the
+frame boundary stay correct. After a row of any other length, that slice's later
+results and the frame boundary are undefined until a core reset. Only a core
+reset clears the bit.
 
 Test
 ----
@@ -435,8 +457,11 @@ Resets in detail
        ``clk_core`` edges. Beats accepted before, pixels in flight and queued
        results are dropped. Thresholds, size, counters and error bits return to
        reset values. After the reset the block takes beats again once each
-       slice has reported room for them, a few cycles later. The fabric side
-       and its registers are unaffected.
+       slice has reported room for them, a few cycles later, and the next beat
+       on each stream is the first beat of a new frame. A beat offered while
+       ``rst_core_n`` is low may be withdrawn. The fabric side and its registers
+       are unaffected, except that a commit or snapshot open at the reset is
+       carried out after it.
    * - ``rst_fabric_n`` alone
      - Register logic returns to reset values, ``ahb_hreadyout`` falls within three
        ``clk_fabric`` edges. Feature and result traffic goes on, with the

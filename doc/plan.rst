@@ -213,7 +213,8 @@ between the slice edge and the channel registers.
    * - ``rst_core_n``
      - in
      - 1
-     - Synchronous low-active reset from the top's reset pipeline.
+     - Synchronous low-active reset from the top's reset pipeline. Minimum
+       length 8 cycles.
    * - ``bus_valid``
      - in
      - 1
@@ -343,24 +344,63 @@ Configuration and status crossings
 
 A commit crosses to ``clk_core`` as held data with a four-phase request and
 acknowledge, each through a two-stage synchronizer. The fabric side loads the held
-set only while neither its request nor the synchronized acknowledge is high, so
+set only while its handshake is idle and the synchronized acknowledge is low, so
 the set is stable whenever the core can sample it, and a fabric reset clears the
 request but not the held set. The core side takes the set on the rising edge of
 the synchronized request, applies ``RATIO`` and ``MARGIN`` at once, and keeps a
-changed size pending until the frame boundary defined in the interface note, section "Commit". It
-raises the acknowledge when every field has taken effect, and drops it when the
-request falls. A core reset clears the acknowledge and the pending state, and a
-request still high after the reset is taken again.
-
-The frame boundary is found in the distributor. It counts completed stripe rows
-of each stream in the current frame, up to ``NS * HEIGHT``, and the frame-0 beats
-issued but not yet answered at ``res_``. The block is at a frame boundary when
-both row counts are zero, no stripe row is open on either stream, and no pixel is
-outstanding. This is the fix of the second review's third case, where a pause
-between stripes of one frame looked idle.
+changed size pending until the frame boundary defined in the interface note,
+section "Commit". It raises the acknowledge when every field has taken effect,
+and drops it when the request falls.
 
 Snapshots cross the other way on the same scheme, with the held set in the core
-domain.
+domain. The core copies counters, status and size into the held set on the edge
+that raises its acknowledge, and never while its reset is asserted.
+
+A core reset clears the core's acknowledge and applied state while the fabric
+side may already hold the acknowledge in its synchronizer. The fabric side
+therefore watches ``rst_core_n`` through a ``clk_fabric`` synchronizer of its own.
+When that synchronizer shows the core in reset before a handshake has closed, the
+fabric side raises the request again, or keeps it high, and counts the core's
+acknowledge only after it has seen it low and the core out of reset. The core
+takes a request that is high after its reset, so a commit is carried out again
+from the held set, and a snapshot is copied again with the counters at their
+reset values. After the acknowledge has fallen, the fabric side waits one more
+cycle before it closes, because the acknowledge's synchronizer can show the
+reset a cycle ahead of the reset's own synchronizer. A core reset that reaches the
+fabric side only after the close finds the transfer complete, which the
+interface note gives as the last three ``clk_fabric`` cycles of the busy bit.
+
+The busy times follow from the synchronizers. Each crossing takes at most three
+cycles of the receiving clock, and the fabric side needs one cycle to drop the
+request and two to close. A commit takes the set one core cycle after the
+synchronized request, and the acknowledge rises when the settle count of four
+cycles has run out and no result decided with the old pair is left, at the
+earliest six core cycles after the take. A size change applies at the boundary
+and then waits for the stripe count, at most 32 cycles for 32 stripes, and the
+settle count. This gives at most 9 ``clk_fabric`` and 44 ``clk_core`` cycles for
+a commit and 9 and 8 for a snapshot, rounded up by one of each in the interface
+note.
+
+The frame boundary is found by the frame tracker from the beats
+on the bus and the results taken. It counts, for each slice and stream, the
+beats of the open stripe row and the completed rows of the stripe in progress,
+and it counts the frame-0 beats issued but not yet answered at ``res_``. Two
+counts tell frames apart when the feeder has begun later frames on other slices:
+
+- For each slice, the frame-1 stripes completed minus the frame-0 stripes. The
+  feeder order keeps it at 0 or 1.
+- For each pair of neighbouring slices k and k+1 (slice 7 and slice 0 included),
+  the frame-0 stripes done on slice k that have a successor in their frame, minus
+  those done on slice k+1 that have a predecessor. Stripe s+1 of a frame always
+  lies on the slice after that of stripe s, and each slice takes its stripes in
+  order, so the count is the number of frames with a stripe done on one slice
+  of the pair and not yet on the other, with its sign telling which.
+
+The block is at a frame boundary when no stripe row is open, no stripe is in
+progress, both counts are zero everywhere and no pixel is outstanding. The pair
+count has 24 bits, so a feeder would have to let one slice run more than 2^23
+frames ahead of its neighbour before the count wraps. After a reset nothing has
+been accepted, so the boundary holds from the first cycle.
 
 Resets
 ------
@@ -379,23 +419,29 @@ Minimum length of ``rst_core_n``: two synchronizer cycles, one cycle for the
 ready registers, one for the internal reset, three for the pipeline to the
 slices, and one for the slices' own reset, eight cycles, doubled to 16 so that a
 reset pulse whose edges fall next to clock edges still reaches every register
-for at least one cycle with margin.
+for at least one cycle with margin. The fabric side's synchronizer of the pin
+must see it too, which two ``clk_fabric`` cycles ensure, doubled to 4. The
+handshakes then need nothing more, because the core's acknowledge stays low from
+the reset until the core has taken the request again.
 
 Minimum length of ``rst_fabric_n``: two synchronizer cycles, one for
 ``ahb_hreadyout`` and one for the register logic, four cycles, doubled to 8.
 
-A core reset alone drops all pixel traffic, as in the interface note, section "Resets in detail", and leaves
-the fabric side running. The commit and snapshot handshakes recover from a reset
-of either side, because each side waits for the other's signal to fall before it
-starts again.
+A core reset alone drops all pixel traffic, as in the interface note, section
+"Resets in detail", and leaves the fabric side running. The commit and snapshot
+handshakes recover from a reset of either side. After a fabric reset each side
+waits for the other's signal to fall before it starts again, and after a core
+reset the fabric side resends an open request, as described under
+"Configuration and status crossings".
 
 Errors
 ------
 
 A feeder error (a misplaced or missing ``last`` flag) sets a sticky bit in the
 slice, seen in ``SNAP_STATUS``. The slice goes on with the expected beat count, so
-it never hangs, but its results for that stripe are not defined. Recovery is a
-core reset.
+it never hangs. A row with the expected number of beats leaves only that
+stripe's results undefined. A row of any other length leaves the slice's later
+results and the frame boundary undefined. Recovery is a core reset.
 
 Clocking
 --------
