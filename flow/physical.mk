@@ -57,6 +57,16 @@ CLOCK_LEAF_CAP_FF   := 12
 CLOCK_BRANCH_CAP_FF := 40
 SETUP_MARGIN_PS   := 10
 HOLD_MARGIN_PS     = $(if $(filter cvo_top,$(LEVEL)),20,10)
+# The top's feature inputs get their hold delay from flow/port_hold.tcl: RVT
+# buffers of about 14 ps at FF and 30 ps at SS each, to the hold margin plus
+# a guard for the strip's later clock on global-route wires, and never below
+# 100 ps of setup slack beyond the setup margin.
+PORT_HOLD_CELL             := BUFx2_ASAP7_75t_R
+PORT_HOLD_GUARD_PS         := 70
+PORT_HOLD_SETUP_RESERVE_PS := 100
+PORT_HOLD_STAGE_FAST_PS    := 14
+PORT_HOLD_STAGE_SLOW_PS    := 30
+PORT_HOLD_SETTINGS = port_hold=$(PORT_HOLD_CELL),$(PORT_HOLD_GUARD_PS),$(PORT_HOLD_SETUP_RESERVE_PS),$(PORT_HOLD_STAGE_FAST_PS),$(PORT_HOLD_STAGE_SLOW_PS)
 
 # ROUTING
 # Repair at global route keeps slew and capacitance this many percent under
@@ -138,6 +148,11 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                CLOCK_BRANCH_CAP_FF='$(CLOCK_BRANCH_CAP_FF)' \
                SETUP_MARGIN_PS='$(SETUP_MARGIN_PS)' \
                HOLD_MARGIN_PS='$(HOLD_MARGIN_PS)' \
+               PORT_HOLD_CELL='$(PORT_HOLD_CELL)' \
+               PORT_HOLD_GUARD_PS='$(PORT_HOLD_GUARD_PS)' \
+               PORT_HOLD_SETUP_RESERVE_PS='$(PORT_HOLD_SETUP_RESERVE_PS)' \
+               PORT_HOLD_STAGE_FAST_PS='$(PORT_HOLD_STAGE_FAST_PS)' \
+               PORT_HOLD_STAGE_SLOW_PS='$(PORT_HOLD_STAGE_SLOW_PS)' \
                ROUTE_ADJUSTMENT='$(ROUTE_ADJUSTMENT)' \
                ROUTE_ADJUSTMENT_M2='$(ROUTE_ADJUSTMENT_M2)' \
                ROUTE_ALLOW_CONGESTION='$(ROUTE_ALLOW_CONGESTION)' \
@@ -229,10 +244,10 @@ place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-             flow/clock_leaves.tcl $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl,flow/slice_clock_tree.tcl) \
+             flow/clock_leaves.tcl $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl flow/port_hold.tcl,flow/slice_clock_tree.tcl) \
              $(filter %.lib %.txt,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS) \
-               leaf=$(CLOCK_LEAF_GATE),$(CLOCK_LEAF_BUFFER),$(CLOCK_LEAF_CAP_FF) branch=$(CLOCK_BRANCH_BUFFER),$(CLOCK_BRANCH_CAP_FF)
+               leaf=$(CLOCK_LEAF_GATE),$(CLOCK_LEAF_BUFFER),$(CLOCK_LEAF_CAP_FF) branch=$(CLOCK_BRANCH_BUFFER),$(CLOCK_BRANCH_CAP_FF)$(if $(filter cvo_top,$(LEVEL)), $(PORT_HOLD_SETTINGS))
 
 $(BUILD_DIR)/5_cts.md5: $(CTS_INPUTS) FORCE
 	$(call write_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
