@@ -69,6 +69,7 @@
       "+test=config",
       "+test=ahb",
       "+test=resets",
+      "+test=boundary",
       "+test=errors",
       "+test=latency"
     ]

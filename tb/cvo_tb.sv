@@ -33,6 +33,7 @@ module cvo_tb;
   localparam int TRACK      = 64;   // frame-0 beats a slice can hold unanswered
   localparam int LOG_SIZE   = 1 << 15;
   localparam int COMMANDS   = 64;
+  localparam int NO_CAP     = 1 << 30;
 
   // CLOCKS
   real period_ns;
@@ -137,6 +138,7 @@ module cvo_tb;
   int    phase_step = 6;
 
   bit    verbose = 1'b0;
+  int    error_lines = 25;                // errors printed
 
   function automatic void note(input string message);
     if (verbose) $display("[%0t ns] %s", $time, message);
@@ -144,7 +146,7 @@ module cvo_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 25) $display("[%0t ns] ERROR %s", $time, message);
+    if (errors <= error_lines) $display("[%0t ns] ERROR %s", $time, message);
   endfunction
 
   function automatic int next_random(inout logic [31:0] state, input int range);
@@ -195,6 +197,7 @@ module cvo_tb;
   int    cur_row [2][8];
   int    cur_col [2][8];
   int    rows_done [2][8];
+  int    row_cap [2][8];                  // no row is started beyond this count of rows_done
   int    offered [2];                     // slice of the beat on the port, or -1
   int    turn [2];
   int    accepted0 [8];
@@ -429,6 +432,7 @@ module cvo_tb;
     if (stream == 0 && isolate && accepted0[k] != exp_ptr[k]) return 1'b0;
     if (stream == 0 && !unchecked[k] && accepted0[k] - exp_ptr[k] >= TRACK - 1) return 1'b0;
     if (cur_col[stream][k] != 0) return 1'b1;
+    if (rows_done[stream][k] >= row_cap[stream][k]) return 1'b0;
     row = cur_row[stream][k];
     global_row = job_base[k][j] + row;
     if (stream == 1) return rows_done[0][k] >= global_row - lead + 1;
@@ -764,6 +768,8 @@ module cvo_tb;
   int          cmd_waits [COMMANDS];
   bit          cmd_held [COMMANDS];        // waited through a fabric reset
   bit          cmd_done [COMMANDS];
+  realtime     cmd_issue_time [COMMANDS];  // address phase put on the bus
+  realtime     cmd_done_time [COMMANDS];
   int          cmd_head = 0;
   int          cmd_tail = 0;
   longint      master_start = 0;          // no new address phase before this fabric cycle
@@ -793,6 +799,55 @@ module cvo_tb;
   logic [31:0] bus_rdata;
   assign bus_resp = (owner == 2'd1) ? ahb_hresp : 1'b0;
   assign bus_rdata = (owner == 2'd1) ? ahb_hrdata : other_mem[other_addr];
+
+  // STATUS WATCH
+  // While polling is on, the master reads STATUS back to back whenever no other transfer is
+  // queued. Software sees a core reset through the first of these reads whose address phase
+  // follows the fall of rst_core_n.
+  bit          status_polling = 1'b0;
+  realtime     pin_fall = -1.0;            // rst_core_n fell, -1 since watch_start
+  bit          fall_read_seen;
+  logic [1:0]  busy_at_fall;               // COMMIT_BUSY and SNAPSHOT_BUSY in that first read
+  logic [1:0]  cleared_in_reset;           // read clear in a transfer that ended with the pin low
+  logic [1:0]  busy_seen;
+  logic [1:0]  status_latest;
+  realtime     status_latest_issue;
+  longint      clear_cycle [2];            // first read clear after reading busy
+  longint      clear_results [2];
+
+  always @(negedge rst_core_n) pin_fall = $realtime;
+
+  task automatic watch_start();
+    pin_fall = -1.0;
+    fall_read_seen = 1'b0;
+    busy_at_fall = 2'b00;
+    cleared_in_reset = 2'b00;
+    busy_seen = 2'b00;
+    status_latest = 2'b00;
+    status_latest_issue = $realtime;
+    clear_cycle = '{-1, -1};
+    clear_results = '{-1, -1};
+    status_polling = 1'b1;
+  endtask
+
+  function automatic void note_status(input int id);
+    logic [1:0] busy;
+    busy = cmd_rdata[id][1:0];
+    status_latest = busy;
+    status_latest_issue = cmd_issue_time[id];
+    busy_seen |= busy;
+    for (int b = 0; b < 2; b++) begin
+      if (busy_seen[b] && !busy[b] && clear_cycle[b] < 0) begin
+        clear_cycle[b] = cycle;
+        clear_results[b] = results_total;
+      end
+    end
+    if (pin_fall >= 0 && cmd_issue_time[id] > pin_fall) begin
+      if (!fall_read_seen) busy_at_fall = busy;
+      fall_read_seen = 1'b1;
+      if (!rst_core_n) cleared_in_reset |= ~busy;
+    end
+  endfunction
 
   // Response, wait states and read data against what the sequence expects
   // A write to CTRL or FRAME_SIZE has one wait state, and an ERROR one more cycle
@@ -826,11 +881,13 @@ module cvo_tb;
         cmd_waits[data_id] = data_waits;
         cmd_held[data_id] = data_held;
         cmd_done[data_id] = 1'b1;
+        cmd_done_time[data_id] = $realtime;
         if (bus_resp && !data_error_seen) fail($sformatf("ERROR response at %03h without its first cycle",
                                                          commands[data_id].addr));
         if (!bus_resp && data_error_seen) fail($sformatf("ERROR response at %03h ended as OKAY",
                                                          commands[data_id].addr));
         check_transfer(data_id);
+        if (status_polling && !commands[data_id].write && commands[data_id].addr == STATUS) note_status(data_id);
       end
       data_valid = address_valid;
       data_id = address_id;
@@ -851,6 +908,7 @@ module cvo_tb;
       cmd_head++;
       address_valid = 1'b1;
       address_id = id;
+      cmd_issue_time[id] = $realtime;
       bus_addr <= commands[id].addr;
       ahb_htrans <= commands[id].trans;
       ahb_hwrite <= commands[id].write;
@@ -915,6 +973,10 @@ module cvo_tb;
       rst_fabric_n <= 1'b0;
     end
 
+    if (status_polling && cmd_head == cmd_tail) begin
+      int id;
+      ahb_issue(STATUS, 1'b0, 32'h0, id, 3'b010, 2'b10, 0, 1'b0);
+    end
     other_slave();
     ahb_master();
   end
@@ -1133,6 +1195,29 @@ module cvo_tb;
   task automatic fabric_reset();
     fabric_reset_request = 1'b1;
     while (fabric_reset_request || fabric_reset_busy) @(posedge clk_fabric);
+  endtask
+
+  task automatic watch_stop();
+    status_polling = 1'b0;
+    while (cmd_head != cmd_tail || address_valid || data_valid) @(posedge clk_fabric);
+  endtask
+
+  // Polls until every reset has ended and a later STATUS read shows the bits of mask clear
+  task automatic watch_until_clear(input logic [1:0] mask);
+    realtime quiet;
+    longint start;
+    while (trigger_cycle >= 0 || core_reset_request || fabric_reset_request || core_reset_busy
+           || fabric_reset_busy) @(posedge clk_fabric);
+    quiet = $realtime;
+    start = fabric_cycle;
+    while (status_latest_issue <= quiet || (status_latest & mask) != 0) begin
+      @(posedge clk_fabric);
+      if (fabric_cycle - start > 60000) begin
+        fail($sformatf("STATUS %0b did not clear bits %0b", status_latest, mask));
+        finish_run();
+      end
+    end
+    watch_stop();
   endtask
 
   task automatic finish_run();
@@ -1515,6 +1600,103 @@ module cvo_tb;
     run_case("resets_end");
   endtask
 
+  // FRAME BOUNDARY WITH LATER FRAMES BEGUN
+  // Frames A, B and C of case boundary have one stripe each and go to slices 0, 1 and 2. The
+  // feeder sends frame A whole and of B and C only the rows that boundary_rows allows.
+  task automatic boundary_rows(input int frame, input int frame1_rows, input int frame0_rows);
+    row_cap[1][frame] = frame1_rows;
+    row_cap[0][frame] = frame0_rows;
+  endtask
+
+  task automatic boundary_start();
+    load_case("boundary");
+    if (case_mem[1] != 0) fail("case boundary does not start at slice 0");
+    boundary_rows(1, 0, 0);
+    boundary_rows(2, 0, 0);
+    feeder_on = 1'b1;
+    send_case();
+  endtask
+
+  function automatic bit feeder_settled();
+    for (int k = 0; k < 8; k++) begin
+      if (offered[0] == k || offered[1] == k || eligible(0, k) || eligible(1, k) || exp_ptr[k] != accepted0[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Every allowed row sent and every result taken: the block is not at a frame boundary
+  task automatic boundary_settle(input string what);
+    while (!feeder_settled()) @(posedge clk_core);
+    core_cycles(50);
+    snapshot(1'b0);
+    if (snap_status != 0) fail($sformatf("%s: SNAP_STATUS %08h, expected 00000000", what, snap_status));
+  endtask
+
+  // A size commit must stay busy until frames B and C are complete at the old size and their
+  // results are taken
+  task automatic boundary_commit(input string what);
+    int id;
+    longint expected_total;
+    longint commit_cycle;
+    expected_total = results_total;
+    for (int k = 0; k < 8; k++) expected_total += exp_count[k] - exp_ptr[k];
+    reg_write(FRAME_SIZE, size_word(fr_width[0] + 1, fr_height[0] + 1));
+    ahb_issue(CTRL, 1'b1, 32'h1, id);
+    watch_start();
+    ahb_wait(id);
+    commit_cycle = cycle;
+    core_cycles(1000);
+    if (clear_cycle[0] >= 0) begin
+      fail($sformatf("%s: COMMIT_BUSY fell %0d cycles after a size commit, with frames B and C incomplete", what,
+                     clear_cycle[0] - commit_cycle));
+    end
+
+    // the rest of frames B and C
+    for (int k = 0; k < 8; k++) begin
+      row_cap[0][k] = NO_CAP;
+      row_cap[1][k] = NO_CAP;
+    end
+    while (!frames_done(frame_count) && cycle - last_progress < 3000) @(posedge clk_core);
+    if (!frames_done(frame_count)) begin
+      fail($sformatf("%s: frames B and C stalled, %0d of their results missing", what,
+                     expected_total - results_total));
+      watch_stop();
+      return;
+    end
+    watch_until_clear(2'b01);
+    if (clear_results[0] < expected_total) begin
+      fail($sformatf("%s: COMMIT_BUSY fell with %0d results of frames B and C still to come", what,
+                     expected_total - clear_results[0]));
+    end
+    finish_case();
+    core_width = fr_width[0] + 1;
+    core_height = fr_height[0] + 1;
+    snapshot(1'b0);
+    if (snap_status != 32'h100 || snap_size != size_word(core_width, core_height)) begin
+      fail($sformatf("%s: after the commit SNAP_STATUS %08h SNAP_SIZE %08h", what, snap_status, snap_size));
+    end
+  endtask
+
+  task automatic test_boundary();
+    // frame A, then frame-1 rows 0 to 4 of B and 0 to 2 of C, and no frame-0 beat of either
+    boundary_start();
+    boundary_rows(1, 5, 0);
+    boundary_settle("frame A complete and frame B begun");
+    boundary_rows(2, 3, 0);
+    boundary_settle("frames B and C begun on frame 1");
+    boundary_commit("frames B and C begun on frame 1");
+    core_reset();
+
+    // frame A, then every frame-1 row of B and C, and frame-0 rows 0 to 2 of B and 0 to 4 of C
+    boundary_start();
+    boundary_rows(1, 8, 3);
+    boundary_rows(2, 8, 5);
+    boundary_settle("frames B and C begun on both streams");
+    boundary_commit("frames B and C begun on both streams");
+  endtask
+
   task automatic test_errors();
     load_case("errors_bad");
     inject = 1'b1;
@@ -1560,10 +1742,13 @@ module cvo_tb;
       rows_done[0][k] = 0;
       rows_done[1][k] = 0;
       slice_rows[k] = 0;
+      row_cap[0][k] = NO_CAP;
+      row_cap[1][k] = NO_CAP;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("errors=%d", error_lines));
     core_random = xorshift(32'h1234_5678 ^ 32'(seed));
     fabric_random = xorshift(32'h8765_4321 ^ 32'(seed));
     sequence_random = xorshift(32'h0BAD_CAFE ^ 32'(seed));
@@ -1595,6 +1780,7 @@ module cvo_tb;
       "config":       test_config();
       "ahb":          test_ahb_shared();
       "resets":       test_resets();
+      "boundary":     test_boundary();
       "errors":       test_errors();
       "latency":      test_latency();
       default:        fail($sformatf("unknown test %s", test_name));
