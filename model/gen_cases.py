@@ -118,6 +118,7 @@ CASE_TABLE = {
     "resets_fabric": (0, frames_of(8, 12, 8, [MOTION, SMALL], 921, ratio=150, margin=2000)),
     "resets_count": (0, frames_of(8, 8, 8, [RANDOM], 931)),
     "resets_end": (0, frames_of(8, 8, 8, [MOTION, EXTREME], 941, ratio=180, margin=500)),
+    "resets_commit": (0, [frame(16, 9, RANDOM, 971, ratio=150, margin=20000, alt=(230, 1024), rows=1)]),
     "boundary": (0, frames_of(3, 21, 8, [MOTION], 981)),
     "errors_bad": (0, frames_of(4, 12, 8, [MOTION], 951)),
     "errors_clean": (0, frames_of(2, 12, 8, [MOTION, RANDOM], 961)),

@@ -34,8 +34,10 @@ module cvo_tb;
   localparam int LOG_SIZE   = 1 << 15;
   localparam int COMMANDS   = 64;
   localparam int NO_CAP     = 1 << 30;
+  localparam int CTRL_EDGES = 3;      // fabric edges from a CTRL write's address phase to its end
 
   // CLOCKS
+  localparam real FABRIC_PERIOD = 2.0;
   real period_ns;
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
@@ -47,7 +49,7 @@ module cvo_tb;
 
   initial begin
     #0.37;
-    forever #1.0 clk_fabric = ~clk_fabric;
+    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
   end
 
   // DUT
@@ -132,6 +134,7 @@ module cvo_tb;
   int    errors = 0;
   longint cycle = 0;
   longint fabric_cycle = 0;
+  realtime fabric_edge = 0.0;             // time of edge fabric_cycle
   longint cycle_limit = 2000000;
   int    dot_channels = 32;
   int    slot_period = 49;
@@ -247,7 +250,7 @@ module cvo_tb;
   int    core_reset_wait = 0;
   bit    fabric_with_core = 1'b0;
   bit    core_reset_busy = 1'b0;
-  int    core_reset_left = 0;
+  int    core_reset_left = 0;           // 0 while a sequence moves the pin itself
   int    core_release_age = 100;
   int    fabric_release_age = 100;
   int    core_reset_age = 0;
@@ -714,12 +717,14 @@ module cvo_tb;
 
     // core reset pulses
     if (core_reset_busy) begin
-      core_reset_left--;
-      if (core_reset_left == 0) begin
-        rst_core_n <= 1'b1;
-        core_reset_busy = 1'b0;
-        phase_ref = -1;
-        if (feed_at_release) feeder_on = 1'b1;
+      if (core_reset_left > 0) begin
+        core_reset_left--;
+        if (core_reset_left == 0) begin
+          rst_core_n <= 1'b1;
+          core_reset_busy = 1'b0;
+          phase_ref = -1;
+          if (feed_at_release) feeder_on = 1'b1;
+        end
       end
     end else if (core_reset_request && core_reset_on_traffic && core_reset_wait < 5000
                  && !(ready0 && ready1 && res_valid && res_ready)
@@ -940,6 +945,7 @@ module cvo_tb;
   // FABRIC DOMAIN
   always @(posedge clk_fabric) begin
     fabric_cycle++;
+    fabric_edge = $realtime;
     if (!rst_fabric_n) fabric_reset_age++;
     else fabric_reset_age = 0;
     if (fabric_reset_age > 3 && ahb_hreadyout) fail("ahb_hreadyout high during the fabric reset");
@@ -1087,10 +1093,7 @@ module cvo_tb;
     start_action(2);
     wait_status_clear(2);
     high = delivered;
-    reg_read(SNAP_RESULTS, snap_results);
-    reg_read(SNAP_OCCLUDED, snap_occluded);
-    reg_read(SNAP_STATUS, snap_status);
-    reg_read(SNAP_SIZE, snap_size);
+    read_snap();
     if (check_counts) begin
       if (longint'(snap_results) < low || longint'(snap_results) > high) begin
         fail($sformatf("SNAP_RESULTS %0d outside the %0d to %0d results delivered meanwhile", snap_results, low,
@@ -1100,6 +1103,13 @@ module cvo_tb;
                        occluded_log[longint'(snap_results) % LOG_SIZE], snap_results));
       end
     end
+  endtask
+
+  task automatic read_snap();
+    reg_read(SNAP_RESULTS, snap_results);
+    reg_read(SNAP_OCCLUDED, snap_occluded);
+    reg_read(SNAP_STATUS, snap_status);
+    reg_read(SNAP_SIZE, snap_size);
   endtask
 
   function automatic logic [31:0] size_word(input int width, input int height);
@@ -1197,6 +1207,24 @@ module cvo_tb;
     while (fabric_reset_request || fabric_reset_busy) @(posedge clk_fabric);
   endtask
 
+  function automatic realtime fabric_edge_time(input longint number);
+    return fabric_edge + FABRIC_PERIOD * real'(number - fabric_cycle);
+  endfunction
+
+  // The sequence moves rst_core_n itself, so that the pin can fall between clock edges
+  task automatic timed_core_reset(input realtime fall, input realtime length);
+    if (fall < $realtime) fail($sformatf("core reset planned for %0.3f ns, already past", fall));
+    else #(fall - $realtime);
+    core_reset_left = 0;
+    core_reset_busy = 1'b1;
+    feeder_on = 1'b0;
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    core_reset_busy = 1'b0;
+    phase_ref = -1;
+  endtask
+
   task automatic watch_stop();
     status_polling = 1'b0;
     while (cmd_head != cmd_tail || address_valid || data_valid) @(posedge clk_fabric);
@@ -1218,6 +1246,23 @@ module cvo_tb;
       end
     end
     watch_stop();
+  endtask
+
+  // Setting of the first frame of a case, which is not sent
+  task automatic case_setting(input string name, output int width, output int height, output int ratio,
+                              output int margin);
+    int rows [8];
+    int s0;
+    rows = slice_rows;
+    s0 = next_s0;
+    load_case(name);
+    width = fr_width[0];
+    height = fr_height[0];
+    ratio = fr_ratio[0];
+    margin = fr_margin[0];
+    slice_rows = rows;
+    next_s0 = s0;
+    case_active = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -1493,6 +1538,64 @@ module cvo_tb;
     end
   endtask
 
+  // Writes CTRL and lets rst_core_n fall delay ns after the write ends, for 16 cycles, with
+  // STATUS read back to back until the action has ended
+  task automatic action_with_core_reset(input string what, input logic [1:0] action, input real delay);
+    int id;
+    ahb_issue(CTRL, 1'b1, 32'(action), id);
+    watch_start();
+    ahb_wait(id);
+    timed_core_reset(cmd_done_time[id] + delay, 16.0 * period_ns);
+    abandon_case();
+    watch_until_clear(action);
+    if ((busy_at_fall & action) != action) fail($sformatf("%s: STATUS %0b after rst_core_n fell", what, busy_at_fall));
+  endtask
+
+  // After a core reset that fell while a commit was busy, the committed size and pair must be in use
+  task automatic check_open_commit(input string what, input int width, input int height);
+    int errors_before;
+    longint start;
+    snapshot(1'b0);
+    if (snap_size != size_word(width, height)) begin
+      fail($sformatf("%s: SNAP_SIZE %08h after the reset, expected %08h, so RATIO and MARGIN went unchecked", what,
+                     snap_size, size_word(width, height)));
+      core_width = int'(snap_size[10:0]);
+      core_height = int'(snap_size[26:16]);
+      core_ratio = -1;
+      core_margin = -1;
+      return;
+    end
+
+    // Both flags of the case's first results differ under the reset pair, so four results are
+    // enough and a core reset drops the rest of the frame.
+    errors_before = errors;
+    start = results_total;
+    load_case("resets_commit");
+    core_width = fr_width[0];
+    core_height = fr_height[0];
+    core_ratio = fr_ratio[0];
+    core_margin = fr_margin[0];
+    feeder_on = 1'b1;
+    send_case();
+    while (results_total < start + 4) @(posedge clk_core);
+    if (errors != errors_before) begin
+      fail($sformatf("%s: results after the reset do not match the committed RATIO and MARGIN", what));
+    end
+    core_reset();
+  endtask
+
+  // After a core reset that fell while a snapshot was busy, the snapshot must end after the
+  // reset with the counters at their reset values
+  task automatic check_open_snapshot(input string what);
+    if (cleared_in_reset[1]) fail($sformatf("%s: SNAPSHOT_BUSY fell while rst_core_n was low", what));
+    read_snap();
+    if (snap_results != 0 || snap_occluded != 0 || snap_status[7:0] != 0
+        || snap_size != size_word(RESET_WIDTH, RESET_HEIGHT)) begin
+      fail($sformatf("%s: snapshot results %0d occluded %0d status %08h size %08h, not the reset values",
+                     what, snap_results, snap_occluded, snap_status, snap_size));
+    end
+  endtask
+
   // Starts a case and waits a random part of it
   task automatic start_case(input string name, input int low, input int high);
     load_case(name);
@@ -1507,6 +1610,11 @@ module cvo_tb;
     int id;
     int allowed;
     longint count;
+    int width;
+    int height;
+    int ratio;
+    int margin;
+    string what;
 
     // core reset alone in mid-traffic, at a random point
     start_case("resets_traffic", 1500, 3000);
@@ -1544,6 +1652,44 @@ module cvo_tb;
         core_reset();
       end
       check_reset_snapshot("both resets");
+    end
+
+    // commit across a core reset that falls 6.5 ns after the CTRL write, as the core acknowledges
+    case_setting("resets_commit", width, height, ratio, margin);
+    commit(8, 8, RESET_RATIO, RESET_MARGIN);
+    reg_write(RATIO, ratio);
+    reg_write(MARGIN, margin);
+    reg_write(FRAME_SIZE, size_word(width, height));
+    what = "core reset 6.5 ns after a commit";
+    action_with_core_reset(what, 2'b01, 6.5);
+    if (cleared_in_reset[0]) fail($sformatf("%s: COMMIT_BUSY fell while rst_core_n was low", what));
+    check_open_commit(what, width, height);
+
+    // snapshot with results flowing, and a core reset 4 ns after the CTRL write
+    load_case("resets_commit");
+    feeder_on = 1'b1;
+    send_case();
+    while (delivered < 11) @(posedge clk_core);
+    what = "core reset 4 ns after a snapshot";
+    action_with_core_reset(what, 2'b10, 4.0);
+    check_open_snapshot(what);
+
+    // snapshot written 4.5 to 11.5 ns into a 32-cycle core reset, taken as the reset ends
+    for (int step = 0; step < 8; step++) begin
+      real into;
+      into = 4.5 + step;
+      master_start = fabric_cycle + 12;
+      ahb_issue(CTRL, 1'b1, 32'h2, id);
+      watch_start();
+      timed_core_reset(fabric_edge_time(master_start + CTRL_EDGES) - into, 32.0 * period_ns);
+      abandon_case();
+      watch_until_clear(2'b10);
+      what = $sformatf("snapshot written %0.1f ns into a core reset", into);
+      if (cmd_done_time[id] - pin_fall < into - 0.01 || cmd_done_time[id] - pin_fall > into + 0.01) begin
+        fail($sformatf("%s: the write ended %0.3f ns after rst_core_n fell", what, cmd_done_time[id] - pin_fall));
+      end
+      check_open_snapshot(what);
+      if (snap_status != 32'h100) fail($sformatf("%s: SNAP_STATUS %08h, expected 00000100", what, snap_status));
     end
 
     // resets in each cycle of a commit transfer and the handshake after it
