@@ -1094,15 +1094,7 @@ module cvo_tb;
     wait_status_clear(2);
     high = delivered;
     read_snap();
-    if (check_counts) begin
-      if (longint'(snap_results) < low || longint'(snap_results) > high) begin
-        fail($sformatf("SNAP_RESULTS %0d outside the %0d to %0d results delivered meanwhile", snap_results, low,
-                       high));
-      end else if (longint'(snap_occluded) != occluded_log[longint'(snap_results) % LOG_SIZE]) begin
-        fail($sformatf("SNAP_OCCLUDED %0d, but %0d of the first %0d results were occluded", snap_occluded,
-                       occluded_log[longint'(snap_results) % LOG_SIZE], snap_results));
-      end
-    end
+    if (check_counts) void'(snap_counts_fit(low, high, 1'b1));
   endtask
 
   task automatic read_snap();
@@ -1111,6 +1103,21 @@ module cvo_tb;
     reg_read(SNAP_STATUS, snap_status);
     reg_read(SNAP_SIZE, snap_size);
   endtask
+
+  // SNAP_RESULTS within the results delivered from low to high, and SNAP_OCCLUDED to match
+  function automatic bit snap_counts_fit(input longint low, input longint high, input bit report);
+    if (longint'(snap_results) < low || longint'(snap_results) > high) begin
+      if (report) fail($sformatf("SNAP_RESULTS %0d outside the %0d to %0d results delivered meanwhile", snap_results,
+                                 low, high));
+      return 1'b0;
+    end
+    if (longint'(snap_occluded) != occluded_log[longint'(snap_results) % LOG_SIZE]) begin
+      if (report) fail($sformatf("SNAP_OCCLUDED %0d, but %0d of the first %0d results were occluded", snap_occluded,
+                                 occluded_log[longint'(snap_results) % LOG_SIZE], snap_results));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   function automatic logic [31:0] size_word(input int width, input int height);
     return (height << 16) | width;
@@ -1596,6 +1603,21 @@ module cvo_tb;
     end
   endtask
 
+  // Keeps results flowing: the case starts again once it has ended or a core reset has dropped it
+  task automatic keep_traffic(input string name);
+    longint start;
+    int left;
+    left = 0;
+    for (int k = 0; k < 8; k++) left += exp_count[k] - exp_ptr[k];
+    if (case_active && left < 64) finish_case();
+    if (case_active) return;
+    start = results_total;
+    load_case(name);
+    feeder_on = 1'b1;
+    send_case();
+    while (results_total < start + 8) @(posedge clk_core);
+  endtask
+
   // Starts a case and waits a random part of it
   task automatic start_case(input string name, input int low, input int high);
     load_case(name);
@@ -1605,11 +1627,8 @@ module cvo_tb;
   endtask
 
   task automatic test_resets();
-    logic [31:0] data;
-    logic [31:0] status_word;
     int id;
     int allowed;
-    longint count;
     int width;
     int height;
     int ratio;
@@ -1695,50 +1714,72 @@ module cvo_tb;
     // resets in each cycle of a commit transfer and the handshake after it
     for (int kind = 1; kind <= 3; kind++) begin
       for (int offset = -2; offset < 10; offset++) begin
-        commit(20, 8, RESET_RATIO, RESET_MARGIN);
-        reg_write(FRAME_SIZE, size_word(24, 8));
+        commit(8, 8, RESET_RATIO, RESET_MARGIN);
+        reg_write(RATIO, ratio);
+        reg_write(MARGIN, margin);
+        reg_write(FRAME_SIZE, size_word(width, height));
         master_start = fabric_cycle + 4;
         trigger_cycle = master_start + offset;
         trigger_kind = kind;
         ahb_issue(CTRL, 1'b1, 32'h1, id, 3'b010, 2'b10, kind == 1 ? 0 : 2, 1'b0);
-        ahb_wait(id);
-        while (trigger_cycle >= 0 || core_reset_request || fabric_reset_request || core_reset_busy
-               || fabric_reset_busy) @(posedge clk_fabric);
+        watch_start();
+        watch_until_clear(2'b01);
         if (kind[0]) abandon_case();
-        wait_status_clear(1);
-        snapshot(1'b0);
-        allowed = (snap_size == size_word(24, 8)) || (snap_size == size_word(RESET_WIDTH, RESET_HEIGHT))
-                  || (kind == 2 && snap_size == size_word(20, 8));
-        if (!allowed) begin
-          fail($sformatf("reset kind %0d in cycle %0d of a commit left the size %08h", kind, offset, snap_size));
+        what = $sformatf("reset kind %0d in cycle %0d of a commit", kind, offset);
+        note($sformatf("%s, STATUS %0b after the fall", what, busy_at_fall));
+        if (kind == 1 && busy_at_fall[0]) begin
+          check_open_commit(what, width, height);
+        end else begin
+          snapshot(1'b0);
+          allowed = (snap_size == size_word(width, height)) || (snap_size == size_word(RESET_WIDTH, RESET_HEIGHT))
+                    || (kind == 2 && snap_size == size_word(8, 8));
+          if (!allowed) fail($sformatf("%s left the size %08h", what, snap_size));
+          core_width = int'(snap_size[10:0]);
+          core_height = int'(snap_size[26:16]);
+          core_ratio = -1;                      // either pair, so the next case commits its own
+          core_margin = -1;
         end
-        core_width = int'(snap_size[10:0]);
-        core_height = int'(snap_size[26:16]);
       end
     end
 
-    // resets in each cycle of a snapshot transfer
-    run_case("resets_count");
+    // resets in each cycle of a snapshot transfer, with results flowing
     for (int index = 0; index < 36; index++) begin
       int kind;
       int offset;
+      longint low;
+      longint high;
+      bit fits;
       kind = (index < 12) ? 2 : (index < 24) ? 1 : 3;
       offset = index % 12 - 2;
-      count = delivered;
+      keep_traffic("resets_count");
+      low = delivered;
+      width = core_width;
+      height = core_height;
       master_start = fabric_cycle + 4;
       trigger_cycle = master_start + offset;
       trigger_kind = kind;
       ahb_issue(CTRL, 1'b1, 32'h2, id, 3'b010, 2'b10, kind == 1 ? 0 : 2, 1'b0);
-      ahb_wait(id);
-      while (trigger_cycle >= 0 || core_reset_request || fabric_reset_request || core_reset_busy
-             || fabric_reset_busy) @(posedge clk_fabric);
+      watch_start();
+      watch_until_clear(2'b10);
+      high = delivered;
       if (kind[0]) abandon_case();
-      wait_status_clear(2);
-      reg_read(SNAP_RESULTS, data);
-      reg_read(SNAP_STATUS, status_word);
-      if (data != 0 && longint'(data) != count || status_word[7:0] != 0) begin
-        fail($sformatf("reset kind %0d in cycle %0d of a snapshot: SNAP_RESULTS %0d (had %0d) SNAP_STATUS %08h",
-                       kind, offset, data, count, status_word));
+      what = $sformatf("reset kind %0d in cycle %0d of a snapshot", kind, offset);
+      note($sformatf("%s, STATUS %0b after the fall", what, busy_at_fall));
+      if (kind == 1 && busy_at_fall[1]) begin
+        check_open_snapshot(what);
+      end else begin
+        read_snap();
+        if (kind == 3) begin
+          fits = snap_results == 0 && snap_occluded == 0 && snap_status[7:0] == 0
+                 && (snap_size == 0 || snap_size == size_word(RESET_WIDTH, RESET_HEIGHT));
+        end else begin
+          fits = snap_counts_fit(low, high, 1'b0) && snap_status[7:0] == 0 && snap_size == size_word(width, height);
+          if (kind == 2 && snap_results == 0 && snap_occluded == 0 && snap_status == 0 && snap_size == 0) fits = 1'b1;
+        end
+        if (!fits) begin
+          fail($sformatf("%s: snapshot results %0d occluded %0d status %08h size %08h, delivered %0d to %0d",
+                         what, snap_results, snap_occluded, snap_status, snap_size, low, high));
+        end
       end
     end
 
