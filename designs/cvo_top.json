@@ -70,6 +70,7 @@
       "+test=config",
       "+test=ahb",
       "+test=resets",
+      "+test=boundary",
       "+test=errors",
       "+test=latency"
     ]

@@ -33,8 +33,11 @@ module cvo_tb;
   localparam int TRACK      = 64;   // frame-0 beats a slice can hold unanswered
   localparam int LOG_SIZE   = 1 << 15;
   localparam int COMMANDS   = 64;
+  localparam int NO_CAP     = 1 << 30;
+  localparam int CTRL_EDGES = 3;      // fabric edges from a CTRL write's address phase to its end
 
   // CLOCKS
+  localparam real FABRIC_PERIOD = 2.0;
   real period_ns;
   logic clk_core = 1'b0;
   logic clk_fabric = 1'b0;
@@ -46,7 +49,7 @@ module cvo_tb;
 
   initial begin
     #0.37;
-    forever #1.0 clk_fabric = ~clk_fabric;
+    forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
   end
 
   // DUT
@@ -131,12 +134,14 @@ module cvo_tb;
   int    errors = 0;
   longint cycle = 0;
   longint fabric_cycle = 0;
+  realtime fabric_edge = 0.0;             // time of edge fabric_cycle
   longint cycle_limit = 2000000;
   int    dot_channels = 32;
   int    slot_period = 49;
   int    phase_step = 6;
 
   bit    verbose = 1'b0;
+  int    error_lines = 25;                // errors printed
 
   function automatic void note(input string message);
     if (verbose) $display("[%0t ns] %s", $time, message);
@@ -144,7 +149,7 @@ module cvo_tb;
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 25) $display("[%0t ns] ERROR %s", $time, message);
+    if (errors <= error_lines) $display("[%0t ns] ERROR %s", $time, message);
   endfunction
 
   function automatic int next_random(inout logic [31:0] state, input int range);
@@ -195,6 +200,7 @@ module cvo_tb;
   int    cur_row [2][8];
   int    cur_col [2][8];
   int    rows_done [2][8];
+  int    row_cap [2][8];                  // no row is started beyond this count of rows_done
   int    offered [2];                     // slice of the beat on the port, or -1
   int    turn [2];
   int    accepted0 [8];
@@ -244,7 +250,7 @@ module cvo_tb;
   int    core_reset_wait = 0;
   bit    fabric_with_core = 1'b0;
   bit    core_reset_busy = 1'b0;
-  int    core_reset_left = 0;
+  int    core_reset_left = 0;           // 0 while a sequence moves the pin itself
   int    core_release_age = 100;
   int    fabric_release_age = 100;
   int    core_reset_age = 0;
@@ -429,6 +435,7 @@ module cvo_tb;
     if (stream == 0 && isolate && accepted0[k] != exp_ptr[k]) return 1'b0;
     if (stream == 0 && !unchecked[k] && accepted0[k] - exp_ptr[k] >= TRACK - 1) return 1'b0;
     if (cur_col[stream][k] != 0) return 1'b1;
+    if (rows_done[stream][k] >= row_cap[stream][k]) return 1'b0;
     row = cur_row[stream][k];
     global_row = job_base[k][j] + row;
     if (stream == 1) return rows_done[0][k] >= global_row - lead + 1;
@@ -710,12 +717,14 @@ module cvo_tb;
 
     // core reset pulses
     if (core_reset_busy) begin
-      core_reset_left--;
-      if (core_reset_left == 0) begin
-        rst_core_n <= 1'b1;
-        core_reset_busy = 1'b0;
-        phase_ref = -1;
-        if (feed_at_release) feeder_on = 1'b1;
+      if (core_reset_left > 0) begin
+        core_reset_left--;
+        if (core_reset_left == 0) begin
+          rst_core_n <= 1'b1;
+          core_reset_busy = 1'b0;
+          phase_ref = -1;
+          if (feed_at_release) feeder_on = 1'b1;
+        end
       end
     end else if (core_reset_request && core_reset_on_traffic && core_reset_wait < 5000
                  && !(ready0 && ready1 && res_valid && res_ready)
@@ -764,6 +773,8 @@ module cvo_tb;
   int          cmd_waits [COMMANDS];
   bit          cmd_held [COMMANDS];        // waited through a fabric reset
   bit          cmd_done [COMMANDS];
+  realtime     cmd_issue_time [COMMANDS];  // address phase put on the bus
+  realtime     cmd_done_time [COMMANDS];
   int          cmd_head = 0;
   int          cmd_tail = 0;
   longint      master_start = 0;          // no new address phase before this fabric cycle
@@ -793,6 +804,55 @@ module cvo_tb;
   logic [31:0] bus_rdata;
   assign bus_resp = (owner == 2'd1) ? ahb_hresp : 1'b0;
   assign bus_rdata = (owner == 2'd1) ? ahb_hrdata : other_mem[other_addr];
+
+  // STATUS WATCH
+  // While polling is on, the master reads STATUS back to back whenever no other transfer is
+  // queued. Software sees a core reset through the first of these reads whose address phase
+  // follows the fall of rst_core_n.
+  bit          status_polling = 1'b0;
+  realtime     pin_fall = -1.0;            // rst_core_n fell, -1 since watch_start
+  bit          fall_read_seen;
+  logic [1:0]  busy_at_fall;               // COMMIT_BUSY and SNAPSHOT_BUSY in that first read
+  logic [1:0]  cleared_in_reset;           // read clear in a transfer that ended with the pin low
+  logic [1:0]  busy_seen;
+  logic [1:0]  status_latest;
+  realtime     status_latest_issue;
+  longint      clear_cycle [2];            // first read clear after reading busy
+  longint      clear_results [2];
+
+  always @(negedge rst_core_n) pin_fall = $realtime;
+
+  task automatic watch_start();
+    pin_fall = -1.0;
+    fall_read_seen = 1'b0;
+    busy_at_fall = 2'b00;
+    cleared_in_reset = 2'b00;
+    busy_seen = 2'b00;
+    status_latest = 2'b00;
+    status_latest_issue = $realtime;
+    clear_cycle = '{-1, -1};
+    clear_results = '{-1, -1};
+    status_polling = 1'b1;
+  endtask
+
+  function automatic void note_status(input int id);
+    logic [1:0] busy;
+    busy = cmd_rdata[id][1:0];
+    status_latest = busy;
+    status_latest_issue = cmd_issue_time[id];
+    busy_seen |= busy;
+    for (int b = 0; b < 2; b++) begin
+      if (busy_seen[b] && !busy[b] && clear_cycle[b] < 0) begin
+        clear_cycle[b] = cycle;
+        clear_results[b] = results_total;
+      end
+    end
+    if (pin_fall >= 0 && cmd_issue_time[id] > pin_fall) begin
+      if (!fall_read_seen) busy_at_fall = busy;
+      fall_read_seen = 1'b1;
+      if (!rst_core_n) cleared_in_reset |= ~busy;
+    end
+  endfunction
 
   // Response, wait states and read data against what the sequence expects
   // A write to CTRL or FRAME_SIZE has one wait state, and an ERROR one more cycle
@@ -826,11 +886,13 @@ module cvo_tb;
         cmd_waits[data_id] = data_waits;
         cmd_held[data_id] = data_held;
         cmd_done[data_id] = 1'b1;
+        cmd_done_time[data_id] = $realtime;
         if (bus_resp && !data_error_seen) fail($sformatf("ERROR response at %03h without its first cycle",
                                                          commands[data_id].addr));
         if (!bus_resp && data_error_seen) fail($sformatf("ERROR response at %03h ended as OKAY",
                                                          commands[data_id].addr));
         check_transfer(data_id);
+        if (status_polling && !commands[data_id].write && commands[data_id].addr == STATUS) note_status(data_id);
       end
       data_valid = address_valid;
       data_id = address_id;
@@ -851,6 +913,7 @@ module cvo_tb;
       cmd_head++;
       address_valid = 1'b1;
       address_id = id;
+      cmd_issue_time[id] = $realtime;
       bus_addr <= commands[id].addr;
       ahb_htrans <= commands[id].trans;
       ahb_hwrite <= commands[id].write;
@@ -882,6 +945,7 @@ module cvo_tb;
   // FABRIC DOMAIN
   always @(posedge clk_fabric) begin
     fabric_cycle++;
+    fabric_edge = $realtime;
     if (!rst_fabric_n) fabric_reset_age++;
     else fabric_reset_age = 0;
     if (fabric_reset_age > 3 && ahb_hreadyout) fail("ahb_hreadyout high during the fabric reset");
@@ -915,6 +979,10 @@ module cvo_tb;
       rst_fabric_n <= 1'b0;
     end
 
+    if (status_polling && cmd_head == cmd_tail) begin
+      int id;
+      ahb_issue(STATUS, 1'b0, 32'h0, id, 3'b010, 2'b10, 0, 1'b0);
+    end
     other_slave();
     ahb_master();
   end
@@ -1025,20 +1093,31 @@ module cvo_tb;
     start_action(2);
     wait_status_clear(2);
     high = delivered;
+    read_snap();
+    if (check_counts) void'(snap_counts_fit(low, high, 1'b1));
+  endtask
+
+  task automatic read_snap();
     reg_read(SNAP_RESULTS, snap_results);
     reg_read(SNAP_OCCLUDED, snap_occluded);
     reg_read(SNAP_STATUS, snap_status);
     reg_read(SNAP_SIZE, snap_size);
-    if (check_counts) begin
-      if (longint'(snap_results) < low || longint'(snap_results) > high) begin
-        fail($sformatf("SNAP_RESULTS %0d outside the %0d to %0d results delivered meanwhile", snap_results, low,
-                       high));
-      end else if (longint'(snap_occluded) != occluded_log[longint'(snap_results) % LOG_SIZE]) begin
-        fail($sformatf("SNAP_OCCLUDED %0d, but %0d of the first %0d results were occluded", snap_occluded,
-                       occluded_log[longint'(snap_results) % LOG_SIZE], snap_results));
-      end
-    end
   endtask
+
+  // SNAP_RESULTS within the results delivered from low to high, and SNAP_OCCLUDED to match
+  function automatic bit snap_counts_fit(input longint low, input longint high, input bit report);
+    if (longint'(snap_results) < low || longint'(snap_results) > high) begin
+      if (report) fail($sformatf("SNAP_RESULTS %0d outside the %0d to %0d results delivered meanwhile", snap_results,
+                                 low, high));
+      return 1'b0;
+    end
+    if (longint'(snap_occluded) != occluded_log[longint'(snap_results) % LOG_SIZE]) begin
+      if (report) fail($sformatf("SNAP_OCCLUDED %0d, but %0d of the first %0d results were occluded", snap_occluded,
+                                 occluded_log[longint'(snap_results) % LOG_SIZE], snap_results));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   function automatic logic [31:0] size_word(input int width, input int height);
     return (height << 16) | width;
@@ -1133,6 +1212,64 @@ module cvo_tb;
   task automatic fabric_reset();
     fabric_reset_request = 1'b1;
     while (fabric_reset_request || fabric_reset_busy) @(posedge clk_fabric);
+  endtask
+
+  function automatic realtime fabric_edge_time(input longint number);
+    return fabric_edge + FABRIC_PERIOD * real'(number - fabric_cycle);
+  endfunction
+
+  // The sequence moves rst_core_n itself, so that the pin can fall between clock edges
+  task automatic timed_core_reset(input realtime fall, input realtime length);
+    if (fall < $realtime) fail($sformatf("core reset planned for %0.3f ns, already past", fall));
+    else #(fall - $realtime);
+    core_reset_left = 0;
+    core_reset_busy = 1'b1;
+    feeder_on = 1'b0;
+    rst_core_n = 1'b0;
+    #(length);
+    rst_core_n = 1'b1;
+    core_reset_busy = 1'b0;
+    phase_ref = -1;
+  endtask
+
+  task automatic watch_stop();
+    status_polling = 1'b0;
+    while (cmd_head != cmd_tail || address_valid || data_valid) @(posedge clk_fabric);
+  endtask
+
+  // Polls until every reset has ended and a later STATUS read shows the bits of mask clear
+  task automatic watch_until_clear(input logic [1:0] mask);
+    realtime quiet;
+    longint start;
+    while (trigger_cycle >= 0 || core_reset_request || fabric_reset_request || core_reset_busy
+           || fabric_reset_busy) @(posedge clk_fabric);
+    quiet = $realtime;
+    start = fabric_cycle;
+    while (status_latest_issue <= quiet || (status_latest & mask) != 0) begin
+      @(posedge clk_fabric);
+      if (fabric_cycle - start > 60000) begin
+        fail($sformatf("STATUS %0b did not clear bits %0b", status_latest, mask));
+        finish_run();
+      end
+    end
+    watch_stop();
+  endtask
+
+  // Setting of the first frame of a case, which is not sent
+  task automatic case_setting(input string name, output int width, output int height, output int ratio,
+                              output int margin);
+    int rows [8];
+    int s0;
+    rows = slice_rows;
+    s0 = next_s0;
+    load_case(name);
+    width = fr_width[0];
+    height = fr_height[0];
+    ratio = fr_ratio[0];
+    margin = fr_margin[0];
+    slice_rows = rows;
+    next_s0 = s0;
+    case_active = 1'b0;
   endtask
 
   task automatic finish_run();
@@ -1408,6 +1545,79 @@ module cvo_tb;
     end
   endtask
 
+  // Writes CTRL and lets rst_core_n fall delay ns after the write ends, for 16 cycles, with
+  // STATUS read back to back until the action has ended
+  task automatic action_with_core_reset(input string what, input logic [1:0] action, input real delay);
+    int id;
+    ahb_issue(CTRL, 1'b1, 32'(action), id);
+    watch_start();
+    ahb_wait(id);
+    timed_core_reset(cmd_done_time[id] + delay, 16.0 * period_ns);
+    abandon_case();
+    watch_until_clear(action);
+    if ((busy_at_fall & action) != action) fail($sformatf("%s: STATUS %0b after rst_core_n fell", what, busy_at_fall));
+  endtask
+
+  // After a core reset that fell while a commit was busy, the committed size and pair must be in use
+  task automatic check_open_commit(input string what, input int width, input int height);
+    int errors_before;
+    longint start;
+    snapshot(1'b0);
+    if (snap_size != size_word(width, height)) begin
+      fail($sformatf("%s: SNAP_SIZE %08h after the reset, expected %08h, so RATIO and MARGIN went unchecked", what,
+                     snap_size, size_word(width, height)));
+      core_width = int'(snap_size[10:0]);
+      core_height = int'(snap_size[26:16]);
+      core_ratio = -1;
+      core_margin = -1;
+      return;
+    end
+
+    // Both flags of the case's first results differ under the reset pair, so four results are
+    // enough and a core reset drops the rest of the frame.
+    errors_before = errors;
+    start = results_total;
+    load_case("resets_commit");
+    core_width = fr_width[0];
+    core_height = fr_height[0];
+    core_ratio = fr_ratio[0];
+    core_margin = fr_margin[0];
+    feeder_on = 1'b1;
+    send_case();
+    while (results_total < start + 4) @(posedge clk_core);
+    if (errors != errors_before) begin
+      fail($sformatf("%s: results after the reset do not match the committed RATIO and MARGIN", what));
+    end
+    core_reset();
+  endtask
+
+  // After a core reset that fell while a snapshot was busy, the snapshot must end after the
+  // reset with the counters at their reset values
+  task automatic check_open_snapshot(input string what);
+    if (cleared_in_reset[1]) fail($sformatf("%s: SNAPSHOT_BUSY fell while rst_core_n was low", what));
+    read_snap();
+    if (snap_results != 0 || snap_occluded != 0 || snap_status[7:0] != 0
+        || snap_size != size_word(RESET_WIDTH, RESET_HEIGHT)) begin
+      fail($sformatf("%s: snapshot results %0d occluded %0d status %08h size %08h, not the reset values",
+                     what, snap_results, snap_occluded, snap_status, snap_size));
+    end
+  endtask
+
+  // Keeps results flowing: the case starts again once it has ended or a core reset has dropped it
+  task automatic keep_traffic(input string name);
+    longint start;
+    int left;
+    left = 0;
+    for (int k = 0; k < 8; k++) left += exp_count[k] - exp_ptr[k];
+    if (case_active && left < 64) finish_case();
+    if (case_active) return;
+    start = results_total;
+    load_case(name);
+    feeder_on = 1'b1;
+    send_case();
+    while (results_total < start + 8) @(posedge clk_core);
+  endtask
+
   // Starts a case and waits a random part of it
   task automatic start_case(input string name, input int low, input int high);
     load_case(name);
@@ -1417,11 +1627,13 @@ module cvo_tb;
   endtask
 
   task automatic test_resets();
-    logic [31:0] data;
-    logic [31:0] status_word;
     int id;
     int allowed;
-    longint count;
+    int width;
+    int height;
+    int ratio;
+    int margin;
+    string what;
 
     // core reset alone in mid-traffic, at a random point
     start_case("resets_traffic", 1500, 3000);
@@ -1461,58 +1673,215 @@ module cvo_tb;
       check_reset_snapshot("both resets");
     end
 
+    // commit across a core reset that falls 6.5 ns after the CTRL write, as the core acknowledges
+    case_setting("resets_commit", width, height, ratio, margin);
+    commit(8, 8, RESET_RATIO, RESET_MARGIN);
+    reg_write(RATIO, ratio);
+    reg_write(MARGIN, margin);
+    reg_write(FRAME_SIZE, size_word(width, height));
+    what = "core reset 6.5 ns after a commit";
+    action_with_core_reset(what, 2'b01, 6.5);
+    if (cleared_in_reset[0]) fail($sformatf("%s: COMMIT_BUSY fell while rst_core_n was low", what));
+    check_open_commit(what, width, height);
+
+    // snapshot with results flowing, and a core reset 4 ns after the CTRL write
+    load_case("resets_commit");
+    feeder_on = 1'b1;
+    send_case();
+    while (delivered < 11) @(posedge clk_core);
+    what = "core reset 4 ns after a snapshot";
+    action_with_core_reset(what, 2'b10, 4.0);
+    check_open_snapshot(what);
+
+    // snapshot written 4.5 to 11.5 ns into a 32-cycle core reset, taken as the reset ends
+    for (int step = 0; step < 8; step++) begin
+      real into;
+      into = 4.5 + step;
+      master_start = fabric_cycle + 12;
+      ahb_issue(CTRL, 1'b1, 32'h2, id);
+      watch_start();
+      timed_core_reset(fabric_edge_time(master_start + CTRL_EDGES) - into, 32.0 * period_ns);
+      abandon_case();
+      watch_until_clear(2'b10);
+      what = $sformatf("snapshot written %0.1f ns into a core reset", into);
+      if (cmd_done_time[id] - pin_fall < into - 0.01 || cmd_done_time[id] - pin_fall > into + 0.01) begin
+        fail($sformatf("%s: the write ended %0.3f ns after rst_core_n fell", what, cmd_done_time[id] - pin_fall));
+      end
+      check_open_snapshot(what);
+      if (snap_status != 32'h100) fail($sformatf("%s: SNAP_STATUS %08h, expected 00000100", what, snap_status));
+    end
+
     // resets in each cycle of a commit transfer and the handshake after it
     for (int kind = 1; kind <= 3; kind++) begin
       for (int offset = -2; offset < 10; offset++) begin
-        commit(20, 8, RESET_RATIO, RESET_MARGIN);
-        reg_write(FRAME_SIZE, size_word(24, 8));
+        commit(8, 8, RESET_RATIO, RESET_MARGIN);
+        reg_write(RATIO, ratio);
+        reg_write(MARGIN, margin);
+        reg_write(FRAME_SIZE, size_word(width, height));
         master_start = fabric_cycle + 4;
         trigger_cycle = master_start + offset;
         trigger_kind = kind;
         ahb_issue(CTRL, 1'b1, 32'h1, id, 3'b010, 2'b10, kind == 1 ? 0 : 2, 1'b0);
-        ahb_wait(id);
-        while (trigger_cycle >= 0 || core_reset_request || fabric_reset_request || core_reset_busy
-               || fabric_reset_busy) @(posedge clk_fabric);
+        watch_start();
+        watch_until_clear(2'b01);
         if (kind[0]) abandon_case();
-        wait_status_clear(1);
-        snapshot(1'b0);
-        allowed = (snap_size == size_word(24, 8)) || (snap_size == size_word(RESET_WIDTH, RESET_HEIGHT))
-                  || (kind == 2 && snap_size == size_word(20, 8));
-        if (!allowed) begin
-          fail($sformatf("reset kind %0d in cycle %0d of a commit left the size %08h", kind, offset, snap_size));
+        what = $sformatf("reset kind %0d in cycle %0d of a commit", kind, offset);
+        note($sformatf("%s, STATUS %0b after the fall", what, busy_at_fall));
+        if (kind == 1 && busy_at_fall[0]) begin
+          check_open_commit(what, width, height);
+        end else begin
+          snapshot(1'b0);
+          allowed = (snap_size == size_word(width, height)) || (snap_size == size_word(RESET_WIDTH, RESET_HEIGHT))
+                    || (kind == 2 && snap_size == size_word(8, 8));
+          if (!allowed) fail($sformatf("%s left the size %08h", what, snap_size));
+          core_width = int'(snap_size[10:0]);
+          core_height = int'(snap_size[26:16]);
+          core_ratio = -1;                      // either pair, so the next case commits its own
+          core_margin = -1;
         end
-        core_width = int'(snap_size[10:0]);
-        core_height = int'(snap_size[26:16]);
       end
     end
 
-    // resets in each cycle of a snapshot transfer
-    run_case("resets_count");
+    // resets in each cycle of a snapshot transfer, with results flowing
     for (int index = 0; index < 36; index++) begin
       int kind;
       int offset;
+      longint low;
+      longint high;
+      bit fits;
       kind = (index < 12) ? 2 : (index < 24) ? 1 : 3;
       offset = index % 12 - 2;
-      count = delivered;
+      keep_traffic("resets_count");
+      low = delivered;
+      width = core_width;
+      height = core_height;
       master_start = fabric_cycle + 4;
       trigger_cycle = master_start + offset;
       trigger_kind = kind;
       ahb_issue(CTRL, 1'b1, 32'h2, id, 3'b010, 2'b10, kind == 1 ? 0 : 2, 1'b0);
-      ahb_wait(id);
-      while (trigger_cycle >= 0 || core_reset_request || fabric_reset_request || core_reset_busy
-             || fabric_reset_busy) @(posedge clk_fabric);
+      watch_start();
+      watch_until_clear(2'b10);
+      high = delivered;
       if (kind[0]) abandon_case();
-      wait_status_clear(2);
-      reg_read(SNAP_RESULTS, data);
-      reg_read(SNAP_STATUS, status_word);
-      if (data != 0 && longint'(data) != count || status_word[7:0] != 0) begin
-        fail($sformatf("reset kind %0d in cycle %0d of a snapshot: SNAP_RESULTS %0d (had %0d) SNAP_STATUS %08h",
-                       kind, offset, data, count, status_word));
+      what = $sformatf("reset kind %0d in cycle %0d of a snapshot", kind, offset);
+      note($sformatf("%s, STATUS %0b after the fall", what, busy_at_fall));
+      if (kind == 1 && busy_at_fall[1]) begin
+        check_open_snapshot(what);
+      end else begin
+        read_snap();
+        if (kind == 3) begin
+          fits = snap_results == 0 && snap_occluded == 0 && snap_status[7:0] == 0
+                 && (snap_size == 0 || snap_size == size_word(RESET_WIDTH, RESET_HEIGHT));
+        end else begin
+          fits = snap_counts_fit(low, high, 1'b0) && snap_status[7:0] == 0 && snap_size == size_word(width, height);
+          if (kind == 2 && snap_results == 0 && snap_occluded == 0 && snap_status == 0 && snap_size == 0) fits = 1'b1;
+        end
+        if (!fits) begin
+          fail($sformatf("%s: snapshot results %0d occluded %0d status %08h size %08h, delivered %0d to %0d",
+                         what, snap_results, snap_occluded, snap_status, snap_size, low, high));
+        end
       end
     end
 
     // a clean frame after all of it
     run_case("resets_end");
+  endtask
+
+  // FRAME BOUNDARY WITH LATER FRAMES BEGUN
+  // Frames A, B and C of case boundary have one stripe each and go to slices 0, 1 and 2. The
+  // feeder sends frame A whole and of B and C only the rows that boundary_rows allows.
+  task automatic boundary_rows(input int frame, input int frame1_rows, input int frame0_rows);
+    row_cap[1][frame] = frame1_rows;
+    row_cap[0][frame] = frame0_rows;
+  endtask
+
+  task automatic boundary_start();
+    load_case("boundary");
+    if (case_mem[1] != 0) fail("case boundary does not start at slice 0");
+    boundary_rows(1, 0, 0);
+    boundary_rows(2, 0, 0);
+    feeder_on = 1'b1;
+    send_case();
+  endtask
+
+  function automatic bit feeder_settled();
+    for (int k = 0; k < 8; k++) begin
+      if (offered[0] == k || offered[1] == k || eligible(0, k) || eligible(1, k) || exp_ptr[k] != accepted0[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Every allowed row sent and every result taken: the block is not at a frame boundary
+  task automatic boundary_settle(input string what);
+    while (!feeder_settled()) @(posedge clk_core);
+    core_cycles(50);
+    snapshot(1'b0);
+    if (snap_status != 0) fail($sformatf("%s: SNAP_STATUS %08h, expected 00000000", what, snap_status));
+  endtask
+
+  // A size commit must stay busy until frames B and C are complete at the old size and their
+  // results are taken
+  task automatic boundary_commit(input string what);
+    int id;
+    longint expected_total;
+    longint commit_cycle;
+    expected_total = results_total;
+    for (int k = 0; k < 8; k++) expected_total += exp_count[k] - exp_ptr[k];
+    reg_write(FRAME_SIZE, size_word(fr_width[0] + 1, fr_height[0] + 1));
+    ahb_issue(CTRL, 1'b1, 32'h1, id);
+    watch_start();
+    ahb_wait(id);
+    commit_cycle = cycle;
+    core_cycles(1000);
+    if (clear_cycle[0] >= 0) begin
+      fail($sformatf("%s: COMMIT_BUSY fell %0d cycles after a size commit, with frames B and C incomplete", what,
+                     clear_cycle[0] - commit_cycle));
+    end
+
+    // the rest of frames B and C
+    for (int k = 0; k < 8; k++) begin
+      row_cap[0][k] = NO_CAP;
+      row_cap[1][k] = NO_CAP;
+    end
+    while (!frames_done(frame_count) && cycle - last_progress < 3000) @(posedge clk_core);
+    if (!frames_done(frame_count)) begin
+      fail($sformatf("%s: frames B and C stalled, %0d of their results missing", what,
+                     expected_total - results_total));
+      watch_stop();
+      return;
+    end
+    watch_until_clear(2'b01);
+    if (clear_results[0] < expected_total) begin
+      fail($sformatf("%s: COMMIT_BUSY fell with %0d results of frames B and C still to come", what,
+                     expected_total - clear_results[0]));
+    end
+    finish_case();
+    core_width = fr_width[0] + 1;
+    core_height = fr_height[0] + 1;
+    snapshot(1'b0);
+    if (snap_status != 32'h100 || snap_size != size_word(core_width, core_height)) begin
+      fail($sformatf("%s: after the commit SNAP_STATUS %08h SNAP_SIZE %08h", what, snap_status, snap_size));
+    end
+  endtask
+
+  task automatic test_boundary();
+    // frame A, then frame-1 rows 0 to 4 of B and 0 to 2 of C, and no frame-0 beat of either
+    boundary_start();
+    boundary_rows(1, 5, 0);
+    boundary_settle("frame A complete and frame B begun");
+    boundary_rows(2, 3, 0);
+    boundary_settle("frames B and C begun on frame 1");
+    boundary_commit("frames B and C begun on frame 1");
+    core_reset();
+
+    // frame A, then every frame-1 row of B and C, and frame-0 rows 0 to 2 of B and 0 to 4 of C
+    boundary_start();
+    boundary_rows(1, 8, 3);
+    boundary_rows(2, 8, 5);
+    boundary_settle("frames B and C begun on both streams");
+    boundary_commit("frames B and C begun on both streams");
   endtask
 
   task automatic test_errors();
@@ -1560,10 +1929,13 @@ module cvo_tb;
       rows_done[0][k] = 0;
       rows_done[1][k] = 0;
       slice_rows[k] = 0;
+      row_cap[0][k] = NO_CAP;
+      row_cap[1][k] = NO_CAP;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("errors=%d", error_lines));
     core_random = xorshift(32'h1234_5678 ^ 32'(seed));
     fabric_random = xorshift(32'h8765_4321 ^ 32'(seed));
     sequence_random = xorshift(32'h0BAD_CAFE ^ 32'(seed));
@@ -1595,6 +1967,7 @@ module cvo_tb;
       "config":       test_config();
       "ahb":          test_ahb_shared();
       "resets":       test_resets();
+      "boundary":     test_boundary();
       "errors":       test_errors();
       "latency":      test_latency();
       default:        fail($sformatf("unknown test %s", test_name));
