@@ -27,21 +27,25 @@ module cvo_frame_tracker
   logic [6:0]       row_limit;
   logic [6:0]       expected;
 
-  logic [7:0]       count_valid;
+  logic [2:0]       beat_slice;
+  logic             count_valid;
   logic             count_frame;
+  logic [2:0]       count_slice;
   logic [4:0]       count_stripe;
   logic [6:0]       count_expected;
 
-  logic [1:0][7:0][6:0]  row_beats;      // beats of the open stripe row, per stream and slice
-  logic [1:0][7:0][10:0] stripe_rows;    // completed rows of the stripe in progress
-  logic [7:0]       row_end;
-  logic [7:0]       stripe_end;
+  logic [15:0][6:0]  row_beats;          // beats of the open stripe row, by stream and slice
+  logic [15:0][10:0] stripe_rows;        // completed rows of the stripe in progress
+  logic [3:0]       entry;
+  logic [6:0]       entry_beats;
+  logic [10:0]      entry_rows;
+  logic             row_end;
+  logic             stripe_end;
   logic [7:0][1:0]  stream_lead;         // frame-1 stripes completed minus frame-0 stripes, per slice
   logic [7:0][23:0] pair_links;          // frame-0 stripes of one frame done on slice k but not on k+1, signed
-  logic [7:0]       link_up;
-  logic [7:0]       link_down;
-  logic             has_next;
-  logic             has_previous;
+  logic             link_up;
+  logic             link_down;
+  logic [2:0]       previous_slice;
   logic [6:0]       outstanding;         // frame-0 beats not yet answered at res_
   logic             rows_open;
   logic             stripes_open;
@@ -93,37 +97,42 @@ module cvo_frame_tracker
       expected = remaining[6:0];
   end
 
+  // The bus carries at most one beat a cycle, so one set of counters serves every slice.
+  always_comb begin
+    beat_slice = 3'd0;
+    for (int k = 0; k < 8; k++)
+      if (beat_valid[k])
+        beat_slice = 3'(k);
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n)
-      count_valid <= 8'd0;
+      count_valid <= 1'b0;
     else
-      count_valid <= beat_valid;
+      count_valid <= beat_valid != 8'd0;
     count_frame    <= beat_frame;
+    count_slice    <= beat_slice;
     count_stripe   <= beat_stripe;
     count_expected <= expected;
   end
 
   // ROWS AND STRIPES OF EACH SLICE
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      row_end[k]    = count_valid[k] && row_beats[count_frame][k] + 7'd1 == count_expected;
-      stripe_end[k] = row_end[k] && stripe_rows[count_frame][k] + 11'd1 == height;
-    end
-  end
+  assign entry       = {count_frame, count_slice};
+  assign entry_beats = row_beats[entry];
+  assign entry_rows  = stripe_rows[entry];
+  assign row_end     = count_valid && entry_beats + 7'd1 == count_expected;
+  assign stripe_end  = row_end && entry_rows + 11'd1 == height;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       row_beats   <= '0;
       stripe_rows <= '0;
-    end else begin
-      for (int k = 0; k < 8; k++) begin
-        if (count_valid[k])
-          row_beats[count_frame][k] <= row_end[k] ? 7'd0 : row_beats[count_frame][k] + 7'd1;
-        if (stripe_end[k])
-          stripe_rows[count_frame][k] <= 11'd0;
-        else if (row_end[k])
-          stripe_rows[count_frame][k] <= stripe_rows[count_frame][k] + 11'd1;
-      end
+    end else if (count_valid) begin
+      row_beats[entry] <= row_end ? 7'd0 : entry_beats + 7'd1;
+      if (stripe_end)
+        stripe_rows[entry] <= 11'd0;
+      else if (row_end)
+        stripe_rows[entry] <= entry_rows + 11'd1;
     end
   end
 
@@ -133,29 +142,22 @@ module cvo_frame_tracker
   // count, and one that has a predecessor takes one from the pair count of the slice before.
   // Each slice takes its stripes in order, so a count of zero means that every frame with a
   // stripe done on one slice of the pair has its stripe done on the other.
-  assign has_next     = 6'(count_stripe) + 6'd1 < stripes;
-  assign has_previous = count_stripe != 5'd0;
-
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      link_up[k]   = !count_frame && stripe_end[k] && has_next;
-      link_down[k] = !count_frame && stripe_end[(k + 1) % 8] && has_previous;
-    end
-  end
+  assign link_up        = !count_frame && stripe_end && 6'(count_stripe) + 6'd1 < stripes;
+  assign link_down      = !count_frame && stripe_end && count_stripe != 5'd0;
+  assign previous_slice = count_slice - 3'd1;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       stream_lead <= '0;
       pair_links  <= '0;
     end else begin
-      for (int k = 0; k < 8; k++) begin
-        if (stripe_end[k])
-          stream_lead[k] <= count_frame ? stream_lead[k] + 2'd1 : stream_lead[k] - 2'd1;
-        if (link_up[k])
-          pair_links[k] <= pair_links[k] + 24'd1;
-        else if (link_down[k])
-          pair_links[k] <= pair_links[k] - 24'd1;
-      end
+      if (stripe_end)
+        stream_lead[count_slice] <= count_frame ? stream_lead[count_slice] + 2'd1
+                                                : stream_lead[count_slice] - 2'd1;
+      if (link_up)
+        pair_links[count_slice] <= pair_links[count_slice] + 24'd1;
+      if (link_down)
+        pair_links[previous_slice] <= pair_links[previous_slice] - 24'd1;
     end
   end
 
@@ -181,7 +183,7 @@ module cvo_frame_tracker
       frame_boundary <= 1'b1;
     else
       frame_boundary <= !rows_open && !stripes_open && !streams_apart && !frames_split
-                        && outstanding == 7'd0 && count_valid == 8'd0 && beat_valid == 8'd0
+                        && outstanding == 7'd0 && !count_valid && beat_valid == 8'd0
                         && !beats_waiting;
   end
 
