@@ -60,10 +60,10 @@ HOLD_MARGIN_PS     = $(if $(filter cvo_top,$(LEVEL)),20,10)
 # The top's feature inputs get their hold delay from flow/port_hold.tcl: RVT
 # buffers of about 14 ps at FF and 30 ps at SS each, to the hold margin plus
 # a guard for the strip's later clock on global-route wires, and never below
-# 100 ps of setup slack beyond the setup margin.
+# 50 ps of setup slack beyond the setup margin.
 PORT_HOLD_CELL             := BUFx2_ASAP7_75t_R
 PORT_HOLD_GUARD_PS         := 70
-PORT_HOLD_SETUP_RESERVE_PS := 100
+PORT_HOLD_SETUP_RESERVE_PS := 50
 PORT_HOLD_STAGE_FAST_PS    := 14
 PORT_HOLD_STAGE_SLOW_PS    := 30
 PORT_HOLD_SETTINGS = port_hold=$(PORT_HOLD_CELL),$(PORT_HOLD_GUARD_PS),$(PORT_HOLD_SETUP_RESERVE_PS),$(PORT_HOLD_STAGE_FAST_PS),$(PORT_HOLD_STAGE_SLOW_PS)

@@ -71,6 +71,19 @@ proc insert_chain {driver count} {
   }
 }
 
+# Worst hold and setup slack of the feature inputs' paths
+proc port_path_slacks {} {
+  set hold_worst  1e30
+  set setup_worst 1e30
+  foreach driver [port_buffer_outputs] {
+    set pin [get_pins [[$driver getInst] getName]/Y]
+    set hold_worst  [expr {min($hold_worst, [get_property $pin slack_min])}]
+    set setup_worst [expr {min($setup_worst, [get_property $pin slack_max])}]
+  }
+  return [format "hold %.1f ps, setup %.1f ps" $hold_worst $setup_worst]
+}
+set before [port_path_slacks]
+
 # Each round sizes the chains from the slacks that the previous round left
 # Slacks read in ps
 set stage_delay_fast $::env(PORT_HOLD_STAGE_FAST_PS)
@@ -112,7 +125,9 @@ check_placement -verbose
 estimate_parasitics -placement
 set report [open $reports/cts_port_hold.txt w]
 puts $report "feature input hold chains of $hold_cell, to $hold_target ps of hold slack"
+puts $report "  feature input paths before: $before"
 puts $report [join $rounds \n]
+puts $report "  feature input paths after:  [port_path_slacks]"
 puts $report [format "  worst hold slack (fast)    %8.1f ps" [sta::worst_slack -min -corner fast]]
 puts $report [format "  worst setup slack (slow)   %8.1f ps" [sta::worst_slack -max -corner slow]]
 close $report
