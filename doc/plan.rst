@@ -739,6 +739,15 @@ Changes since the freeze:
   of 18. A clamped read never meets the row being filled, because every row
   of the frame that the pixel's window covers is written before the slot
   starts.
+- ``62e48b6`` and ``cf75ac7``: the fabric side of the commit and snapshot
+  handshakes resends a request that a core reset has cut short, the frame
+  tracker tells frames apart by slice, and ``frame_boundary`` holds from reset.
+  Reason: three failing cases of the top's bench (runs ``resets`` and
+  ``boundary``), in which a core reset lost an open commit or gave an open
+  snapshot its values from before the reset, rows of later frames on other
+  slices read as a frame boundary, and a snapshot in the first cycle after a
+  core reset read the block as not idle (run record "RTL repairs"). The
+  slice's RTL is unchanged.
 
 Floorplan
 ---------
