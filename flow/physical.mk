@@ -57,12 +57,13 @@ CLOCK_LEAF_CAP_FF   := 12
 CLOCK_BRANCH_CAP_FF := 40
 SETUP_MARGIN_PS   := 10
 HOLD_MARGIN_PS     = $(if $(filter cvo_top,$(LEVEL)),20,10)
-# The top's feature inputs get their hold delay from flow/port_hold.tcl: RVT
-# buffers of about 14 ps at FF and 30 ps at SS each, to the hold margin plus
-# a guard for the strip's later clock on global-route wires, and never below
-# 50 ps of setup slack beyond the setup margin.
+# The top's inputs get their hold delay from flow/port_hold.tcl: RVT buffers
+# of about 14 ps at FF and 30 ps at SS each, to the hold margin plus a guard
+# for the strip's later clock on global-route wires, and never below 50 ps of
+# setup slack beyond the setup margin. scan_in[16] lost 77 ps or more of hold
+# from the tree stage to global route, so the guard is 100 ps.
 PORT_HOLD_CELL             := BUFx2_ASAP7_75t_R
-PORT_HOLD_GUARD_PS         := 70
+PORT_HOLD_GUARD_PS         := 100
 PORT_HOLD_SETUP_RESERVE_PS := 50
 PORT_HOLD_STAGE_FAST_PS    := 14
 PORT_HOLD_STAGE_SLOW_PS    := 30

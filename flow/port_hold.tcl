@@ -1,10 +1,11 @@
-# The resizer's hold repair leaves the paths from the feature inputs into the
-# west strip's port registers short of its margin at this stage and stops
-# converging on them at global route (run record "Top clock builds 4 and 5"). Those paths run from a port
-# buffer to the two entries of an input buffer with some 400 ps of setup
-# slack, so a chain of buffers behind each port buffer is sized here from the
-# path's own slacks. The guard covers the later clock that the strip's
-# registers see on global-route wires at FF.
+# The resizer's hold repair makes no step on paths that start at an input
+# port: at global route it stopped converging on the feature inputs' paths
+# into the west strip's port registers (run record "Top clock builds 4 and
+# 5") and, once those had chains from here, on scan_in[16] into the first
+# flop of the top's chain (run record "RTL repairs"). So every input's port
+# buffer gets a chain of buffers behind it, sized here from the path's own
+# slacks. The guard covers the later clock that the strip's registers see on
+# global-route wires at FF.
 set hold_cell    $::env(PORT_HOLD_CELL)
 set hold_target  [expr {$::env(HOLD_MARGIN_PS) + $::env(PORT_HOLD_GUARD_PS)}]
 set setup_target [expr {$::env(SETUP_MARGIN_PS) + $::env(PORT_HOLD_SETUP_RESERVE_PS)}]
@@ -13,11 +14,15 @@ if {$hold_master eq "NULL"} {
   error "no master $hold_cell"
 }
 
-# Port buffer output pins of the feature inputs
+# Port buffer output pins of the inputs, but for the clocks and the ports that
+# case analysis holds
 proc port_buffer_outputs {} {
   global block
   set outputs {}
-  foreach port [get_ports -filter "direction == input" feat*] {
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] in {scan_en test_mode}} {
+      continue
+    }
     set net [[$block findBTerm [get_full_name $port]] getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
       continue
@@ -71,7 +76,7 @@ proc insert_chain {driver count} {
   }
 }
 
-# Worst hold and setup slack of the feature inputs' paths
+# Worst hold and setup slack of the inputs' paths
 proc port_path_slacks {} {
   set hold_worst  1e30
   set setup_worst 1e30
@@ -124,10 +129,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 set report [open $reports/cts_port_hold.txt w]
-puts $report "feature input hold chains of $hold_cell, to $hold_target ps of hold slack"
-puts $report "  feature input paths before: $before"
+puts $report "input hold chains of $hold_cell, to $hold_target ps of hold slack"
+puts $report "  input paths before: $before"
 puts $report [join $rounds \n]
-puts $report "  feature input paths after:  [port_path_slacks]"
+puts $report "  input paths after:  [port_path_slacks]"
 puts $report [format "  worst hold slack (fast)    %8.1f ps" [sta::worst_slack -min -corner fast]]
 puts $report [format "  worst setup slack (slow)   %8.1f ps" [sta::worst_slack -max -corner slow]]
 close $report

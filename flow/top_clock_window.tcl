@@ -173,7 +173,7 @@ foreach {name pin} $late_groups {
 close $report
 puts [exec cat $reports/cts_top_window.txt]
 
-# FEATURE INPUT HOLD
+# INPUT HOLD
 # Run from here, after the stage's own repair and placement, so that the
 # step belongs to the top's stage alone.
 source flow/port_hold.tcl
