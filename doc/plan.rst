@@ -398,7 +398,7 @@ counts tell frames apart when the feeder has begun later frames on other slices:
 
 The block is at a frame boundary when no stripe row is open, no stripe is in
 progress, both counts are zero everywhere and no pixel is outstanding. The pair
-count has 24 bits, so a feeder would have to let one slice run more than 2^23
+count has 16 bits, so a feeder would have to let one slice run more than 2^15
 frames ahead of its neighbour before the count wraps. After a reset nothing has
 been accepted, so the boundary holds from the first cycle.
 

@@ -4,6 +4,7 @@ module cvo_frame_tracker
 (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  beat_valid,      // west bus register
   input  logic        beat_frame,
@@ -36,16 +37,22 @@ module cvo_frame_tracker
 
   logic [15:0][6:0]  row_beats;          // beats of the open stripe row, by stream and slice
   logic [15:0][10:0] stripe_rows;        // completed rows of the stripe in progress
+  logic [15:0]      entry_clk;
   logic [3:0]       entry;
   logic [6:0]       entry_beats;
   logic [10:0]      entry_rows;
+  logic [6:0]       beats_next;
+  logic [10:0]      rows_next;
   logic             row_end;
   logic             stripe_end;
   logic [7:0][1:0]  stream_lead;         // frame-1 stripes completed minus frame-0 stripes, per slice
-  logic [7:0][23:0] pair_links;          // frame-0 stripes of one frame done on slice k but not on k+1, signed
+  logic [7:0][15:0] pair_links;          // frame-0 stripes of one frame done on slice k but not on k+1, signed
+  logic [7:0]       pair_clk;
   logic             link_up;
   logic             link_down;
   logic [2:0]       previous_slice;
+  logic [15:0]      links_up;
+  logic [15:0]      links_down;
   logic [6:0]       outstanding;         // frame-0 beats not yet answered at res_
   logic             rows_open;
   logic             stripes_open;
@@ -117,23 +124,39 @@ module cvo_frame_tracker
   end
 
   // ROWS AND STRIPES OF EACH SLICE
+  // Each count has a clock gate of its own, so that only the entry of the beat's stream and
+  // slice loads the shared next value.
   assign entry       = {count_frame, count_slice};
   assign entry_beats = row_beats[entry];
   assign entry_rows  = stripe_rows[entry];
   assign row_end     = count_valid && entry_beats + 7'd1 == count_expected;
   assign stripe_end  = row_end && entry_rows + 11'd1 == height;
+  assign beats_next  = row_end ? 7'd0 : entry_beats + 7'd1;
+  assign rows_next   = stripe_end ? 11'd0 : row_end ? entry_rows + 11'd1 : entry_rows;
 
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      row_beats   <= '0;
-      stripe_rows <= '0;
-    end else if (count_valid) begin
-      row_beats[entry] <= row_end ? 7'd0 : entry_beats + 7'd1;
-      if (stripe_end)
-        stripe_rows[entry] <= 11'd0;
-      else if (row_end)
-        stripe_rows[entry] <= entry_rows + 11'd1;
+  for (genvar index = 0; index < 16; index++) begin : gen_entry
+    cvo_clock_gate u_gate (
+      .clk        (clk_core),
+      .enable     ((count_valid && entry == 4'(index)) || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk[index])
+    );
+
+    logic [6:0]  beats;
+    logic [10:0] rows;
+
+    always_ff @(posedge entry_clk[index]) begin
+      if (!rst_n) begin
+        beats <= 7'd0;
+        rows  <= 11'd0;
+      end else begin
+        beats <= beats_next;
+        rows  <= rows_next;
+      end
     end
+
+    assign row_beats[index]   = beats;
+    assign stripe_rows[index] = rows;
   end
 
   // STRIPES OF ONE FRAME ON NEIGHBOURING SLICES
@@ -145,20 +168,38 @@ module cvo_frame_tracker
   assign link_up        = !count_frame && stripe_end && 6'(count_stripe) + 6'd1 < stripes;
   assign link_down      = !count_frame && stripe_end && count_stripe != 5'd0;
   assign previous_slice = count_slice - 3'd1;
+  assign links_up       = pair_links[count_slice] + 16'd1;
+  assign links_down     = pair_links[previous_slice] - 16'd1;
+
+  for (genvar pair = 0; pair < 8; pair++) begin : gen_pair
+    cvo_clock_gate u_gate (
+      .clk        (clk_core),
+      .enable     ((link_up && count_slice == 3'(pair)) || (link_down && previous_slice == 3'(pair))
+                   || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (pair_clk[pair])
+    );
+
+    logic [15:0] links;
+
+    always_ff @(posedge pair_clk[pair]) begin
+      if (!rst_n)
+        links <= 16'd0;
+      else if (count_slice == 3'(pair))
+        links <= links_up;
+      else
+        links <= links_down;
+    end
+
+    assign pair_links[pair] = links;
+  end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n)
       stream_lead <= '0;
-      pair_links  <= '0;
-    end else begin
-      if (stripe_end)
-        stream_lead[count_slice] <= count_frame ? stream_lead[count_slice] + 2'd1
-                                                : stream_lead[count_slice] - 2'd1;
-      if (link_up)
-        pair_links[count_slice] <= pair_links[count_slice] + 24'd1;
-      if (link_down)
-        pair_links[previous_slice] <= pair_links[previous_slice] - 24'd1;
-    end
+    else if (stripe_end)
+      stream_lead[count_slice] <= count_frame ? stream_lead[count_slice] + 2'd1
+                                              : stream_lead[count_slice] - 2'd1;
   end
 
   assign rows_open     = row_beats != '0;

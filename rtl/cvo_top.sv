@@ -204,6 +204,7 @@ module cvo_top
   cvo_frame_tracker u_frame_tracker (
     .clk_core      (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (issue_valid),
     .beat_frame    (issue_frame),
     .beat_stripe   (issue_stripe),
