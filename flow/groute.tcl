@@ -86,16 +86,12 @@ global_route -end_incremental {*}$congestion_args -congestion_report_file $repor
 # top therefore repairs hold once that route is finished, routes again, which
 # takes two minutes there, and repairs slew and setup on the new route.
 #
-# On the trees of the top's builds 3 to 5 this repair stops converging on
-# the feature inputs' paths into the west strip: the total stays fixed while
-# the buffer column counts on (run record "Top clock builds 4 and 5"). A
-# limit of 40% instead of 20% and the functional paths first did not change
-# that in the flow, though a repair outside the flow, on a fresh global
-# route without the setup step, met its margin at 40%. The repair stays as
-# Release 1.0 ran it, and prints its progress.
+# On the trees of the top's builds 3 onward the resizer's hold repair stops
+# converging here, so each short endpoint gets a chain of buffers at its own
+# pin instead (flow/hold_chains.tcl).
 if {$level eq "cvo_top"} {
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -verbose
+  source flow/hold_chains.tcl
   apply_padding
   detailed_placement
   global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args \

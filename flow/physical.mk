@@ -245,7 +245,7 @@ place: $(BUILD_DIR)/4_place.odb
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-             flow/clock_leaves.tcl $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl flow/port_hold.tcl,flow/slice_clock_tree.tcl) \
+             flow/clock_leaves.tcl $(if $(filter cvo_top,$(LEVEL)),flow/top_clock_nets.tcl flow/top_clock_leaves.tcl flow/top_clock_balance.tcl flow/top_clock_window.tcl flow/clock_tree.tcl flow/port_hold.tcl flow/chains.tcl,flow/slice_clock_tree.tcl) \
              $(filter %.lib %.txt,$(SLICE_VIEWS))
 CTS_SETTINGS = root=$(CLOCK_ROOT_BUFFER) buffers=$(CLOCK_BUFFERS) delay=$(CLOCK_DELAY_BUFFER) sram=$(SRAM_CLOCK_BUFFER) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS) \
                leaf=$(CLOCK_LEAF_GATE),$(CLOCK_LEAF_BUFFER),$(CLOCK_LEAF_CAP_FF) branch=$(CLOCK_BRANCH_BUFFER),$(CLOCK_BRANCH_CAP_FF)$(if $(filter cvo_top,$(LEVEL)), $(PORT_HOLD_SETTINGS))
@@ -262,8 +262,8 @@ cts: $(BUILD_DIR)/5_cts.odb
 # ROUTING
 # Global route with timing repair, then antennas, fill and detailed route.
 GROUTE_INPUTS = $(BUILD_DIR)/5_cts.odb flow/groute.tcl flow/corners.tcl flow/modes.tcl flow/rules.tcl $(SET_RC_TCL) $(SDC_FILE) \
-                $(filter %.lib,$(SLICE_VIEWS))
-GROUTE_SETTINGS = slew_margin=$(SLEW_MARGIN_PCT) adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)
+                $(filter %.lib,$(SLICE_VIEWS))$(if $(filter cvo_top,$(LEVEL)), flow/hold_chains.tcl flow/chains.tcl)
+GROUTE_SETTINGS = slew_margin=$(SLEW_MARGIN_PCT) adjust=$(ROUTE_ADJUSTMENT),$(ROUTE_ADJUSTMENT_M2) congestion=$(ROUTE_ALLOW_CONGESTION),$(ROUTE_CONGESTION_ITERATIONS) margins=$(SETUP_MARGIN_PS),$(HOLD_MARGIN_PS) dont_use=$(DONT_USE_CELLS)$(if $(filter cvo_top,$(LEVEL)), $(PORT_HOLD_SETTINGS))
 
 $(BUILD_DIR)/6_1_groute.md5: $(GROUTE_INPUTS) FORCE
 	$(call write_stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))

@@ -6,6 +6,7 @@
 # buffer gets a chain of buffers behind it, sized here from the path's own
 # slacks. The guard covers the later clock that the strip's registers see on
 # global-route wires at FF.
+source flow/chains.tcl
 set hold_cell    $::env(PORT_HOLD_CELL)
 set hold_target  [expr {$::env(HOLD_MARGIN_PS) + $::env(PORT_HOLD_GUARD_PS)}]
 set setup_target [expr {$::env(SETUP_MARGIN_PS) + $::env(PORT_HOLD_SETUP_RESERVE_PS)}]
@@ -38,9 +39,8 @@ proc port_buffer_outputs {} {
 
 # A chain of count buffers between a driver and every load of its net, placed
 # on the line from the driver to the loads' centre
-set hold_index 0
 proc insert_chain {driver count} {
-  global block hold_master hold_index
+  global hold_master
   set net [$driver getNet]
   set loads {}
   set x_sum 0
@@ -54,25 +54,11 @@ proc insert_chain {driver count} {
     }
   }
   lassign [[$driver getInst] getLocation] x_start y_start
-  set x_end [expr {$x_sum / [llength $loads]}]
-  set y_end [expr {$y_sum / [llength $loads]}]
-  set previous $net
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set name port_hold_$hold_index
-    incr hold_index
-    set share [expr {($stage + 1.0) / ($count + 1)}]
-    set inst [odb::dbInst_create $block $hold_master $name]
-    $inst setLocation [expr {int($x_start + $share * ($x_end - $x_start))}] \
-      [expr {int($y_start + $share * ($y_end - $y_start))}]
-    $inst setPlacementStatus PLACED
-    set next [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm A] connect $previous
-    [$inst findITerm Y] connect $next
-    set previous $next
-  }
+  set last [add_chain $hold_master port_hold $net $count $x_start $y_start \
+    [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
   foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $previous
+    $iterm connect $last
   }
 }
 
@@ -100,17 +86,8 @@ for {set round 0} {$round < 2} {incr round} {
   set short_of_setup 0
   foreach driver [port_buffer_outputs] {
     set pin [get_pins [[$driver getInst] getName]/Y]
-    set hold_slack  [get_property $pin slack_min]
-    set setup_slack [get_property $pin slack_max]
-    if {![string is double -strict $hold_slack] || $hold_slack >= $hold_target} {
-      continue
-    }
-    set count [expr {int(ceil(($hold_target - $hold_slack) / $stage_delay_fast))}]
-    set room  [expr {int(floor(($setup_slack - $setup_target) / $stage_delay_slow))}]
-    if {$room < $count} {
-      incr short_of_setup
-      set count [expr {max($room, 0)}]
-    }
+    lassign [chain_length $pin $hold_target $setup_target $stage_delay_fast $stage_delay_slow] count short
+    incr short_of_setup $short
     if {$count == 0} {
       continue
     }
