@@ -86,3 +86,100 @@ Not checked
 - The pair count of the frame tracker has 24 bits. A feeder that lets one
   slice run 2^23 frames ahead of its neighbour is beyond it; that was not
   simulated.
+
+Layout
+------
+
+The build cache was empty at the start, so the slice was built again from
+its floorplan with slice build 2's flow at the pinned thread counts. Its RTL
+did not change, and ``make signoff@cvo_slice SIGNOFF_FLAGS=--record`` gave
+SIGNOFF PASS (28 checks) with every figure in runs/signoff.csv as recorded
+for build 2 (setup +104.8 ps, hold +2.0 ps, 41.90 mW). The slice's own
+checks pass on it: compliance 0, 0, 0; SLVT 1.3%; both chains flushed (2,272
+and 2,271 flops); four-state with every control output known.
+
+The top was built on the flow of top builds 4 and 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - synthesis, first form of the tracker
+     - tracker 6,713 cells, 752.0 um2, 30% of the top's logic; placed, it
+       filled the west half of the central channel; setup after placement
+       -541.7 ps (bus to ``u_slice7``)
+   * - synthesis, shared counters
+     - tracker 5,974 cells, 680.4 um2; chains of 3,937 and 233 flops; placed,
+       the tracker (6,702 cells) still filled the west two fifths of the
+       channel (picture below)
+   * - placement
+     - setup -512.4 ps on the same class of bus paths to the east slices,
+       repaired at the later stages
+   * - tree, first run
+     - hold repair 5,026 buffers, then -141.8 ps after legalization (a copy
+       of a group root's buffer 280 um from its driver); feature input
+       chains held short on all 532 inputs by the 100 ps setup reserve
+   * - tree, second run (50 ps reserve)
+     - feature input paths before the chains: hold -60.7 ps, setup +12.6 ps;
+       after 4,257 chain buffers in two rounds: hold +19.6 ps, setup -94.4
+       ps; the stage's worst hold -53.8 ps, setup -456.5 ps
+   * - global route
+     - no overflow, 570,437 um; before repair setup -225.2 ps, hold -68.6
+       ps; the hold repair found 2,186 endpoints (-2,130.5 ps in total) and
+       stopped converging at -55.969 ps and -590.9 ps by iteration 310;
+       stopped at iteration 420
+   * - tree, third run (every input, 100 ps guard)
+     - inputs' paths before the chains: hold -60.7 ps, setup -179.9 ps (on
+       a path that got no chain); after 4,672 chain buffers: hold +20.1 ps
+   * - global route, third run
+     - before repair setup -225.4 ps, hold -56.8 ps; the hold repair found
+       2,185 endpoints (-2,047.4 ps) and stopped converging at -46.114 ps
+       and about -548 ps from iteration 200 on, on
+       ``u_decision.product_dy[0]/SI``; stopped at iteration 350
+
+The endpoint on which the second run stuck was the scan input of the first
+flop of the top's chain, fed from ``scan_in[16]`` through its port buffer:
+56.6 ps short of hold at FF on global-route wires, with 508.9 ps of setup
+slack. The third run stuck on a scan input inside the top, fed by
+``gen_channel[7].u_channel.summary_valid`` (56.7 ps short, 872.8 ps of setup
+slack): the launching flop's clock passes four delay buffers of group 6's
+balance and arrives at 390.3 ps, the capturing flop's at 488.7 ps behind a
+leaf gate of group 4. The same repair run outside the flow on the second
+run's tree database after a global route of its own (no setup step before
+it) passed the ``scan_in[16]`` path and stuck on the third run's endpoint,
+``u_decision.product_dy[0]/SI``, at -46.293 ps and -571.1 ps, with
+``-allow_setup_violations`` exactly as without it, so setup does not hold it
+back.
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -56.787 | -2047.401 | u_decision.product_dy[0]$_DFF_P_/SI
+         100 |       0 |     181 |            0 |    +0.0% | -46.114 | -724.620 | u_decision.product_dy[0]$_DFF_P_/SI
+         200 |       0 |     368 |            0 |    +0.0% | -46.114 | -548.408 | u_decision.product_dy[0]$_DFF_P_/SI
+         350 |       0 |     658 |            0 |    +0.0% | -46.114 | -548.086 | u_decision.product_dy[0]$_DFF_P_/SI
+
+The top's hold step at global route now puts a chain of RVT BUFx2 in front
+of each short endpoint's own pin, sized from that pin's hold and setup slack
+at 14 and 30 ps a stage, in two rounds (``flow/hold_chains.tcl``). On the
+second run's global route, outside the flow and with the mode constants
+lifted:
+
+.. code-block:: text
+
+   hold chains of BUFx2_ASAP7_75t_R to 20 ps
+     round 0: 2193 endpoints short, 2188 chains, 3030 buffers, 5 held short by setup, 0 ports
+     round 1: 400 endpoints short, 395 chains, 395 buffers, 5 held short by setup, 0 ports
+   worst slack min -68.6 before, 11.9 after
+
+.. image:: images/rtl_repairs_top_place.png
+   :width: 700
+   :alt: cvo_top placed with the tracker's shared counters, the tracker in yellow in the west part of the central channel
+
+The tracker was then given a clock gate for each of its 24 counts, in place of
+a hold multiplexer on every bit, and pair counts of 16 bits: 2,671 cells and
+348.4 um2 in the top's synthesis (top 14,544 cells, 2,124.4 um2, against
+17,834 and 2,450.2 with the shared counters). The top was started again from
+synthesis with it, the input chains at the tree stage and the hold chains at
+global route.

@@ -340,3 +340,24 @@ figures of the last recorded sign-off run of each level.
      - 0
      - 0 router violations
      - 40,906 cells without fill, 52.4%
+   * - 21_rtl_repairs
+     - cvo_slice
+     - rebuilt from an empty cache with build 2's flow, RTL unchanged;
+       SIGNOFF PASS recorded again with the same figures
+     - +104.8 (sign-off)
+     - 0.0
+     - +2.0 ps (sign-off)
+     - 0
+     - 0 router violations
+     - 40,906 cells without fill, 52.4%
+   * - 21_rtl_repairs
+     - cvo_top
+     - repaired RTL on the flow of top builds 4 and 5: the resizer's hold
+       repair at global route stopped converging (third run, -46.114 ps);
+       hold chains at the endpoints' pins now take its place; not routed
+     - -225.4 (global route before repair, estimated)
+     - not read
+     - -56.8 ps before the repair (FF, estimated)
+     - 0
+     - not routed
+     - tracker 2,671 cells in the last synthesis (top 14,544)
