@@ -212,13 +212,13 @@ end to end on the routed netlists of Release 1.0 (``make scan_shift``).
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``clk_core``
-     - 3,937 (top)
+     - 3,873 (top)
    * - 17
      - ``scan_in[17]``, ``scan_out[17]``
      - ``clk_fabric``
      - 233 (top)
 
-The longest chain takes 3,937 shift cycles, 39.4 us at 100 MHz. The shift
+The longest chain takes 3,873 shift cycles, 38.7 us at 100 MHz. The shift
 constraints are ``constraints/cvo_top.shift.sdc``, and sign-off times the
 shift mode at both corners on the whole layout.
 

@@ -425,7 +425,7 @@ Every register of the block is on one of 18 scan chains, which shift at
      - in
      - 18
      - Chain inputs. Chains 0 to 15 run through the slices, two a slice in
-       slice order, of 2,272 and 2,271 flops. Chain 16 holds the top's 3,937
+       slice order, of 2,272 and 2,271 flops. Chain 16 holds the top's 3,873
        ``clk_core`` flops and chain 17 its 233 ``clk_fabric`` flops.
    * - ``scan_out``
      - out

@@ -40,7 +40,7 @@ Mend
   crossings").
 - ``frame_boundary`` resets to 1.
 
-The top gains 351 ``clk_core`` flops (3,586 to 3,937, mostly the tracker's
+The top gains 287 ``clk_core`` flops (3,586 to 3,873, mostly the tracker's
 per-slice counts) and 8 ``clk_fabric`` flops (225 to 233).
 
 Tests
