@@ -182,8 +182,8 @@ a hold multiplexer on every bit, and pair counts of 16 bits: 2,671 cells and
 348.4 um2 in the top's synthesis (top 14,544 cells, 2,124.4 um2, against
 17,834 and 2,450.2 with the shared counters). The top was started again from
 synthesis with it, the input chains at the tree stage and the hold chains at
-global route. Placed, the tracker (2,902 cells) keeps to the channel's first
-60 um east of the west strip, the top's cell area is 4,087.8 um2 (4,453.7 with
+global route. Placed, the tracker (2,902 cells) keeps to about 90 um of the channel
+beside the west strip, the top's cell area is 4,087.8 um2 (4,453.7 with
 the shared counters) and setup after placement -456.8 ps (-512.4 ps).
 
 .. image:: images/rtl_repairs_top_place_gated.png
