@@ -120,6 +120,7 @@ CASE_TABLE = {
     "resets_end": (0, frames_of(8, 8, 8, [MOTION, EXTREME], 941, ratio=180, margin=500)),
     "resets_commit": (0, [frame(16, 9, RANDOM, 971, ratio=150, margin=20000, alt=(230, 1024), rows=1)]),
     "boundary": (0, frames_of(3, 21, 8, [MOTION], 981)),
+    "boundary_tall": (0, [frame(8, 136, MOTION, 991)]),
     "errors_bad": (0, frames_of(4, 12, 8, [MOTION], 951)),
     "errors_clean": (0, frames_of(2, 12, 8, [MOTION, RANDOM], 961)),
     "latency": (0, frames_of(8, 8, 8, [MOTION], 701)),

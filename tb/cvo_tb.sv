@@ -1866,6 +1866,37 @@ module cvo_tb;
     end
   endtask
 
+  // A stripe of more than 128 rows, which takes the row counts of the frame tracker past seven bits
+  task automatic boundary_tall();
+    logic [31:0] data;
+    longint start;
+    run_case("boundary_tall");
+    if (job_count[0] != 1 || job_frame[0][0] != 0) fail("case boundary_tall does not go to slice 0");
+    snapshot();
+    if (snap_status != 32'h100 || snap_size != size_word(fr_width[0], fr_height[0])) begin
+      fail($sformatf("after the %0d-row frame SNAP_STATUS %08h SNAP_SIZE %08h", fr_height[0], snap_status,
+                     snap_size));
+    end
+
+    // a size commit, with nothing left to wait for
+    reg_write(FRAME_SIZE, size_word(fr_width[0], fr_height[0] + 1));
+    start_action(1);
+    start = cycle;
+    do reg_read(STATUS, data);
+    while (data[0] && cycle - start < 1000);
+    if (data[0]) begin
+      fail($sformatf("COMMIT_BUSY still high 1000 cycles after a size commit that follows the %0d-row frame",
+                     fr_height[0]));
+      return;
+    end
+    core_height = fr_height[0] + 1;
+    snapshot();
+    if (snap_status != 32'h100 || snap_size != size_word(fr_width[0], core_height)) begin
+      fail($sformatf("after the commit that follows the %0d-row frame SNAP_STATUS %08h SNAP_SIZE %08h",
+                     fr_height[0], snap_status, snap_size));
+    end
+  endtask
+
   task automatic test_boundary();
     // frame A, then frame-1 rows 0 to 4 of B and 0 to 2 of C, and no frame-0 beat of either
     boundary_start();
@@ -1882,6 +1913,10 @@ module cvo_tb;
     boundary_rows(2, 8, 5);
     boundary_settle("frames B and C begun on both streams");
     boundary_commit("frames B and C begun on both streams");
+    core_reset();
+
+    // a whole frame of 8 x 136 on slice 0
+    boundary_tall();
   endtask
 
   task automatic test_errors();
