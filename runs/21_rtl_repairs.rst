@@ -74,6 +74,26 @@ no traffic. Of the cases whose first ``STATUS`` read after the pin fell showed
 busy, the old RTL lost the commit in 12 and gave the snapshot the size from
 before the reset in 8; the mended RTL did neither in any case.
 
+``signoff run --only lock,design,bench,coverage,mutants`` on the top with the
+gated tracker passed every group, but left one mutant of the tracker alive:
+
+.. code-block:: text
+
+   survivor 11 (all): rtl/cvo_frame_tracker.sv:149: bit 7 of the value after 'if (!rst_n) begin' stuck at 0,
+     in the logic of u_frame_tracker.gen_entry[8].rows (Yosys's $mux, pin Y, bit 7 of 11)
+
+No run completed a stripe of more than 128 rows. Run ``boundary`` now also
+sends one 8 x 136 frame to slice 0 after a core reset and requires the
+boundary after it; on a copy of the RTL with that bit held at 0 it fails:
+
+.. code-block:: text
+
+   ERROR after the 136-row frame SNAP_STATUS 00000000 SNAP_SIZE 00880008
+   ERROR COMMIT_BUSY still high 1000 cycles after a size commit that follows the 136-row frame
+
+The bench takes about 34 s with it (24 s before), against the 40 s that
+sign-off allows. The mutation run was not repeated with the new step.
+
 Not checked
 -----------
 
