@@ -209,3 +209,27 @@ the shared counters) and setup after placement -456.8 ps (-512.4 ps).
 .. image:: images/rtl_repairs_top_place_gated.png
    :width: 700
    :alt: cvo_top placed with the gated tracker, the tracker in yellow beside the west strip
+
+At the tree stage the tracker's 24 clock gates became 24 groups of their own
+on the west strip's feed, whose repeater then reached ``clk_core_group_0``'s
+root over 158.2 ps of wire. The top's registers came at 592.4 to 812.4 ps
+(build 5's tree with the shared counters: 579.5 to 678.4 ps), the port
+gates' registers 775.0 to 812.4 ps, and the skew over the top's flops was
+220.0 ps (99.0 ps):
+
+.. code-block:: text
+
+   group                        registers delay stop       min    mean     max   early    late
+   clk_core_group_0                   134     0 mean     730.9   736.1   744.7       0     134
+   clk_core_group_0_gated_1            16     0 mean     647.5   652.3   655.1       0      16
+   clk_core_group_0_gated_24           18     0 mean     702.0   702.9   704.0       0      18
+   clk_core_group_0_port_gated_1       265     0 mean     791.7   805.1   812.4       0     265
+   input hold chains of BUFx2_ASAP7_75t_R, to 120 ps of hold slack
+     input paths before: hold -175.6 ps, setup -305.6 ps
+     input paths after:  hold -73.8 ps, setup -311.2 ps
+
+The gates suit a tree that the clock-tree builder makes on its own, as in
+Release 1.0's flow, and do not suit the top's scripted groups, which give
+every gate a root on its column's feed. The shared counters without gates
+kept the tree as build 5 had it but filled the channel. Which of the two
+the top keeps is open.
