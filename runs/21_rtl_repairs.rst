@@ -233,3 +233,31 @@ Release 1.0's flow, and do not suit the top's scripted groups, which give
 every gate a root on its column's feed. The shared counters without gates
 kept the tree as build 5 had it but filled the channel. Which of the two
 the top keeps is open.
+
+The global route of this run ended without overflow (563,316 um), with
+setup at -151.9 ps and hold at -129.7 ps before repair. The setup repair
+inside the incremental route then stopped the stage:
+
+.. code-block:: text
+
+   0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -309.628 |   -11729.9 |   -20691.8 |    912 | u_output_queue.res_valid$_SDFF_PN0_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (1254, 382) usage=65535 limit=3300
+
+so the hold chains of the global-route stage have not yet run in the flow.
+Build 2 had stopped the same way (GRT-0229 beside a column buffer's stub).
+
+Next
+----
+
+- Choose the tracker's form for the top's tree: the gated form with the
+  scripted groups taught to leave small gates to the clock-tree builder, or
+  the shared counters with the channel's crowding, and find the cause of
+  GRT-0228 at (1254, 382) before the next global route.
+- Release 1.0's flow, whose top tree the clock-tree builder makes on its own,
+  was started with the repaired RTL on a branch of its own
+  (``r10-repair``); its slice came out with Release 1.0's figures at the final stage (setup
+  +105.6 ps, hold 0.0 ps at FF on extracted wires), and its top read -481.8
+  ps of setup after placement and was in its tree stage when the session
+  ended.
+- Then route the top, sign off both levels, and run the own checks, which
+  for the top have not run on the repaired RTL.

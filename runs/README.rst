@@ -354,7 +354,8 @@ figures of the last recorded sign-off run of each level.
      - cvo_top
      - repaired RTL on the flow of top builds 4 and 5: the resizer's hold
        repair at global route stopped converging (third run, -46.114 ps);
-       hold chains at the endpoints' pins now take its place; not routed
+       hold chains at the endpoints' pins now take its place; with the gated
+       tracker the global route stopped with GRT-0228; not routed
      - -225.4 (global route before repair, estimated)
      - not read
      - -56.8 ps before the repair (FF, estimated)
