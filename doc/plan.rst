@@ -739,7 +739,7 @@ Changes since the freeze:
   of 18. A clamped read never meets the row being filled, because every row
   of the frame that the pixel's window covers is written before the slot
   starts.
-- ``62e48b6`` and ``cf75ac7``: the fabric side of the commit and snapshot
+- ``62e48b6``, ``cf75ac7`` and ``0453d1d``: the fabric side of the commit and snapshot
   handshakes resends a request that a core reset has cut short, the frame
   tracker tells frames apart by slice, and ``frame_boundary`` holds from reset.
   Reason: three failing cases of the top's bench (runs ``resets`` and
