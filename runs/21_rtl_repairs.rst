@@ -256,8 +256,11 @@ Next
 - Release 1.0's flow, whose top tree the clock-tree builder makes on its own,
   was started with the repaired RTL on a branch of its own
   (``r10-repair``); its slice came out with Release 1.0's figures at the final stage (setup
-  +105.6 ps, hold 0.0 ps at FF on extracted wires), and its top read -481.8
-  ps of setup after placement and was in its tree stage when the session
-  ended.
+  +105.6 ps, hold 0.0 ps at FF on extracted wires). Its top, on the RTL with
+  the shared counters, read -481.8 ps of setup after placement, and after
+  its tree stage registers from 647.4 to 1,825.2 ps (the latest
+  ``u_decision.difference[21]``), setup -1,044.5 ps and hold -775.7 ps,
+  against 639.5 to 732.7 ps in Release 1.0; the cause was not looked into,
+  and its global route was running when the session ended.
 - Then route the top, sign off both levels, and run the own checks, which
   for the top have not run on the repaired RTL.
