@@ -42,8 +42,9 @@ reset pin falls and one edge before the logic behind it enters reset, and rises
 only after that logic has left reset. The release passes the synchronizer too,
 so ``feat0_ready``, ``feat1_ready``, ``res_valid`` and ``ahb_hreadyout`` stay low
 for at least the first three edges of their clock after the reset pin rises. A reset shorter
-than its minimum length has no defined effect. The two resets may be asserted in
-any order and overlap in any way.
+than its minimum length has no defined effect. After power-up, ``rst_core_n``
+first rises at least 8 ``clk_fabric`` cycles after ``rst_fabric_n`` first falls.
+Otherwise the two resets may be asserted in any order and overlap in any way.
 
 Feature streams
 ---------------
@@ -107,8 +108,9 @@ order that keeps it, and makes no promise for one that doesn't.
   free.
 - Stripes of different slices may interleave in any order. Full throughput needs
   the active stripes interleaved beat by beat.
-- From the write of a commit that changes WIDTH or HEIGHT until
-  ``STATUS.COMMIT_BUSY`` reads 0, no beat of a new frame is offered. Frames begun
+- A commit that changes WIDTH or HEIGHT is written only when every frame ahead
+  of a begun frame has begun. From the write of a commit that changes WIDTH or
+  HEIGHT until ``STATUS.COMMIT_BUSY`` reads 0, no beat of a new frame is offered. Frames begun
   before the write finish at the old size. A frame has begun once a beat of it
   has been accepted on either stream.
 
