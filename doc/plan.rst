@@ -655,10 +655,17 @@ only, never vias, and lets a piece below the trunk layers stand up to 1.0 um
 long, a few tracks of jog. A longer piece counts as a segment off its layers.
 The script does not check that such a piece ends at a buffer pin. The
 allowance is ``rules(trunk_stub_um)`` in ``flow/rules.tcl``. After the route
-fix, the top's trunk-stub stage (``flow/trunk_fix.tcl``) blocks each longer jog
-on its own track and routes that trunk net again, in up to four rounds. In the
-eighth pass and in Release 1.0 one round moved the only such jog, on
-``clk_trunk_east``, to M7.
+fix, the top's trunk-stub stage (``flow/trunk_fix.tcl``) takes the trunk rule
+off each net with a longer piece, blocks the piece's span (less half the
+allowance at each end) on every free track within 0.5 um of it on each layer
+below the trunk layers that runs its way, and routes the net again, in up to
+three rounds, each in a session of its own, since the router reads blockages
+only when it first starts in a session. The pieces that it finds on the
+current top are the climb from the clock pin, whose global-route column on M7
+lies between the VDD and VSS straps and reserved tracks with no track that
+leaves room for the rule's double spacing (so the router took M5 for about
+100 um), and the column stubs into the slice pins, which global routing
+leaves on the pins' layer.
 
 Sizing
 ------

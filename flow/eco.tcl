@@ -85,8 +85,9 @@ proc path_instances {path_end} {
 }
 
 # PORT REGISTERS' CLOCK ARRIVAL
-# Sign-off holds the registers on port paths to within 50 ps of their mean
-# clock arrival at every corner. The top's sixth pass had four feature-buffer
+# Sign-off holds the registers on port paths to within 50 ps of the mean clock
+# arrival over all registers of their clock (a hardened block's pins left
+# out) at every corner. The top's sixth pass had four feature-buffer
 # registers 50.8 ps early at SS on one leaf buffer of the tree. A leaf buffer
 # whose port registers lie more than the guard before (after) the mean goes to
 # a slower (faster) threshold-voltage variant, one step a round; the buffer
@@ -131,18 +132,36 @@ if {$port_guard ne "" && [dict size $port_clock_pins] == 0} {
 set port_leaf_swaps 0
 set port_skew_before {}
 set port_skew_after {}
-# Each clock's port registers count against their own mean
+# Each clock's port registers count against the mean of all its registers
 set clock_of [dict create]
+set clock_register_pins [dict create]
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
     dict set clock_of [get_full_name $pin] [get_name $clock]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL" && ![$inst isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend clock_register_pins [get_name $clock] $pin
+    }
   }
 }
 proc port_register_spread {} {
-  global port_clock_pins clock_of port_means
+  global port_clock_pins clock_of port_means clock_register_pins
   # The arrivals are read from the timer's graph, which a mode change or a
   # swap leaves out of date until a search runs again.
   sta::worst_slack -max -corner slow
+  set port_means [dict create]
+  dict for {clock pins} $clock_register_pins {
+    set values {}
+    foreach pin $pins {
+      set arrival [clock_rise_arrival $pin]
+      if {$arrival ne {}} {
+        lappend values $arrival
+      }
+    }
+    if {[llength $values]} {
+      dict set port_means $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+  }
   set arrivals [dict create]
   dict for {pin iterm} $port_clock_pins {
     set name [get_full_name $pin]
@@ -154,14 +173,16 @@ proc port_register_spread {} {
   if {[dict size $arrivals] == 0} {
     error "ECO: the clock reaches none of the [dict size $port_clock_pins] port registers"
   }
-  set port_means [dict create]
   set spread {}
   dict for {clock by_iterm} $arrivals {
     set values [dict values $by_iterm]
-    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    dict set port_means $clock $mean
-    lappend spread [format "%s %d registers, mean %.1f ps, %.1f ps early to %.1f ps late" $clock [llength $values] \
-                      $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    if {![dict exists $port_means $clock]} {
+      error "ECO: the clock $clock reaches none of its registers"
+    }
+    set mean [dict get $port_means $clock]
+    lappend spread [format "%s %d registers against the mean %.1f ps of all its registers, %.1f ps early to %.1f ps late" \
+                      $clock [llength $values] $mean [expr {$mean - [tcl::mathfunc::min {*}$values]}] \
+                      [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
   }
   return [list [join $spread "; "] $arrivals]
 }

@@ -295,14 +295,14 @@ $(BUILD_DIR)/6_2_fix.md5: $(ROUTE_FIX_INPUTS) FORCE
 	$(call write_stamp,$(ROUTE_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(ROUTE_FIX_END_ITER))
 
 # A router stage in up to five attempts, each adding the net of the pin that
-# stopped the last: $(call access_attempts,STAGE,SCRIPT,ACCESS_FILE,LABEL)
+# stopped the last: $(call access_attempts,STAGE,SCRIPT,ACCESS_FILE,LABEL,ENV)
 define access_attempts
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@rm -f $(REPORT_DIR)/$(3)
 	@echo "openroad $(1): $(BUILD_NAME)"
 	@for attempt in 1 2 3 4 5; do \
 	  log=$(LOG_DIR)/$(1).log; \
-	  $(PHYSICAL_ENV) $(LATE_OPENROAD) flow/$(2) > $$log 2>&1 && exit 0; \
+	  $(PHYSICAL_ENV) $(5) $(LATE_OPENROAD) flow/$(2) > $$log 2>&1 && exit 0; \
 	  cp $$log $(LOG_DIR)/$(1)_attempt$$attempt.log; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -1); \
 	  if [ -z "$$pin" ]; then tail -30 $$log; exit 1; fi; \
@@ -316,18 +316,27 @@ $(BUILD_DIR)/6_2_fix.odb: $(BUILD_DIR)/6_2_fix.md5
 	$(call access_attempts,6_2_fix,route_fix.tcl,route_fix_access.txt,route fix)
 
 # TRUNK STUBS (top)
-# A trunk jog below the trunk layers longer than the allowed stub is blocked
-# on its track and the trunk net routed again (flow/trunk_fix.tcl). The
-# slice's ECO reads the route fix's database. On the slice's scripted tree
-# the stage's four rounds moved none of the five pieces that its route left
-# on M2 and M4 and left eight router markers.
+# A trunk piece below the trunk layers longer than the allowed stub is blocked
+# on its track and the free tracks beside it, and the trunk net routed again
+# without the trunk rule (flow/trunk_fix.tcl), one round a session, since the
+# router reads blockages only when it first starts in a session. The rounds
+# after the one that finds no stub, or after the last, do nothing. The slice's
+# ECO reads the route fix's database.
 TRUNK_FIX_INPUTS = $(BUILD_DIR)/6_2_fix.odb flow/trunk_fix.tcl flow/wire_shapes.tcl flow/rules.tcl
 
 $(BUILD_DIR)/6_2_trunk.md5: $(TRUNK_FIX_INPUTS) FORCE
 	$(call write_stamp,$(TRUNK_FIX_INPUTS),layers=$(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) iterations=$(ROUTE_FIX_END_ITER))
 
+TRUNK_FIX_FILES = trunk_fix_done.txt trunk_fix_blockages.txt trunk_fix_rounds.txt trunk_fix_nets.txt
+
 $(BUILD_DIR)/6_2_trunk.odb: $(BUILD_DIR)/6_2_trunk.md5
-	$(call access_attempts,6_2_trunk,trunk_fix.tcl,trunk_fix_access.txt,trunk fix)
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $(addprefix $(REPORT_DIR)/,$(TRUNK_FIX_FILES)) $(REPORT_DIR)/trunk_fix_drc_*.rpt $(BUILD_DIR)/6_2_trunk_round.odb $@
+	$(call access_attempts,6_2_trunk_0,trunk_fix.tcl,trunk_fix_access.txt,trunk fix round 0,TRUNK_ROUND=0)
+	$(call access_attempts,6_2_trunk_1,trunk_fix.tcl,trunk_fix_access.txt,trunk fix round 1,TRUNK_ROUND=1)
+	$(call access_attempts,6_2_trunk_2,trunk_fix.tcl,trunk_fix_access.txt,trunk fix round 2,TRUNK_ROUND=2)
+	$(call access_attempts,6_2_trunk_3,trunk_fix.tcl,trunk_fix_access.txt,trunk fix round 3,TRUNK_ROUND=3)
+	@test -f $@ || { echo "trunk fix: no database after the last round"; exit 1; }
 
 ECO_SOURCE = $(if $(filter cvo_top,$(LEVEL)),6_2_trunk,6_2_fix)
 
