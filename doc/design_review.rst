@@ -114,13 +114,16 @@ it. Bench runs are those of the testbench's test plan, section "Runs".
      - Budget 400 ps to the slice pin and 200 ps inside, a trunk on M6 and M7
        with double spacing at the minimum width (twice the width is not a
        legal width there), and a trial trunk at the first top placement.
-     - Trial trunk report of the first top placement in runs/. Not closed:
-       478 ps to the slice pins on the routed block (run record "clk_core
-       insertion and skew by stage"), open item ``clock_insertion``. The
-       top's global route cleared the trunk's double spacing until the commit
-       after Release 1.0; kept, it took the routed insertion before the ECO
-       from 750.3 to 673.1 ps (run record "Trunk spacing: coupling on the
-       top's clock trunk").
+     - Trial trunk report of the first top placement in runs/. Not closed
+       in Release 1.0: 478 ps to the slice pins on the routed block (run
+       record "clk_core insertion and skew by stage"). The top's global
+       route cleared the trunk's double spacing until the commit after
+       Release 1.0; kept, it took the routed insertion before the ECO from
+       750.3 to 673.1 ps (run record "Trunk spacing: coupling on the top's
+       clock trunk"). Closed on the top of the repaired RTL, with the
+       scripted slice tree and the current top tree: 564.9 ps of insertion
+       and 80.0 ps of skew over all sinks at SS (run record "Top layout of
+       the repaired RTL").
    * - R12
      - M7 power straps of 0.2 um are not a legal width, and legal wide straps
        spoil both reserved tracks beside them while the count of shapes on

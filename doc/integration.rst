@@ -154,10 +154,10 @@ reaches the slices through an H-tree in the central channel, and
 ``clk_fabric`` drives only a local tree in the west strip. The plan gives the
 trunk's route and the insertion and skew budgets (MENDIP-CVO plan, section
 "Clocking"). The top's tree starts at its clock pins. Its measured
-``clk_core`` arrival over the hierarchy (flat netlists of Release 1.0 with
-sign-off's extraction, ``make clock_skew`` and ``make clock_skew_fast``; run
-record "Release 1.0") is the following; the insertion and the skew over all
-sinks are over their budgets and stay open (below).
+``clk_core`` arrival over the hierarchy (flat netlists of the current layout
+with sign-off's extraction, ``make clock_skew`` and ``make clock_skew_fast``;
+run record "Top layout of the repaired RTL") is the following; the insertion
+and the skew are within their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -165,27 +165,28 @@ sinks are over their budgets and stay open (below).
    * - Sinks
      - SS, 0.63 V, 100 C
      - FF, 0.77 V, 0 C
-   * - the top's flops (3,586)
-     - 638.2 to 731.4 ps
-     - 453.2 to 518.2 ps
+   * - the top's flops (3,873)
+     - 487.5 to 564.9 ps
+     - 359.0 to 422.5 ps
    * - the slices' flops (8 x 4,543)
-     - 637.6 to 721.4 ps
-     - 453.6 to 529.7 ps
+     - 491.3 to 527.8 ps
+     - 366.7 to 396.6 ps
    * - the SRAM clock pins (8 x 8)
-     - 545.8 to 664.5 ps
-     - 395.8 to 495.4 ps
+     - 484.9 to 528.1 ps
+     - 370.5 to 411.5 ps
    * - insertion, latest sink
-     - 731.4 ps
-     - 529.7 ps
-   * - skew, all 39,994 sinks
-     - 185.6 ps
-     - 133.9 ps
-   * - skew, 39,930 flops
-     - 93.9 ps
-     - 76.5 ps
+     - 564.9 ps
+     - 422.5 ps
+   * - skew, all 40,281 sinks
+     - 80.0 ps
+     - 63.6 ps
+   * - skew, 40,217 flops
+     - 77.4 ps
+     - 63.6 ps
 
-The SRAM clock pins are clocked early on purpose (MENDIP-CVO plan, section
-"Clocking"). The port budgets hang on the mean arrival at the top's own
+Each SRAM clock pin has a tap of its own (MENDIP-CVO plan, section
+"Clocking"); on this layout the SRAM clock pins sit -19.1 to +19.8 ps about
+their slice's flop mean at SS. The port budgets hang on the mean arrival at the top's own
 registers, which sign-off measures from the built tree; the feeder and the
 warp engine balance against that mean, not against the latest sink.
 
@@ -196,7 +197,8 @@ Each slice holds two chains and the top two more, one for each clock, and
 all 18 shift at 100 MHz with ``scan_en`` high. ``test_mode`` passes both
 reset pins past their synchronizers, and with ``scan_en`` it keeps the SRAMs
 disabled, so a shift leaves their contents alone. The chains were flushed
-end to end on the routed netlists of Release 1.0 (``make scan_shift``).
+end to end on the routed netlists of the current layout (``make
+scan_shift``, 40,450 flops).
 
 .. list-table::
    :header-rows: 1
@@ -353,20 +355,19 @@ Open items
 ----------
 
 The open items of both levels stand in ``signoff/pending``, which the hand-off
-copies into each level's ``reports/``. In Release 1.0 both levels pass
-sign-off and no sign-off row is open; the project's own rows are these.
+copies into each level's ``reports/``. On the current layout both levels
+pass sign-off and no sign-off row is open; the project's own rows are these.
 
 .. list-table::
    :header-rows: 1
 
    * - Key
      - Subject
-   * - ``clock_insertion``
-     - ``clk_core`` insertion (731.4 ps at SS against 600 ps) and skew over
-       all sinks (185.6 ps against 100 ps); the skew over the flops, 93.9 ps,
-       is met
+   * - ``flat_timing``
+     - flat setup at SS in func mode, -4.4 ps on two endpoints (one bus bit
+       from the distributor into two slices); hold and shift are met
    * - ``make_signoff``
-     - ``make signoff`` exits with an error while ``clock_skew`` fails
+     - ``make signoff`` exits with an error while ``flat_timing`` fails
 
 Rebuilding
 ----------

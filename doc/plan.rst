@@ -471,7 +471,8 @@ From the pin to every slice pin the path is about 890 um. The trunk nets keep
 a rule of twice the minimum spacing through routing, so that no other wire
 takes the track next to them; the column stubs into the slice pins keep
 none, since the router could not fit the rule among the slice edge's pins,
-dropped it and then stopped in its incremental route (GRT-0228).
+dropped it and then stopped in its incremental route (GRT-0228), and the
+nets that the trunk-stub stage routes again lose it (below).
 
 A slice's tree is built by ``flow/slice_clock_tree.tcl``, not by the tree
 builder:
@@ -694,9 +695,9 @@ The first estimate of about 220,000 placed cells for the block counted each
 slice near 26,000 and the top near 12,000. The routed levels hold far more,
 because placement adds cells that synthesis does not count. We now plan the
 block on the routed counts below, from ``make cell_classes`` on the final
-databases of the eighth pass (run record "Eighth pass"; Release 1.0 has the
-same cells but for the ECO's threshold-voltage swaps), fill and decap cells
-left out. The logic row holds every placement, repair and scan buffer besides
+databases of the slice's build 2 (run record "Slice build 2: trunk clear of
+the straps") and of the top of the repaired RTL (run record "Top layout of
+the repaired RTL"), fill and decap cells left out. The logic row holds every placement, repair and scan buffer besides
 the synthesized cells.
 
 .. list-table::
@@ -707,29 +708,29 @@ the synthesized cells.
      - ``cvo_top``
    * - Synthesized (scan netlist)
      - 30,319
-     - 13,584
+     - 14,536
    * - Logic after placement and repair
-     - 34,051
-     - 21,742
+     - 33,980
+     - 25,578
    * - Hold buffers
-     - 3,845
-     - 9,432
+     - 3,497
+     - 7,108
    * - Clock tree buffers and clock gates
-     - 846
-     - 564
+     - 427
+     - 744
    * - Port buffers
      - 351
-     - 608
+     - 629
    * - Tap cells
      - 2,651
      - 17,553
    * - Placed in all
-     - 41,744
-     - 49,899
+     - 40,906
+     - 51,612
 
-The block then holds 8 x 41,744 + 49,899, about 384,000 placed cells. A third
+The block then holds 8 x 40,906 + 51,612, about 379,000 placed cells. A third
 of the top's cells are taps, which fill the rows of its wide channels, and
-nearly a fifth are hold buffers. Sign-off's size check reads the synthesized netlist and allows 1.5 times the specification's
+about a seventh are hold buffers. Sign-off's size check reads the synthesized netlist and allows 1.5 times the specification's
 planned cells, 39,000 for a slice and 18,000 for the top.
 
 RTL freeze

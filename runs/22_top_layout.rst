@@ -2,7 +2,8 @@ Top layout of the repaired RTL
 ==============================
 
 The top of the repaired RTL (run record "RTL repairs") is laid out on the
-scripted top tree with the gated frame tracker. Every run below starts from
+scripted top tree with the gated frame tracker. Run D below is routed,
+signed off (SIGNOFF PASS) and judged by the top's own checks. Every run below starts from
 the same placement (``build/cvo_top/4_place.odb`` of commit ``0453d1d``'s
 RTL and the flow of top builds 4 and 5); only the tree stage and the stages
 after it changed. All top runs ran at 12 threads unless a row says
@@ -143,11 +144,10 @@ SLICE_VIEWS_AS_BUILT=1 THREADS=12``):
                antenna violations 0, instances 226,181
    6_2_fix     7 nets routed again, one of them for a pin without an access point
                (u_decision.product_high[8]$_DFF_P_/SE); violations 104  11  12 ... 0
-   6_2_trunk   round 0 (trunk nets and the access-point net routed again): 35 passes,
-               violations 89, 21, 13, 10, ... 8 for about 20 passes, ... 5;
-               round 1 (stubs that round 0 left): 35 passes, violations 102, 26, 20, 15,
-               ... 13 for about 15 passes, ... 10; a further round had begun when the
-               run was stopped
+
+The first trunk-stub stage on this database (commit ``0b20ae1``) ended two
+rounds of 35 passes at 5 and 10 router markers and was stopped in a third;
+the stage of commit ``1c4501e`` replaced it (below).
 
 The picture is ``scripts/layout_picture.tcl`` on ``6_2_fix.odb`` (route
 view), reduced to 1,700 pixels wide with ImageMagick.
@@ -155,6 +155,84 @@ view), reduced to 1,700 pixels wide with ImageMagick.
 .. image:: images/top_layout_route_fix.png
    :width: 700
    :alt: cvo_top after the route fix, eight slices in two rows of four, the top's logic in the central channel and the west strip
+
+Trunk-stub stage
+----------------
+
+``flow/trunk_fix.tcl`` on run D's ``6_2_fix.odb``. What the first stage
+of this run showed:
+
+- Its markers were shorts between the column stub nets and the stage's own
+  blockages: each blockage covered the whole piece, whose end lies on the
+  slice pin, and the router has no other way out of the pin than one step
+  on M5 beyond the slice's edge. A blockage now leaves half the allowance
+  free at each end.
+- With that change, a run of the old stage found the same 14 pieces in
+  rounds 1 to 4 and routed them the same way each time, with 0 markers,
+  although every round's blockages lay on them: the router reads
+  blockages only when it first starts in a session, and takes later ones
+  as absent. Each round now runs in a session of its own.
+- The pieces were the climb from the clock pin (``clk_trunk_0_net``, about
+  100 um on M5 with M3 jogs, and ``clk_core``, 1.6 um on M5), whose
+  global-route column on M7 lies between the VDD and VSS straps and the
+  reserved tracks with no track that leaves room for the trunk rule's
+  double spacing, and the eight column stubs into the slice pins, whose
+  guides lie only on M1 to M5 since the stubs keep no rule. Blocked on one
+  track, a column stub moved to the next free M3 or M5 track; blocked on
+  the free tracks within 0.3 um of it (a trial of the new stage, stopped
+  in its round 1), to a track just beyond them or to the other layer.
+
+The stage now takes the trunk rule off each net with such a piece, blocks
+the piece's span on every free track within 0.5 um on each layer below the
+trunk layers that runs its way, and moves the long guides of a net with no
+guide on the trunk layers to the trunk layer, with guide stacks at both
+ends. ``make trunk_fix`` (12 threads) then gave:
+
+.. code-block:: text
+
+   round 0: 16 pieces on 10 nets (clk_core 1, clk_trunk_0_net 6, the eight column stubs 9);
+            565 blockages; violations after passes 0 to 3: 10 8 8 0 (19 minutes)
+   round 1: 1 piece, clk_trunk_column2_north_net on M3 from (490.716 226.566) to (490.734 228.597);
+            28 blockages more; violations after pass 0: 0 (9 minutes)
+   round 2: no stub
+   rounds of routing                 2
+   nets routed again                10
+   stubs left                        0
+   router markers                    0
+
+ECO, final stage and GDS
+------------------------
+
+``make gds LEVEL=cvo_top SLICE_VIEWS_AS_BUILT=1 THREADS=12`` on the stage's
+database (``reports/eco_summary.txt``, ``reports/final_summary.txt``):
+
+.. code-block:: text
+
+   worst setup slack (slow)        36.4 ps before,     29.6 ps after
+   worst hold slack (fast)         -6.5 ps before,      0.1 ps after
+   cells swapped to SLVT             55 in 0 rounds
+   cells swapped to RVT              15 in 2 rounds, 0 taken back
+   port registers' clock arrival (slow), after: clk_core 1118 registers against the mean
+     525.9 ps of all its registers, 38.4 ps early to 39.0 ps late
+   top registers' clock arrival (slow), after:  3873 registers from 487.5 to 564.9 ps,
+     window 498.8 to 529.1 ps, 1837 outside
+   tree cells swapped                99 for the window, 4 taken back
+   final, extracted: setup 29.6 ps, hold 0.3 ps, utilization 84.2 %, 51,612 cells
+     without fill, power 401.10 mW, VDD drop at cells 1.19 %, VSS 1.71 %
+
+The ECO's port step now counts the port registers against the mean of all
+of the clock's registers, as sign-off does (``signoff help timing``); it
+had counted them against their own mean. A probe on ``6_2_fix.odb`` with
+sign-off's arrival procedures had read the clk_core port registers 38.2 ps
+early to 41.1 ps late about all registers' mean at SS and 26.7 / 32.5 ps
+at FF, inside the 50 ps window, so the step swapped nothing.
+
+The picture is ``scripts/layout_picture.tcl`` on ``6_final.odb`` (route
+view), reduced to 1,700 pixels wide and 128 colours with ImageMagick.
+
+.. image:: images/top_layout_final.png
+   :width: 700
+   :alt: cvo_top after the final stage, eight slices in two rows of four, the top's logic in the central channel and the west strip
 
 Slice
 -----
@@ -176,41 +254,112 @@ figure in runs/signoff.csv as recorded (setup +104.81 ps, hold +2.04 ps,
    PASS  mutants      2 of 2 items passed, 2480 s
    SIGNOFF PASS cvo_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Sign-off
+--------
+
+``make signoff@cvo_top SIGNOFF_FLAGS=--record`` (8 jobs) on this layout,
+with the slice's passing run of this record on the slice's unchanged GDS:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 389 s
+   PASS  clocks       16 of 16 items passed, 578 s
+           port_skew/func/SS/clk_core 0.038155 ns (at most 0.05), mean 0.4912; 0 of 1117 port registers over
+           port_skew/func/FF/clk_core 0.031512 ns (at most 0.05), mean 0.3625; 0 of 1117 port registers over
+   PASS  coverage     lines 99.624 % (1060 of 1064), branches 98.982 % (486 of 491)
+   PASS  mutants      30 of 30 caught, control 19 of 20 (survivor 101, u_slice1.second_valid
+                      inverted in the logic of u_slice1.sum_stripe)
+   PASS  ir           VDD 1.8907 %, VSS 1.9386 % (at most 2.5)
+   PASS  drc          3 of 3 items passed, 3489 s
+           note: the deck ran on 696 of the die's 3476 windows; --seed draws others
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_mpixel_per_s=78.1 synth_cells=14536 cell_area_um2=4620.8 wire_length_um=5.009e+05
+            power_mw=343.38 setup_slack_ns=0.029634 hold_slack_ns=0.00018 timed_endpoints=21939
+   SIGNOFF PASS cvo_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A partial run (``--only timing``, 4 jobs, its own folder) had given the same
+timing figures before. The run took 58 minutes; drc ran on the same 696
+windows as in Release 1.0.
+
+The layout is a new run from the placement; no ECO script or metal patch
+of Release 1.0 stands outside the flow, so none is left out of the build.
+
+Top's own checks
+----------------
+
+On the final databases of both levels (``make compliance@cvo_top
+vt_share@cvo_top scan_shift@cvo_top four_state@cvo_top latency
+flat_timing clock_skew clock_skew_fast check_floorplan CHECK_STAGE=6_final
+ABSTRACT_SOURCE=6_final``; ``latency`` again on its own, below):
+
+.. code-block:: text
+
+   compliance of build/cvo_top/6_final.odb
+     trunk segments off M6/M7:   0
+     shapes on or beside reserved M7 tracks: 0
+     padded instances without padding:       0
+   vt_share: build/cvo_top/6_final.odb LVT 20093 RVT 11859 SLVT 2107 of 34059 cells, SLVT 6.2% (limit 25%)
+   scan_shift cvo_top: PASS, 18 chains (40,450 scan flops in chains)
+   four_state: PASS cvo_top, 5 control outputs known in 65 clk_core and 32 clk_fabric samples
+   flat timing slow func:  setup -4.4 ps (TNS -4.9 ps, 2 endpoints), hold +12.9 ps   FAIL
+   flat timing slow shift: setup +415.2 ps, hold +12.9 ps                            PASS
+   flat timing fast func:  hold +0.2 ps                                               PASS
+   flat timing fast shift: hold +0.2 ps                                               PASS
+   clock skew (SS): top flops 487.5 to 564.9 ps, slice flops 491.3 to 527.8 ps,
+     SRAM clock pins 484.9 to 528.1 ps
+     clk_core insertion, limit 600 ps                     564.9 ps  PASS
+     clk_core skew, all 40281 sinks, limit 100 ps          80.0 ps  PASS
+     clk_core skew, 40217 flops, limit 100 ps              77.4 ps  PASS
+     SRAM early tap, 64 sinks ahead of their slice's flop mean by -19.1 to 19.8 ps
+   clock skew (FF): insertion 422.5 ps, skew 63.6 ps over all sinks and over the flops
+   check_floorplan: all pass
+
+The ``clk_core`` insertion and skew over the hierarchy are met for the
+first time; Release 1.0 read 731.4 ps and 185.6 ps.
+
+Flat setup at SS misses on two endpoints, both the same bus bit from the
+distributor into two slices:
+
+.. code-block:: text
+
+   u_distributor.bus_data[168]$_DFF_P_ -> u_slice7/u_ingress.capture_data[168]$_DFF_P_   -4.4 ps
+   u_distributor.bus_data[168]$_DFF_P_ -> u_slice3/u_ingress.capture_data[168]$_DFF_P_   -0.5 ps
+
+The path runs through eleven placement buffers of the top (``place18165``
+to ``place18174``, ``wire22165``), and the last of them drives 32.7 fF
+over a wire that reaches the slice pin with a slew of 222.9 ps; inside the
+slice the input buffer and three hold buffers take 169.8 ps. On the
+slice's timing view, as sign-off times the top, the same paths have
++45.9 ps and +49.1 ps (a probe with ``report_checks`` on ``6_final.odb``),
+against +29.6 ps for the worst path of the top: the view's setup at the
+slice pin (-10.9 ps) does not follow the input slew that the top drives.
+Not looked into further: whether the view's setup table holds a single
+slew, and how many other slice inputs see such slews.
+
+``latency`` was stopped once by the end of its make (the first run above)
+and ran again on its own. Its 70 x 9 case passes (largest 17 cycles over
+108 results, limit 18); its other case, ``tests/cases/latency.hex``, had
+not finished when this was written.
+
 Not checked
 -----------
 
-- The trunk-stub stage had finished two rounds (5 and 10 router markers at
-  their ends) and was stopped after them, so how many trunk jogs
-  off the trunk layers it found and left is not known; its summary is
-  written only at the stage's end.
-- Round 1's last markers (``reports/trunk_fix_drc_1.rpt``) are 10 shorts,
-  two on each of the column stub nets ``clk_trunk_column0_north_net``,
-  ``column0_south``, ``column1_north``, ``column1_south`` and
-  ``column2_south``, the stubs into the slice pins, which keep no spacing
-  rule since this run. Their cause was not looked into.
-- ``signoff run`` has not judged the top of the repaired RTL, and none of
-  the top's own checks (``flat_timing``, ``clock_skew``, ``scan_shift``,
-  ``four_state``, ``latency``, ``compliance``, ``vt_share``) has run on
-  it: the trunk-stub stage, the ECO, the final extraction and the GDS had
-  not completed.
-- Whether sign-off's port-register window counts from the mean of the
-  port registers or of all of a clock's registers was not settled. The
-  flow's budgets count from all registers (``at_mean_arrival``); in run D
-  the port registers' mean at the tree stage is about 674 ps and all top
-  registers' 640.5 ps at SS. The port step of run C assumes the first.
-- The port step's loop repeats the balance loop's shape
+- The slice's own checks did not run again: its layout and netlist are
+  unchanged since they last passed (run record "Slice build 2: trunk
+  clear of the straps").
+- ``make handoff`` and ``signoff run --release`` did not run on this
+  layout.
+- The trunk-stub stage's guide lift was judged on this layout only; that
+  the router leaves the lifted guides' stacks at the buffer end clean was
+  seen in its markers (0), not drawn or measured apart.
+- The port step's loop in the tree stage repeats the balance loop's shape
   (``duplicates`` reports the two runs in ``flow/top_clock_balance.tcl``);
   folding them into one procedure reruns the top's tree stage.
 
 Next
 ----
 
-- Let the trunk-stub stage, the ECO and the final stage run on this
-  database (the build cache holds ``6_2_fix.odb`` of run D), then
-  ``signoff run`` on the top without drc first, and with it once the rest
-  passes (drc took about 1 hour 50 minutes at the top in Release 1.0), and
-  the top's own checks.
-- If the port-register window counts from all registers' mean, the west
-  strip's port gates, whose group means lie 29 to 53 ps after the slice
-  flops' window at the tree stage, need a shorter path from the trunk; the
-  port step then moves the other port groups the wrong way.
+- Flat setup: keep the slews at the slice inputs within what the slice's
+  view was characterised at (a transition limit on the top's nets into
+  slice pins), or give the ECO a margin on paths into slice pins, and lay
+  the top out again from its global route.

@@ -376,11 +376,14 @@ figures of the last recorded sign-off run of each level.
      - cvo_top
      - run D of the record: tree with a second repeater on each outer feed
        and the port groups at the port registers' mean; routed with 0
-       router violations after the route fix; trunk-stub stage, ECO and
-       final stage not completed; not signed off
-     - +10.0 (global route, estimated)
-     - not read
-     - -1.3 ps (global route, estimated)
+       router violations after the route fix; trunk-stub stage (one round a
+       session, guides lifted) left 0 stubs and 0 markers; ECO, GDS;
+       SIGNOFF PASS (29 checks), runs/signoff.csv renewed; insertion 564.9
+       ps and skew 80.0 ps over all sinks (met); flat setup at SS -4.4 ps on
+       2 endpoints (not met)
+     - +29.6 (sign-off)
+     - 0.0
+     - +0.2 ps (sign-off)
      - 0
-     - 0 after the route fix
-     - 51,620 instances after global route
+     - 0 router violations; drc passed on 696 windows
+     - cell area 4,620.8, 51,612 cells without fill, 84.2%

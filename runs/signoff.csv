@@ -13,16 +13,16 @@ cvo_slice,synth_cells,30319
 cvo_slice,timed_endpoints,23260
 cvo_slice,wire_length_um,452769
 cvo_top,bench_mpixel_per_s,78.1
-cvo_top,cell_area_um2,4335.09
+cvo_top,cell_area_um2,4620.75
 cvo_top,core_area_um2,340815
 cvo_top,die_area_um2,346119
-cvo_top,excepted_endpoints,604
+cvo_top,excepted_endpoints,608
 cvo_top,exceptions,22
-cvo_top,hold_slack_ns,0.004961
+cvo_top,hold_slack_ns,0.00018
 cvo_top,max_delays_ns,1
 cvo_top,period_ns,1
-cvo_top,power_mw,335.034
-cvo_top,setup_slack_ns,0.009717
-cvo_top,synth_cells,13576
-cvo_top,timed_endpoints,20128
-cvo_top,wire_length_um,497709
+cvo_top,power_mw,343.379
+cvo_top,setup_slack_ns,0.029634
+cvo_top,synth_cells,14536
+cvo_top,timed_endpoints,21939
+cvo_top,wire_length_um,500899
