@@ -417,6 +417,41 @@ while {$rounds < 20} {
   }
 }
 
+# PATHS INTO THE SLICES
+# The slice's timing view, on which the top is timed here and at sign-off,
+# read a path into a slice pin about 50 ps more slack than the flat netlists
+# of both levels where the top drives that pin with a slow edge (run record
+# "Top layout of the repaired RTL": +45.9 ps on the view, -4.4 ps flat, at a
+# slew of 222.9 ps at the pin). Paths that end at a slice pin keep this
+# larger margin on the view, by the same swaps.
+set slice_margin $::env(ECO_SLICE_INPUT_MARGIN_PS)
+set slice_rounds 0
+set slice_swaps_before [dict size $swapped]
+if {$slice_margin ne ""} {
+  set slice_pins [get_pins -filter "direction == input" u_slice*/*]
+  if {[llength $slice_pins] == 0} {
+    error "ECO: no slice input pins for the slice margin"
+  }
+  while {$slice_rounds < 20} {
+    set ends [find_timing_paths -path_delay max -corner slow -to $slice_pins -slack_max $slice_margin \
+      -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set changed 0
+    foreach path_end $ends {
+      foreach inst [path_instances $path_end] {
+        incr changed [swap_vt $inst SL]
+      }
+    }
+    incr slice_rounds
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+set slice_swaps [expr {[dict size $swapped] - $slice_swaps_before}]
+
 # Drivers of pins above the slew limit
 foreach pin $slew_pins {
   set net [get_nets -of_objects $pin]
@@ -627,6 +662,9 @@ puts $summary [format "  worst hold slack (fast)     %8.1f ps before, %8.1f ps a
 puts $summary [format "  slew misses                 %8d before, %8d after" $before_slew $after_slew]
 puts $summary [format "  hold, scan lifted (fast)    %8.1f ps before, %8.1f ps after" $before_hold_shift $after_hold_shift]
 puts $summary [format "  cells swapped to SLVT       %8d in %d rounds" $setup_swaps $rounds]
+if {$slice_margin ne ""} {
+  puts $summary [format "  of them on paths into slices %7d in %d rounds (margin %s ps)" $slice_swaps $slice_rounds $slice_margin]
+}
 puts $summary [format "  cells swapped to RVT        %8d in %d rounds, %d taken back" [llength $hold_cells] $hold_rounds $restored]
 puts $summary [format "  launching registers to RVT %8d" $hold_registers]
 if {$port_register_count > 0} {

@@ -172,6 +172,7 @@ PHYSICAL_ENV = LEVEL='$(LEVEL)' \
                FILL_CELLS='$(FILL_CELLS)' \
                RCX_RULES='$(RCX_RULES)' \
                ECO_SETUP_MARGIN_PS='$(ECO_SETUP_MARGIN_PS)' \
+               ECO_SLICE_INPUT_MARGIN_PS='$(ECO_SLICE_INPUT_MARGIN_PS)' \
                ECO_PORT_SKEW_GUARD_PS='$(ECO_PORT_SKEW_GUARD_PS)' \
                ECO_WINDOW_GUARD_PS='$(ECO_WINDOW_GUARD_PS)' \
                ABSTRACT_SOURCE='$(ABSTRACT_SOURCE)'
@@ -346,6 +347,9 @@ ECO_SOURCE = $(if $(filter cvo_top,$(LEVEL)),6_2_trunk,6_2_fix)
 # The top's sixth pass met its margin of 5 ps on the flow's extraction and
 # missed setup by 7.3 ps at sign-off's slow corner, so the top's margin is 25.
 ECO_SETUP_MARGIN_PS = $(if $(filter cvo_top,$(LEVEL)),25,5)
+# Paths into slice pins, at the top only: the slice's view read the top's
+# worst flat miss (-4.4 ps) at +45.9 ps, so those paths keep 75 ps.
+ECO_SLICE_INPUT_MARGIN_PS = $(if $(filter cvo_top,$(LEVEL)),75,)
 # Port registers' clock arrival: guard against sign-off's 50 ps window about
 # the mean, at the top only; the slice met the window by a wide margin.
 ECO_PORT_SKEW_GUARD_PS = $(if $(filter cvo_top,$(LEVEL)),44,)
@@ -356,7 +360,7 @@ ECO_INPUTS = $(BUILD_DIR)/$(ECO_SOURCE).odb flow/eco.tcl flow/clock_tree.tcl flo
              $(filter %.lib %.txt,$(SLICE_VIEWS))
 
 $(BUILD_DIR)/6_3_eco.md5: $(ECO_INPUTS) FORCE
-	$(call write_stamp,$(ECO_INPUTS),source=$(ECO_SOURCE) margin=$(ECO_SETUP_MARGIN_PS) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS))$(if $(filter cvo_top,$(LEVEL)), window_guard=$(ECO_WINDOW_GUARD_PS)))
+	$(call write_stamp,$(ECO_INPUTS),source=$(ECO_SOURCE) margin=$(ECO_SETUP_MARGIN_PS)$(if $(ECO_SLICE_INPUT_MARGIN_PS), slice_margin=$(ECO_SLICE_INPUT_MARGIN_PS)) rcx=$(RCX_RULES)$(if $(ECO_PORT_SKEW_GUARD_PS), port_guard=$(ECO_PORT_SKEW_GUARD_PS))$(if $(filter cvo_top,$(LEVEL)), window_guard=$(ECO_WINDOW_GUARD_PS)))
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/6_3_eco.md5
 	$(call run_stage,6_3_eco,flow/eco.tcl,ECO_SOURCE=$(ECO_SOURCE),$(LATE_OPENROAD))
