@@ -343,6 +343,12 @@ parasitics and propagated clocks. They leave out the following.
   slice edge must be taken from the netlists and SPEF (``make flat_timing``).
 - The driving cells of the slice's constraints, which are taken out before
   the views are written so that no arc counts them.
+- The input edge's effect on the setup at a data pin. Driven with a slow
+  edge (222.9 ps at the pin), one path of the current top read +45.9 ps on
+  the views and -4.4 ps on the flat netlists and SPEF (run record "Top
+  layout of the repaired RTL"). The top's ECO therefore keeps 75 ps of setup
+  on the views for every path into a slice pin; a parent with other drivers
+  should read its paths into the slice flat (``make flat_timing``).
 - The wire of a port net inside the slice when the slice placed a hold
   buffer ahead of its port buffer. The top's driver then sees that wire too,
   and the view does not carry it.
@@ -363,11 +369,9 @@ pass sign-off and no sign-off row is open; the project's own rows are these.
 
    * - Key
      - Subject
-   * - ``flat_timing``
-     - flat setup at SS in func mode, -4.4 ps on two endpoints (one bus bit
-       from the distributor into two slices); hold and shift are met
    * - ``make_signoff``
-     - ``make signoff`` exits with an error while ``flat_timing`` fails
+     - ``make signoff`` has not been run whole from a fresh clone on the
+       current layout; its stages and checks pass one by one
 
 Rebuilding
 ----------

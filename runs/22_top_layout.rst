@@ -3,7 +3,8 @@ Top layout of the repaired RTL
 
 The top of the repaired RTL (run record "RTL repairs") is laid out on the
 scripted top tree with the gated frame tracker. Run D below is routed,
-signed off (SIGNOFF PASS) and judged by the top's own checks. Every run below starts from
+signed off (SIGNOFF PASS), and after a second ECO pass every own check of
+the top passes. Every run below starts from
 the same placement (``build/cvo_top/4_place.odb`` of commit ``0453d1d``'s
 RTL and the flow of top builds 4 and 5); only the tree stage and the stages
 after it changed. All top runs ran at 12 threads unless a row says
@@ -203,8 +204,9 @@ ends. ``make trunk_fix`` (12 threads) then gave:
 ECO, final stage and GDS
 ------------------------
 
-``make gds LEVEL=cvo_top SLICE_VIEWS_AS_BUILT=1 THREADS=12`` on the stage's
-database (``reports/eco_summary.txt``, ``reports/final_summary.txt``):
+First pass (commit ``1c4501e``), ``make gds LEVEL=cvo_top
+SLICE_VIEWS_AS_BUILT=1 THREADS=12`` on the stage's database
+(``reports/eco_summary.txt``, ``reports/final_summary.txt``):
 
 .. code-block:: text
 
@@ -254,10 +256,10 @@ figure in runs/signoff.csv as recorded (setup +104.81 ps, hold +2.04 ps,
    PASS  mutants      2 of 2 items passed, 2480 s
    SIGNOFF PASS cvo_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Sign-off
---------
+Sign-off of the first pass
+--------------------------
 
-``make signoff@cvo_top SIGNOFF_FLAGS=--record`` (8 jobs) on this layout,
+``make signoff@cvo_top SIGNOFF_FLAGS=--record`` (8 jobs) on the first pass,
 with the slice's passing run of this record on the slice's unchanged GDS:
 
 .. code-block:: text
@@ -284,8 +286,8 @@ windows as in Release 1.0.
 The layout is a new run from the placement; no ECO script or metal patch
 of Release 1.0 stands outside the flow, so none is left out of the build.
 
-Top's own checks
-----------------
+Top's own checks on the first pass
+----------------------------------
 
 On the final databases of both levels (``make compliance@cvo_top
 vt_share@cvo_top scan_shift@cvo_top four_state@cvo_top latency
@@ -337,9 +339,76 @@ Not looked into further: whether the view's setup table holds a single
 slew, and how many other slice inputs see such slews.
 
 ``latency`` was stopped once by the end of its make (the first run above)
-and ran again on its own. Its 70 x 9 case passes (largest 17 cycles over
-108 results, limit 18); its other case, ``tests/cases/latency.hex``, had
-not finished when this was written.
+and ran again on its own. Its 70 x 9 case passed (largest 17 cycles over
+108 results, limit 18); its other case, ``tests/cases/latency.hex``, was
+stopped after 31 minutes of simulation when the second ECO pass replaced
+the netlists.
+
+Second ECO pass: a margin on paths into the slices
+--------------------------------------------------
+
+The ECO (``flow/eco.tcl``) now holds the paths that end at a slice pin to
+``ECO_SLICE_INPUT_MARGIN_PS`` = 75 ps on the view (25 ps, the top's margin,
+and the 50 ps by which the view over-read the flat miss), by the same
+swaps to SLVT. ``make gds`` from the trunk-stub stage's database (commit
+``9a62f23``):
+
+.. code-block:: text
+
+   worst setup slack (slow)        36.4 ps before,     53.8 ps after
+   worst hold slack (fast)         -6.5 ps before,      0.1 ps after
+   cells swapped to SLVT            744 in 0 rounds
+   of them on paths into slices     689 in 2 rounds (margin 75 ps)
+   cells swapped to RVT              15 in 2 rounds, 0 taken back
+   final, extracted: setup 55.9 ps, hold 0.3 ps, 51,612 cells without fill,
+     power 401.80 mW, VDD drop at cells 1.19 %, VSS 1.72 %
+
+Only cell masters changed, so the wires and the picture above stand. The
+README's picture (``doc/images/cvo_top.png``) was drawn again from this
+``6_final.odb`` by the README part of ``make pictures``
+(``scripts/pictures.mk``).
+``make flat_timing`` on the new netlists:
+
+.. code-block:: text
+
+   flat timing slow func:  setup +22.4 ps, hold +12.9 ps   PASS
+   flat timing slow shift: setup +415.2 ps, hold +12.9 ps  PASS
+   flat timing fast func:  hold +0.2 ps                     PASS
+   flat timing fast shift: hold +0.2 ps                     PASS
+
+``make signoff@cvo_top SIGNOFF_FLAGS=--record`` (8 jobs) on the second
+pass, 51 minutes; runs/signoff.csv holds its figures:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 149 s
+   PASS  clocks       16 of 16 items passed, 357 s
+           port_skew/func/SS/clk_core 0.038152 ns (at most 0.05), mean 0.4912; 0 of 1117 port registers over
+           port_skew/func/FF/clk_core 0.03151 ns (at most 0.05), mean 0.3625; 0 of 1117 port registers over
+   PASS  coverage     lines 99.624 %, branches 98.982 %
+   PASS  mutants      30 of 30 caught, control 19 of 20 (survivor 101, as before)
+   PASS  ir           VDD 1.8909 %, VSS 1.9387 % (at most 2.5)
+   PASS  drc          3 of 3 items passed, 3046 s
+   figures: bench_mpixel_per_s=78.1 synth_cells=14536 cell_area_um2=4620.8 power_mw=343.44
+            setup_slack_ns=0.056841 hold_slack_ns=0.00018 timed_endpoints=21939
+   SIGNOFF PASS cvo_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's own checks again on the second pass (``make compliance@cvo_top
+vt_share@cvo_top scan_shift@cvo_top four_state@cvo_top clock_skew
+clock_skew_fast check_floorplan``, ``latency`` on its own):
+
+.. code-block:: text
+
+   compliance: trunk segments off M6/M7 0, shapes on or beside reserved M7 tracks 0,
+     padded instances without padding 0
+   vt_share: build/cvo_top/6_final.odb LVT 19512 RVT 11751 SLVT 2796 of 34059 cells, SLVT 8.2% (limit 25%)
+   scan_shift cvo_top: PASS, 18 chains
+   four_state: PASS cvo_top, 5 control outputs known in 65 clk_core and 32 clk_fabric samples
+   clock skew (SS): insertion 564.9 ps, skew 80.0 ps over all 40281 sinks, 77.4 ps over the flops  PASS
+   clock skew (FF): insertion 422.5 ps, skew 63.6 ps                                             PASS
+   check_floorplan: all pass
+   latency: PASS cvo_top 8 x 8, largest 17 cycles over 512 results (limit 18)
+   latency: PASS cvo_top 70 x 9, largest 17 cycles over 108 results (limit 18)
 
 Not checked
 -----------
@@ -347,19 +416,28 @@ Not checked
 - The slice's own checks did not run again: its layout and netlist are
   unchanged since they last passed (run record "Slice build 2: trunk
   clear of the straps").
+- ``make signoff`` has not run whole, from a fresh clone, on this layout:
+  the stages and checks ran one by one in the build cache, as above.
 - ``make handoff`` and ``signoff run --release`` did not run on this
   layout.
+- How many other slice inputs the top drives with slews of the first
+  pass's kind, and whether the slice's view holds its setup at one slew,
+  was not looked into; the ECO's slice margin covers the paths on the
+  view, and flat timing was read after it.
 - The trunk-stub stage's guide lift was judged on this layout only; that
-  the router leaves the lifted guides' stacks at the buffer end clean was
+  the router left the lifted guides' stacks at the buffer end clean was
   seen in its markers (0), not drawn or measured apart.
 - The port step's loop in the tree stage repeats the balance loop's shape
   (``duplicates`` reports the two runs in ``flow/top_clock_balance.tcl``);
-  folding them into one procedure reruns the top's tree stage.
+  folding them into one procedure reruns the top's tree stage. That step
+  still counts the port groups from the port registers' own mean; sign-off
+  counts from all registers' mean, and the routed top lies inside its
+  window at every corner.
 
 Next
 ----
 
-- Flat setup: keep the slews at the slice inputs within what the slice's
-  view was characterised at (a transition limit on the top's nets into
-  slice pins), or give the ECO a margin on paths into slice pins, and lay
-  the top out again from its global route.
+- ``make signoff`` from a fresh clone on this flow, and ``signoff run
+  --release`` at both levels, for a release of the repaired RTL.
+- A transition limit on the top's nets into slice pins, so that the view
+  and the flat netlists agree without the ECO's extra margin.

@@ -378,10 +378,12 @@ figures of the last recorded sign-off run of each level.
        and the port groups at the port registers' mean; routed with 0
        router violations after the route fix; trunk-stub stage (one round a
        session, guides lifted) left 0 stubs and 0 markers; ECO, GDS;
-       SIGNOFF PASS (29 checks), runs/signoff.csv renewed; insertion 564.9
-       ps and skew 80.0 ps over all sinks (met); flat setup at SS -4.4 ps on
-       2 endpoints (not met)
-     - +29.6 (sign-off)
+       SIGNOFF PASS (29 checks); insertion 564.9 ps and skew 80.0 ps over
+       all sinks (met); flat setup at SS -4.4 ps on 2 endpoints; a second
+       ECO pass with 75 ps on paths into slice pins: flat timing met,
+       SIGNOFF PASS again, runs/signoff.csv renewed, every own check of the
+       top passes
+     - +56.8 (sign-off)
      - 0.0
      - +0.2 ps (sign-off)
      - 0

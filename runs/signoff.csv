@@ -21,8 +21,8 @@ cvo_top,exceptions,22
 cvo_top,hold_slack_ns,0.00018
 cvo_top,max_delays_ns,1
 cvo_top,period_ns,1
-cvo_top,power_mw,343.379
-cvo_top,setup_slack_ns,0.029634
+cvo_top,power_mw,343.439
+cvo_top,setup_slack_ns,0.056841
 cvo_top,synth_cells,14536
 cvo_top,timed_endpoints,21939
 cvo_top,wire_length_um,500899
